@@ -1,0 +1,172 @@
+# ==============================================================================
+# Makefile     temuco_dmm build from RTL to GDS and views
+# ==============================================================================
+
+TOP         := temuco_dmm
+THREADS     ?= 8
+DESIGN_JSON ?= design.json
+BUILD       ?= build/$(TOP)
+
+RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SETTINGS     = flow/settings.tcl
+SDC          = constraints/func.sdc constraints/shift.sdc
+
+include tools/tools.mk
+
+# A stage runs again only when the md5 sums of its inputs change:
+# $(call stage,name,inputs,command)
+define stage
+	@mkdir -p $(BUILD)
+	@md5sum $(2) > $(BUILD)/$(1).inputs.new
+	@if [ -f $(BUILD)/$(1).done ] && cmp -s $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs; then \
+	  echo "$(1): inputs unchanged"; rm $(BUILD)/$(1).inputs.new; \
+	else \
+	  rm -f $(BUILD)/$(1).done; echo "$(1): running"; start=$$(date +%s); \
+	  $(3) || { echo "$(1): failed, see $(BUILD)/$(1).log"; exit 1; }; \
+	  mv $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs; touch $(BUILD)/$(1).done; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.PHONY: all synth floorplan scan pdn place cts route eco finish picture views ci-flow check-floorplan \
+        check-floorplan-bad reports reports-bad check-conformance check-utilization check-skew check-vt clean
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+synth:
+	$(call stage,synth,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC),$(SYNTHESIS))
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC),$(call LAYOUT,floorplan))
+
+scan: floorplan
+	$(call stage,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS),$(call LAYOUT,scan))
+
+pdn: scan
+	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(call LAYOUT,pdn))
+
+place: pdn
+	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl $(SETTINGS) $(SDC),$(call LAYOUT,place))
+
+cts: place
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) $(SDC),$(call LAYOUT,cts))
+
+route: cts
+	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(SDC),$(call LAYOUT,route))
+
+eco: route
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(SDC),$(call LAYOUT,eco))
+
+finish: eco
+	$(call stage,finish,$(BUILD)/eco.odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) $(SDC),$(call LAYOUT,finish) && $(MERGE_GDS))
+
+# ------------------------------------------------------------------------------
+# GDS, picture and hand-off views
+# ------------------------------------------------------------------------------
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(foreach sram,fakeram_256x64 fakeram7_256x34 fakeram7_64x256,$(PLATFORM)/lef/$(sram).lef)
+KIT_GDS  = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+OPENROAD = BUILD_DIR=$(BUILD) openroad -exit -no_splash -threads $(THREADS)
+
+# KLayout reads a run-time copy of the kit's technology; the kit ships the
+# SRAMs as abstracts only, so their cells stay empty
+MERGE_GDS = mkdir -p $(BUILD)/klayout && \
+            cp $(PLATFORM)/KLayout/asap7.lyt $(PLATFORM)/KLayout/asap7.lyp $(BUILD)/klayout/ && \
+            klayout -zz -rd def=$(BUILD)/final.def -rd lyt=$(BUILD)/klayout/asap7.lyt \
+              -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd blank="fakeram.*" \
+              -rd out=$(BUILD)/$(TOP).gds -r flow/merge_gds.py > $(BUILD)/gds.log 2>&1
+
+picture: finish
+	$(call stage,picture,$(BUILD)/final.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(OPENROAD) \
+	  -log $(BUILD)/picture.log flow/picture.tcl > /dev/null)
+
+# One session a view: LEF abstract, SDC of each mode, Liberty of each corner
+VIEWS   = abstract func shift ss ff
+HANDOFF = $(BUILD)/$(TOP).gds $(BUILD)/final.v $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef
+
+views: finish
+	$(call stage,views,$(BUILD)/final.odb $(HANDOFF) flow/views.tcl $(SETTINGS) $(SDC),\
+	  $(foreach view,$(VIEWS),$(call LAYOUT_VIEW,$(view)) &&) cp $(HANDOFF) $(BUILD)/views/)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# The stages themselves stop on an unconstrained endpoint (place), an unplaced
+# or overlapping cell (place) and an unconnected supply (pdn). Here: constraints
+# that match nothing, and the floorplan and scan targets.
+UNMATCHED = WARNING STA-[0-9]+\].*(not found|no library cell|matches nothing|no port|no pin|no net|no clock)
+
+ci-flow: place check-floorplan
+	@if grep -E "$(UNMATCHED)" $(BUILD)/floorplan.log $(BUILD)/place.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@echo "ci-flow: passed"
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS) \
+                    --floorplan $(BUILD)/floorplan.def --placed
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) $(BUILD)/place.def
+
+# The check must fail on a placed design with one macro rotated by 180 degrees
+check-floorplan-bad: place
+	python3 tests/cases/rotate_macro.py $(BUILD)/place.def $(BUILD)/rotated_macro.def
+	@if $(CHECK_FLOORPLAN) $(BUILD)/rotated_macro.def; then \
+	  echo "check-floorplan-bad: the rotated macro passed"; exit 1; \
+	else echo "check-floorplan-bad: failed as expected"; fi
+
+# ------------------------------------------------------------------------------
+# Reports against the specification's targets
+# ------------------------------------------------------------------------------
+# Each script prints its own PASS or FAIL line and exits 1 on a miss; the log
+# keeps the rest: $(call report,name,command)
+define report
+	@$(2) > $(BUILD)/$(1).log 2>&1; status=$$?; \
+	grep -E '^([a-z ]+: |  )' $(BUILD)/$(1).log | grep -v '^\[' ; exit $$status
+endef
+
+CONFORMANCE = $(OPENROAD) scripts/conformance.tcl
+SKEW        = $(OPENROAD) scripts/clock_skew.tcl
+
+reports: check-conformance check-utilization check-skew check-vt
+
+check-conformance: finish
+	$(call report,conformance,CONFORMANCE_DEF=$(BUILD)/final.def $(CONFORMANCE))
+
+# The specification's utilization is the starting one, at the floorplan
+check-utilization: floorplan
+	$(call report,utilization,python3 scripts/utilization.py --def $(BUILD)/floorplan.def)
+
+check-skew: finish
+	$(call report,skew,SKEW_DEF=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final_ss.spef $(SKEW))
+
+check-vt: finish
+	$(call report,vt_mix,python3 scripts/vt_mix.py --def $(BUILD)/final.def)
+
+# Each report must fail on a bad input: $(call expect_failure,name,command)
+define expect_failure
+	@if $(2) > $(BUILD)/$(1).log 2>&1; then echo "$(1): passed a bad input"; exit 1; \
+	else grep -E 'FAIL' $(BUILD)/$(1).log | head -1; echo "$(1): failed as expected"; fi
+endef
+
+reports-bad: finish
+	python3 tests/cases/damage_routed_def.py trunk    $(BUILD)/final.def $(BUILD)/bad_trunk.def
+	python3 tests/cases/damage_routed_def.py padding  $(BUILD)/final.def $(BUILD)/bad_padding.def
+	python3 tests/cases/damage_routed_def.py reserved $(BUILD)/final.def $(BUILD)/bad_reserved.def
+	python3 tests/cases/raise_slvt.py $(BUILD)/final.def $(BUILD)/bad_slvt.def
+	$(call expect_failure,bad_trunk,CONFORMANCE_DEF=$(BUILD)/bad_trunk.def $(CONFORMANCE))
+	$(call expect_failure,bad_padding,CONFORMANCE_DEF=$(BUILD)/bad_padding.def $(CONFORMANCE))
+	$(call expect_failure,bad_reserved,CONFORMANCE_DEF=$(BUILD)/bad_reserved.def $(CONFORMANCE))
+	$(call expect_failure,bad_utilization,python3 scripts/utilization.py --def $(BUILD)/floorplan.def --target 50)
+	$(call expect_failure,bad_skew,SKEW_LIMIT=10 SKEW_DEF=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final_ss.spef $(SKEW))
+	$(call expect_failure,bad_slvt,python3 scripts/vt_mix.py --def $(BUILD)/bad_slvt.def)
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,101 @@
+# ==============================================================================
+# eco.tcl     Timing and routing repair on the routed database
+# ==============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build_dir/route.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_rc_layer
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/route_$corner.spef
+}
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# What fails
+# ------------------------------------------------------------------------------
+set setup_slack [worst_slack max]
+set hold_slack  [worst_slack min]
+set violations  [router_violations $build_dir/eco_drc_before.rpt]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps, router violations %d" $setup_slack $hold_slack $violations]
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $violations == 0} {
+  puts "eco: nothing to repair"
+  save_stage eco
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Cells and their nets before the edits, to find what the repair touches
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $state
+}
+
+set before [cell_state]
+
+global_route -start_incremental
+if {$setup_slack < 0 || $hold_slack < 0} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold  -hold_margin  $hold_margin
+  apply_padding
+  detailed_placement
+}
+set after [cell_state]
+
+# Every net of a new, resized, moved or removed cell loses its wires
+set touched [dict create]
+dict for {name state} $after {
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    foreach net [lindex $state 3] { dict set touched $net 1 }
+  }
+}
+set destroyed 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
+
+restrict_clock_layers
+global_route -end_incremental
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build_dir/eco_drc.rpt -verbose 1
+set violations [router_violations $build_dir/eco_drc_after.rpt]
+puts "eco: after, router violations $violations"
+
+save_stage eco
+
+# ------------------------------------------------------------------------------
+# Timing after the repair
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack max] [worst_slack min]]
+report_corners

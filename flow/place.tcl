@@ -1,0 +1,214 @@
+# ==============================================================================
+# place.tcl     Timing-driven placement and scan stitching
+# ==============================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+read_db $build_dir/pdn.odb
+read_libraries
+read_constraints
+apply_padding
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Cells that pass a clock or a signal straight through
+proc pass_input {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    return [$inst findITerm CLK]
+  }
+  set inputs [lmap iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $inputs] == 1 && ![$master isSequential]} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+# The port or register that drives a pin, through buffers, inverters and gates
+proc source_of {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
+      return $inst
+    }
+    set iterm [pass_input $inst]
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc clock_of {inst} {
+  foreach pin {CLK clk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      return [source_of $iterm]
+    }
+  }
+  return ""
+}
+
+# Scan flip-flops by clock port
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  dict lappend scan_flops [clock_of $inst] $inst
+}
+
+# A synchronizer's first stage samples a register of the other clock; a chain
+# must not end on it
+proc first_stage {inst clock} {
+  set driver [source_of [$inst findITerm D]]
+  if {$driver eq "" || [$::block findBTerm $driver] ne "NULL"} {
+    return 0
+  }
+  expr {[clock_of $driver] ne $clock}
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list $x $y
+}
+
+# Vertical strips of equal count, each walked upward from its south end
+proc split_chains {flops count} {
+  set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [location $inst] 0] }]]
+  set size [expr {double([llength $by_x]) / $count}]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {round($chain * $size)}]
+    set last  [expr {round(($chain + 1) * $size) - 1}]
+    set strip [lmap pair [lrange $by_x $first $last] { lindex $pair 0 }]
+    set strip [lsort -integer -index 1 [lmap inst $strip { list $inst [lindex [location $inst] 1] }]]
+    lappend chains [lmap pair $strip { lindex $pair 0 }]
+  }
+  return $chains
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc stitch {chain index clock} {
+  # Move a synchronizer's first stage off the end of the chain
+  set last [expr {[llength $chain] - 1}]
+  while {$last > 0 && [first_stage [lindex $chain $last] $clock]} {
+    set chain [linsert [lreplace $chain $last $last] 0 [lindex $chain $last]]
+  }
+  if {[first_stage [lindex $chain end] $clock]} {
+    error "scan: chain $index ends on a synchronizer's first stage"
+  }
+
+  # Scan input port to the first flip-flop
+  set scan_in [$::block findBTerm "scan_in\[$index\]"]
+  set in_net  [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $::block "scan_in\[$index\]"]
+    $scan_in connect $in_net
+  }
+  [[lindex $chain 0] findITerm SI] connect $in_net
+
+  # QN to SI along the chain
+  for {set position 1} {$position < [llength $chain]} {incr position} {
+    set previous [lindex $chain [expr {$position - 1}]]
+    set net [net_of [$previous findITerm QN] "scan_link_${index}_$position"]
+    [[lindex $chain $position] findITerm SI] connect $net
+  }
+
+  # The last QN drives the scan output through a buffer, in place of its tie
+  set scan_out [$::block findBTerm "scan_out\[$index\]"]
+  set out_net  [$scan_out getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if {[llength [lmap other [$tie getITerms] { expr {[$other getNet] eq "NULL" ? [continue] : $other} }]] == 0} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  set tail   [lindex $chain end]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $::scan_out_buffer] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect [net_of [$tail findITerm QN] "scan_tail_$index"]
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[location $tail]
+  $buffer setPlacementStatus PLACED
+
+  puts [format "scan: chain %2d on %-8s %5d flip-flops" $index $clock [llength $chain]]
+}
+
+set core_flops [dict get $scan_flops clk_core]
+set reg_flops  [dict get $scan_flops clk_reg]
+if {[dict size $scan_flops] != 2} {
+  error "scan: flip-flops on clocks [dict keys $scan_flops], expected clk_core and clk_reg"
+}
+
+set index 0
+foreach chain [split_chains $core_flops $core_chains] {
+  stitch $chain $index clk_core
+  incr index
+}
+foreach chain [split_chains $reg_flops $reg_chains] {
+  stitch $chain $index clk_reg
+  incr index
+}
+
+# ------------------------------------------------------------------------------
+# Checks after global placement
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks \
+  > $build_dir/place_check_setup.txt
+if {[file size $build_dir/place_check_setup.txt] > 0} {
+  error "place: check_setup reports problems, see place_check_setup.txt"
+}
+
+# An input without a delay must be bounded by a path delay
+foreach port [all_inputs] {
+  if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+  set bounded [llength [find_timing_paths -from $port -unconstrained]]
+  if {!$bounded} {
+    error "place: input [get_name $port] reaches no timed path"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Repair and legalize
+# ------------------------------------------------------------------------------
+# scan_en reaches every scan flip-flop: a fan-out limit gives it a buffer tree
+set_max_fanout $scan_en_fanout [current_design]
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+report_design_area
+report_worst_slack -max
+report_tns
+puts "scan_en fan-out: [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
+
+save_stage place

@@ -1,0 +1,295 @@
+# ==============================================================================
+# settings.tcl     Layout settings by stage
+# ==============================================================================
+
+set design        temuco_dmm
+set build_dir     $::env(BUILD_DIR)
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set flow_dir      [file dirname [file normalize [info script]]]
+set project_dir   [file dirname $flow_dir]
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+set tech_lef    $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs   [lmap vt {L R SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set sram_names  {fakeram_256x64 fakeram7_256x34 fakeram7_64x256}
+set sram_lefs   [lmap name $sram_names { string cat $platform_dir/lef/$name.lef }]
+
+set lib_dir     $platform_dir/lib/NLDM
+set slow_libs   [list $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+foreach vt {LVT RVT SLVT} {
+  lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+                    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+                    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+}
+foreach name $sram_names {
+  lappend slow_libs $lib_dir/$name.lib
+}
+
+# Weak cells crowd the pins; DFFHQx4 has no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+
+set func_sdc    $project_dir/constraints/func.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set utilization     0.56
+set aspect_ratio    1.5
+set site_name       asap7sc7p5t
+
+# Macro rows: facing pairs across a pin channel, rows flush with the die edge
+set pair_channel    8.0
+set pair_gap_min    2.0
+set macro_halo      2.0
+
+# Every fourth track of the kit's grid, from track 0 at the die origin
+set reserved_layers {M6 M7}
+set reserved_every  4
+
+set tap_master      TAPCELL_ASAP7_75t_L
+set tap_distance    25
+
+# Pin-access padding, in sites
+set padding_sites        1
+set padding_signal_pins  5
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+set hit_layers      {M4 M6}
+set edge_hor_layer  M4
+set edge_ver_layer  M5
+set pin_track_step  2
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set signal_layers   M2-M7
+set clock_layers    M5-M6
+set leaf_layers     M2-M4
+# The global router does not count the reserved-track blockages (no derating
+# of M6 and M7 in its resource table), so their quarter is taken off here
+set adjustments     {M6 0.25 M7 0.25}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width      0.018
+set m5_width        0.120
+set m5_pitch        10.80
+set m6_width        0.160
+set m7_width        0.160
+set m67_pitch       10.24
+set mesh_width      1.600
+set mesh_pitch      21.60
+set mesh_rc         {M8 8.4e-3 M9 8.9e-3}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set core_chains     16
+set reg_chains      1
+set scan_swap       {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+                     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+                     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density   0.70
+set scan_en_fanout  24
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+set fast_libs   [list $lib_dir/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib]
+foreach vt {LVT RVT SLVT} {
+  lappend fast_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+                    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+                    $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+                    $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+}
+set rc_rules    $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set clock_port        clk_core
+set clock_rc_layer    M5
+set clock_max_skew    80
+set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+
+# Repair margins in ps, for the step from estimated to extracted wires
+set setup_margin      10
+set hold_margin       10
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+# Each threshold's rows take their own fillers
+set filler_cells    {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Shared steps
+# ------------------------------------------------------------------------------
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Slow corner for setup, fast corner for hold. The SRAM views are typical
+# only, and a second read of a library under the same name draws STA-1140,
+# so the fast corner reads a run-time copy under another name.
+proc read_corners {} {
+  define_corners ss ff
+  foreach lib $::slow_libs {
+    read_liberty -corner ss $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner ff $lib
+  }
+
+  file mkdir $::build_dir/libraries
+  foreach name $::sram_names {
+    set source [open $::lib_dir/$name.lib]
+    set text   [read $source]
+    close $source
+    if {![regsub "library\\s*\\(\\s*$name\\s*\\)" $text "library(${name}_ff)" text]} {
+      error "read_corners: no library $name in $::lib_dir/$name.lib"
+    }
+    set copy   $::build_dir/libraries/${name}_ff.lib
+    set target [open $copy w]
+    puts -nonewline $target $text
+    close $target
+    read_liberty -corner ff $copy
+  }
+}
+
+proc read_constraints {} {
+  # Test controls stay free so that shift paths are repaired too
+  set ::test_controls_free 1
+  read_sdc $::func_sdc
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# Scan flops, clock gates and cells of five or more signal pins
+proc padded_masters {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isCore]} continue
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signal_pins }
+      }
+      set scan_flop  [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
+      set clock_gate [expr {[$master findMTerm GCLK] ne "NULL"}]
+      if {$scan_flop || $clock_gate || $signal_pins >= $::padding_signal_pins} {
+        lappend masters [$master getName]
+      }
+    }
+  }
+  return $masters
+}
+
+proc apply_padding {} {
+  set masters [padded_masters]
+  set_placement_padding -masters $masters -left $::padding_sites -right $::padding_sites
+  puts "padding: [llength $masters] masters, $::padding_sites site each side"
+}
+
+proc save_stage {name} {
+  write_db  $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+# Nets of a clock from its port: leaf nets reach a register or macro clock
+# pin, trunk nets reach only buffers and clock gates
+proc clock_network {port} {
+  set block  [ord::get_db_block]
+  set todo   [list [list [[$block findBTerm $port] getNet] 0]]
+  set seen   [dict create]
+  set result [dict create trunk {} leaf {} free_leaf {} macro_pins {}]
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net gated
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master findMTerm GCLK] ne "NULL"} {
+        lappend todo [list [[$inst findITerm GCLK] getNet] 1]
+      } elseif {[$master isBlock]} {
+        dict lappend result macro_pins $iterm
+        incr sinks
+      } elseif {[$master isSequential]} {
+        incr sinks
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT"} {
+            lappend todo [list [$output getNet] $gated]
+          }
+        }
+      }
+    }
+
+    if {$sinks} {
+      dict lappend result leaf $net
+      if {!$gated} {
+        dict lappend result free_leaf $net
+      }
+    } else {
+      dict lappend result trunk $net
+    }
+  }
+  return $result
+}
+
+# Trunks of clk_core on M5 and M6, its leaf nets on M2 to M4
+proc restrict_clock_layers {} {
+  set network [clock_network $::clock_port]
+  set_net_routing -layers $::clock_layers [dict get $network trunk]
+  set_net_routing -layers $::leaf_layers  [dict get $network leaf]
+  puts [format "clock layers: %d trunk nets on %s, %d leaf nets on %s" \
+    [llength [dict get $network trunk]] $::clock_layers [llength [dict get $network leaf]] $::leaf_layers]
+}
+
+proc report_corners {} {
+  foreach corner {ss ff} {
+    report_checks -path_delay max -corner $corner -format end -group_path_count 3
+    report_checks -path_delay min -corner $corner -format end -group_path_count 3
+  }
+  report_tns -max
+  report_tns -min
+}
+
+# Worst slack in ps, the unit of the constraints
+proc worst_slack {side} {
+  expr {[sta::worst_slack_cmd $side] * 1e12}
+}
+
+# Markers of the router's own checker, counted from its report
+proc router_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} { incr count }
+    }
+    close $file
+  }
+  return $count
+}
+
