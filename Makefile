@@ -12,6 +12,7 @@ SETTINGS     = flow/settings.tcl
 SDC          = constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # A stage runs again only when the md5 sums of its inputs change:
 # $(call stage,name,inputs,command)
@@ -167,6 +168,58 @@ reports-bad: finish
 	$(call expect_failure,bad_utilization,python3 scripts/utilization.py --def $(BUILD)/floorplan.def --target 50)
 	$(call expect_failure,bad_skew,SKEW_LIMIT=10 SKEW_DEF=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final_ss.spef $(SKEW))
 	$(call expect_failure,bad_slvt,python3 scripts/vt_mix.py --def $(BUILD)/bad_slvt.def)
+
+# ------------------------------------------------------------------------------
+# Verification
+# ------------------------------------------------------------------------------
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_OUT    = build/signoff
+
+.PHONY: model model-selftest cases-check bench mutants coverage equiv early signoff ci
+
+# Murphi models of the block-fetch protocol and the ancestor-cache pipeline
+model:
+	model/murphi/run_models.sh
+
+model-selftest:
+	python3 model/dmm_model.py --self-test
+
+# The committed vectors are what the generator writes
+cases-check:
+	python3 model/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+equiv: place
+	$(EQUIVALENCE)
+	@tail -3 $(BUILD)/equiv/equiv.log
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
+
+signoff: finish reports
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+# Continuous integration: every step runs, and the summary counts them
+CI_STEPS = model-selftest cases-check bench mutants ci-flow check-floorplan-bad equiv early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -91,7 +91,8 @@ coordinates equal to 0x7FC00000.
 
 ``hit_ready`` is low during a core reset and the 256-cycle scrub after it,
 while ``CONTROL.enable`` is 0, while all 64 contexts are in use, and while the
-intake holds an attribute write that a context read has deferred.
+intake holds an attribute write that a context read has deferred. The block
+takes at most one hit every two cycles.
 
 4 Micro-triangle output
 =======================
@@ -128,7 +129,9 @@ master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
 until the edge at which ``reg_ack`` is high. ``reg_ack`` is high for exactly
 one cycle, and ``reg_rdata`` is valid in that cycle (zero for a write). A
 ``reg_req`` that is high at the edge after the acknowledge starts the next
-access.
+access. The master drops an access that is waiting when rst_reg_n is
+asserted, and starts it again after the reset, because the port cannot tell
+whether the core performed it.
 
 6.2 Registers
 -------------
@@ -162,10 +165,11 @@ The two resets act as given in the following table.
 =============================== ============================================ ============================================
 Event                           Core side                                    Register port
 =============================== ============================================ ============================================
-rst_core_n asserted             Requests in flight dropped, settings and     ``reg_ack`` held low; a waiting access is
-                                counters to reset values, block and cache    performed once after the reset and
-                                tags invalid, ``hit_ready`` and              acknowledged then
-                                ``l1_rsp_ready`` low
+rst_core_n asserted             Requests in flight dropped, settings and     ``reg_ack`` held low from at most three
+                                counters to reset values, block and cache    clk_reg cycles after the assertion (the
+                                tags invalid, ``hit_ready`` and              synchronizer delay); a waiting access is
+                                ``l1_rsp_ready`` low                         performed once after the reset and
+                                                                             acknowledged then
 rst_core_n released             256-cycle tag scrub, then ``hit_ready`` and  As above until the reset copy in clk_reg
                                 ``l1_rsp_ready`` may rise                    is released
 rst_reg_n alone                 Settings and traffic unchanged               Port and crossing reset; no access is
@@ -190,8 +194,10 @@ A hit attached to a block before a flush       The hit completes on the data it 
 Two hits on one micro-triangle                 Identical vertices, each with its own tag.
 A 64-byte and a 128-byte request at one        Separate blocks, each fetched with its own size.
 address
-More misses than eight queue entries or free   The extra misses wait and are fetched in turn; resident hits
-slots                                          behind them are not held up.
+More misses than eight queue entries or free   The extra misses wait and are looked up again, oldest first;
+slots                                          a later miss waits behind them even when a slot is free. A
+                                               waiting miss whose block has become resident or is being
+                                               filled is not fetched again. Resident hits are not held up.
 A register write during a core reset           Held until the reset ends, then performed once and
                                                acknowledged.
 A register access in the first cycle after a   Performed normally.

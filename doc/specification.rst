@@ -31,106 +31,20 @@ dispatch, leaves the block at most 18 cycles after it was accepted.
 2 Interfaces
 ============
 
-Every interface is valid/ready on clk_core except the register port, which is
-a request/acknowledge port on clk_reg. A transfer takes place at a rising edge
-of its clock at which both valid and ready are high. Valid never depends
-combinationally on ready. The ports are listed in the following table.
+The block has four valid/ready interfaces on clk_core and a request/
+acknowledge register port on clk_reg, as in the following table. Their ports,
+fields, registers and ordering rules are given in the Temuco-DMM interface
+description, which is the reference for verification.
 
-============================== ====== ======= ============================================
-Port                           Dir    Edge    Function
-============================== ====== ======= ============================================
-``hit_valid``                  in     west    Hit request valid
-``hit_ready``                  out    west    Hit request ready
-``hit_data[543:0]``            in     west    Hit request, section 2.1
-``tri_valid``                  out    east    Micro-triangle valid
-``tri_ready``                  in     east    Micro-triangle ready
-``tri_data[303:0]``            out    east    Micro-triangle, section 2.2
-``l1_req_valid``               out    north   L1 read request valid
-``l1_req_ready``               in     north   L1 read request ready
-``l1_req_data[63:0]``          out    north   L1 read request, section 2.3
-``l1_rsp_valid``               in     north   L1 response beat valid
-``l1_rsp_ready``               out    north   L1 response beat ready
-``l1_rsp_data[255:0]``         in     north   L1 response beat
-``reg_req``                    in     south   Register access request (clk_reg)
-``reg_write``                  in     south   1 for a write
-``reg_addr[15:0]``             in     south   Byte address
-``reg_wdata[31:0]``            in     south   Write data
-``reg_ack``                    out    south   Access acknowledge, one clk_reg cycle
-``reg_rdata[31:0]``            out    south   Read data, valid with ``reg_ack``
-``clk_core``                   in     south   Core clock, 943 ps
-``clk_reg``                    in     south   Register clock, 4 ns, asynchronous
-``rst_core_n``                 in     south   Core reset, asserted low, asynchronous
-``rst_reg_n``                  in     south   Register reset, asserted low, asynchronous
-``scan_en``                    in     south   Scan shift enable
-``test_mode``                  in     south   Test mode, bypasses the reset synchronizers
-``scan_in[16:0]``              in     south   Scan chain inputs
-``scan_out[16:0]``             out    south   Scan chain outputs
-============================== ====== ======= ============================================
-
-2.1 Hit request
----------------
-
-The hit request carries the fields below. Bit 0 of a vector is its least
-significant bit. Each vector of three components holds x in its lowest bits,
-then y, then z.
-
-=========== ============================================================
-Bits        Field
-=========== ============================================================
-15:0        Hit tag, returned with the output
-25:16       Micro-triangle index in curve order (section 4)
-27:26       Format: 1 is 64 triangles in 64 bytes, 2 is 256 in 128
-            bytes, 3 is 1,024 in 128 bytes, 0 is reserved
-69:28       Block address, byte address bits 47:6
-79:70       Reserved, zero
-175:80      Base position P0 (x, y, z), FP32
-271:176     Base position P1, FP32
-367:272     Base position P2, FP32
-415:368     Displacement direction D0 (x, y, z), FP16
-463:416     Displacement direction D1, FP16
-511:464     Displacement direction D2, FP16
-527:512     Displacement bias, FP16
-543:528     Displacement scale, FP16
-=========== ============================================================
-
-A request is malformed when its format is 0, when bits 79:70 are not zero,
-when index bits above the format's range are not zero (bits 9:6 for format 1,
-bits 9:8 for format 2), or when a 128-byte format has block address bit 0 set.
-A malformed request is accepted, fetches nothing, sets ``ERROR.malformed`` and
-returns an output with its tag and all nine coordinates equal to 0x7FC00000.
-
-2.2 Micro-triangle output
--------------------------
-
-``tri_data`` holds the tag in bits 15:0 and the three micro-vertices in bits
-111:16, 207:112 and 303:208, each x, y, z in FP32 from the low bits up. The
-vertices come in the corner order of the micro-triangle that section 4
-defines, which keeps the base triangle's winding. Outputs of different hits
-may leave in any order.
-
-2.3 L1 port
------------
-
-A read request holds the block address in bits 41:0 and the size in bit 42
-(0 for 64 bytes, 1 for 128 bytes). Bits 63:43 are zero. The L1 answers the
-requests in order, with two beats for 64 bytes and four for 128, beat k
-holding bytes 32k to 32k+31 with byte 32k in bits 7:0. The block keeps at most
-eight requests outstanding. ``l1_rsp_ready`` is low while the block buffer
-write port is taken.
-
-rst_core_n also resets the L1's pending responses to this block, since the L1
-and traversal share that reset in the RT core. A beat that arrives with no
-request outstanding is dropped and sets ``ERROR.stray_beat``.
-
-2.4 Register port
------------------
-
-An access starts when ``reg_req`` is high at a rising edge of clk_reg. The
-master holds ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable
-until the edge at which ``reg_ack`` is high. ``reg_ack`` is high for exactly
-one cycle, and ``reg_rdata`` is valid in that cycle (zero for a write). The
-master may start the next access in the cycle after the acknowledge. The
-registers are listed in section 9.
+=============================== ======= ======================= =========
+Interface                       Edge    Data                    Budget
+=============================== ======= ======================= =========
+Hit request (traversal)         west    544 bits                420 ps
+Micro-triangle output           east    304 bits                380 ps
+L1 read request and response    north   64 and 256 bits         500 ps
+Register port (clk_reg)         south   16-bit address, 32 bits 1.6 ns
+Clocks, resets, scan            south
+=============================== ======= ======================= =========
 
 3 Block formats
 ===============
@@ -302,60 +216,76 @@ displacement.
 
 The block contains the units in the following table, one module each.
 
-============================ ===================== ==============================================
-Unit                         Module                Function
-============================ ===================== ==============================================
-Request intake, path decode  ``dmm_intake``        Skid buffer, context allocation (64), attribute
-                                                   write, malformed check
-Block fetch                  ``dmm_block_fetch``   32 block tags, pins, epochs, miss queue, L1
-                                                   port, buffer fill, parking and wake-up
-Ancestor cache               ``dmm_ancestor_cache`` Probe, fill port, scrub
-Dispatch                     ``dmm_dispatch``      Ready queue, lane choice, context read
-Decode lane                  ``dmm_decode_lane``   Block copy, correction extraction, level step
-Interpolator                 ``dmm_interpolator``  Floating-point interpolation, section 6
-Output stage                 ``dmm_output``        Round robin, output register and skid
-Registers                    ``dmm_regs``          Register file on clk_core
-Register crossing            ``dmm_reg_cdc``       Register port and handshake crossing
-Wrappers                     ``sram_256x64``,      Kit macros and cells
-                             ``sram_256x34``,
-                             ``sram_64x256``,
-                             ``clock_gate``,
-                             ``sync_2ff``,
-                             ``reset_sync``
-============================ ===================== ==============================================
+============================ ==================================== ==================================================
+Unit                         Module                               Function
+============================ ==================================== ==================================================
+Request intake, path decode  ``dmm_intake``                       Intake register, context allocation (64),
+                                                                  attribute write, malformed check, block-tag
+                                                                  compare
+Block fetch                  ``dmm_block_fetch``                  32 block tags, pins, epochs, miss queue, L1 port,
+                                                                  buffer fill, parking and wake-up, 64-entry retry
+                                                                  queue
+Ancestor cache               ``dmm_ancestor_cache``               Probe, shared fill port with tag reread, scrub
+Dispatch                     ``dmm_dispatch``                     Ready queue, lane choice, correction offsets
+Decode lane                  ``dmm_decode_lane``                  Block copy, context read, correction extraction,
+                                                                  level step
+Path decode                  ``dmm_path_origin``,                 Lattice positions and correction bit offsets of a
+                             ``dmm_path_row_base``,               path
+                             ``dmm_path_offsets``
+Interpolator                 ``dmm_interpolator``, ``dmm_fp_*``   Floating-point interpolation, section 6
+Output stage                 ``dmm_output``                       Round robin, output register and skid
+Registers                    ``dmm_regs``                         Register file on clk_core
+Register crossing            ``dmm_reg_cdc``                      Register port, handshake crossing, reset copies
+Wrappers                     ``sram_256x64``, ``sram_256x34``,    Kit macros and cells
+                             ``sram_64x256``, ``clock_gate``,
+                             ``sync_2ff``, ``reset_sync``
+============================ ==================================== ==================================================
 
 7.2 Unloaded pipeline
 ---------------------
 
 A resident hit whose parent sub-triangle hits in the ancestor cache and which
-finds a lane free follows the schedule below. Cycle 0 is the clock edge that
-accepts the hit.
+finds the lane free follows the schedule below. Cycle 0 is the clock edge that
+accepts the hit, and cycle n the n-th edge after it. The latency of a hit is
+the number of the edge that raises ``tri_valid`` for it. It is at most 18.
 
 ======= ==============================================================
 Cycle   Step
 ======= ==============================================================
 0       Hit accepted into the intake register
-1       Malformed check, context allocated, attributes written
-2       Block tag lookup gives the slot, pin count incremented
-3       Cache probe: tag and data read, four-way compare, way select
-4       Dispatch to a lane, context read issued
-5 to 6  Missing block words read into the lane, two a cycle
-7       Level step
-8 to 15 Interpolator
-16      Output register, ``tri_valid`` high
+1       Malformed check, context allocated, attributes written, block
+        tags compared
+2       Block tag hit resolved from the registered compare, slot
+        chosen, pin count incremented
+3       Cache probe issued, correction offsets computed
+4       Dispatch to the lane
+5       Context read issued, probe result registered, block words read
+        or extracted
+6       Level step
+7       Interpolator accept
+8 to 14 Interpolator
+15      Output register, ``tri_valid`` high
 ======= ==============================================================
 
-A context read wins the context macros over an intake write. The intake then
-holds its write and lowers ``hit_ready`` while it holds one.
+The lane reads the block words that its step needs in rounds of two, one
+from each block-buffer macro. Words already in the lane's copy cost nothing,
+and each further round adds one cycle, so a hit whose three corrections and
+shifts lie in the worst places leaves at cycle 18. The intake takes at most
+one hit every two cycles. A context read wins the context macros over an
+intake write, and the intake then holds its write and lowers ``hit_ready``.
 
 7.3 Interpolator interface
 --------------------------
 
-The interpolator accepts one micro-triangle every four cycles at most. All its
-inputs stay stable in the accept cycle and the two cycles after it, in which
-the three vertices enter its pipeline one a cycle. ``out_valid`` rises at
-most seven cycles after the accept cycle when the output is not stalled. A
-low ``out_ready`` stalls its whole pipeline.
+The interpolator takes one micro-vertex a cycle, its three coordinates in
+parallel, and accepts one micro-triangle every four cycles at most. Its
+inputs come straight from registers of the lane and stay stable in the
+accept cycle and the two cycles after it, in which the three vertices enter
+its pipeline. ``out_valid`` rises at most eight cycles after the accept cycle
+when the output is not stalled. The pipeline stalls only when a finished
+third vertex finds the output register full, and ``in_ready`` is low while
+``out_valid`` is high and a third vertex is within reach of the last stage,
+so a stall never falls on a cycle in which a vertex enters.
 
 8 Memories
 ==========
@@ -381,30 +311,12 @@ Request context      2         fakeram7_64x256  33.25 x 46.8      Context n at a
 9 Registers
 ===========
 
-The registers are listed below. Addresses are byte addresses of 32-bit
-registers. Other addresses read zero and ignore writes. Every setting is held
-on clk_core. A read fetches the core's value through the crossing.
-
-======= ========== ====== =========================================================
-Address Name       Access Fields
-======= ========== ====== =========================================================
-0x0000  ID         RO     31:16 0x444D, 15:8 version 1, 7:0 ``NUM_LANES``
-0x0004  CONTROL    RW     0 enable (reset 1), 1 flush (write 1, reads 0)
-0x0008  STATUS     RO     0 busy, 1 scrub active, 14:8 contexts in use
-0x000C  ERROR      W1C    0 stray_beat, 1 malformed
-0x0010  HITS       RO     Hits accepted
-0x0014  TRIANGLES  RO     Micro-triangles sent
-0x0018  MISSES     RO     Block misses (L1 requests sent)
-0x001C  PROBE_HITS RO     Ancestor-cache probe hits
-0x0020  PROBE_MISS RO     Ancestor-cache probe misses
-======= ========== ====== =========================================================
-
-With ``CONTROL.enable`` low, ``hit_ready`` stays low and requests in flight
-complete. A write of 1 to ``CONTROL.flush`` stops every block tag from
-matching, pinned and filling slots included, which then serve only the
-requests already attached to them, and starts a scrub of the ancestor cache.
-The write is acknowledged once no tag can match and probes miss. Event
-counters wrap and are cleared by a core reset.
+The register map is given in the Temuco-DMM interface description, section
+6. Every setting is held on clk_core, and the clk_reg side holds no copy: a
+read fetches the core's value through the crossing. A flush stops every block
+tag from matching, pinned and filling slots included, which then serve only
+the requests already attached to them, and starts a scrub of the ancestor
+cache. The flush write is acknowledged once no tag can match and probes miss.
 
 10 Clocks, resets and test
 ==========================
@@ -445,3 +357,65 @@ full, with 16 chains on clk_core and one on clk_reg, balanced by count and
 stitched by placement. The reset synchronizers' flip-flops have an
 asynchronous clear and stay out of the chains, and no chain ends on a
 synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
+
+11 Protocol rules from the model checks
+=======================================
+
+The block-fetch protocol and the ancestor-cache pipeline were model-checked
+in Murphi (``make model``) before their RTL was written. The models fixed the
+rules below, which the RTL follows.
+
+11.1 Block fetch
+----------------
+
+- A tag written by an allocation is seen by the next lookup, so a block never
+  occupies two slots.
+- A parked retry takes the lookup ahead of a new request whenever it can go
+  on. A new miss never takes a slot while an older retry is parked, and a
+  retry that parks again keeps its place.
+- Replacement may take any valid unpinned slot, not only an invalid one;
+  otherwise the lookup deadlocks with all slots valid.
+- A flush clears the match of every slot. A pinned or filling slot serves the
+  requests already attached and is freed when its last pin drops. It never
+  matches again, also when its fill completes after the flush, and its
+  miss-queue entry stays so that the L1's answers still line up.
+- The flush acknowledge promises only that no old tag can match and that the
+  scrub has started. A request attached to a flushed slot can still fill the
+  ancestor cache after the scrub, under its old slot and epoch. Such an entry
+  is never hit, because the slot takes a new epoch before a new request uses
+  it.
+- On an epoch wrap the ancestor scrub starts and every lane copy of that
+  slot is invalidated at the allocation, before the new block can be used.
+  Lane copies of other slots keep their words.
+- A core reset sets every epoch to 0, so the scrub after reset and the
+  invalidation of the lane copies at reset are both required.
+- Beats are counted against the head entry's own size. The slot becomes
+  valid on its last beat, and every waiting request is woken in that cycle.
+
+11.2 Ancestor cache
+-------------------
+
+- A fill rereads both tag words itself and writes both back in the next
+  cycle. The replacement pointer lives in word 0, so both words are written
+  on every accepted fill.
+- A fill whose key is already present writes nothing and leaves the pointer.
+- A probe never waits for a pending fill, or the pipeline can lock. A probe
+  waits at most one cycle, in the write cycle after a fill reread.
+- A scrub start drops every fill waiting in a lane register and the fill in
+  its write cycle, and fills made during the scrub are dropped. A probe
+  compare in a scrub cycle misses.
+- A fill carries the epoch read at the block lookup, not the slot's epoch at
+  its write.
+- Each lane has one fill register. A new fill is dropped while it is full, so
+  a lane never stalls for the fill port.
+
+11.3 What the models leave out
+------------------------------
+
+The block-fetch model has two slots, a two-entry miss queue, three contexts
+and one lane, with lookup and decode as single steps; flush and lane copies
+are checked in separate runs, since together they did not finish in five
+minutes. The ancestor-cache model has two sets, of which one is used, one key
+for each slot and epoch, and only one slot is refilled. Both use a 2-bit
+epoch. The RTL's epoch is 12 bits and is not a parameter, so no bench run
+reaches a wrap (about 131,000 misses); the models stand in for that case.

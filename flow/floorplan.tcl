@@ -122,10 +122,12 @@ proc place_row {pairs y_of} {
   }
 }
 
-set south_y {{inst} { return 0.0 }}
+set south_y {{inst} {
+  expr {round($::macro_edge_margin / $::row_height) * $::row_height}
+}}
 set north_y {{inst} {
   set height [expr {[[$inst getMaster] getHeight] / double($::dbu)}]
-  expr {floor(($::core_height - $height) / $::row_height) * $::row_height}
+  expr {floor(($::core_height - $height - $::macro_edge_margin) / $::row_height) * $::row_height}
 }}
 
 # North: cache data, tags in the middle for the way select, cache data
@@ -138,7 +140,7 @@ set south_top    0.0
 set north_bottom $core_height
 foreach inst [concat $tag_macros $buffer_macros $data_macros $context_macros] {
   set box [$inst getBBox]
-  if {[$box yMin] == 0} {
+  if {[$box yMin] < $core_height * $dbu / 2} {
     set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
   } else {
     set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]

@@ -187,9 +187,12 @@ if {[file size $build_dir/place_check_setup.txt] > 0} {
   error "place: check_setup reports problems, see place_check_setup.txt"
 }
 
-# An input without a delay must be bounded by a path delay
+# An input that drives something must reach a timed path. Inputs that the
+# logic never reads (unused write-data bits) drive nothing and are skipped.
 foreach port [all_inputs] {
   if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+  set net [[$block findBTerm [get_name $port]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
   set bounded [llength [find_timing_paths -from $port -unconstrained]]
   if {!$bounded} {
     error "place: input [get_name $port] reaches no timed path"
@@ -203,6 +206,10 @@ foreach port [all_inputs] {
 set_max_fanout $scan_en_fanout [current_design]
 repair_design
 
+# Setup repair before the tree, with the clock ideal: the floating-point
+# stages sit close to the period and resizing recovers most of it
+repair_timing -setup -setup_margin $place_setup_margin
+
 detailed_placement
 check_placement -verbose
 
@@ -212,3 +219,6 @@ report_tns
 puts "scan_en fan-out: [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
 
 save_stage place
+
+# Netlist for the equivalence check against the RTL
+write_verilog $build_dir/place.v

@@ -40,10 +40,13 @@ set utilization     0.56
 set aspect_ratio    1.5
 set site_name       asap7sc7p5t
 
-# Macro rows: facing pairs across a pin channel, rows flush with the die edge
-set pair_channel    8.0
-set pair_gap_min    2.0
-set macro_halo      2.0
+# Macro rows: facing pairs across a pin channel. The rows stand 20 rows in from
+# the north and south edges: flush with the edge, the edge pins had no room to
+# escape and the router left about 100 faults there (runs, record 03)
+set pair_channel      8.0
+set pair_gap_min      2.0
+set macro_halo        2.0
+set macro_edge_margin 5.4
 
 # Every fourth track of the kit's grid, from track 0 at the die origin
 set reserved_layers {M6 M7}
@@ -59,7 +62,8 @@ set padding_signal_pins  5
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
-set hit_layers      {M4 M6}
+# Hit pins on M4 only: M6 edge pins drew pin-access faults (runs, record 03)
+set hit_layers      {M4}
 set edge_hor_layer  M4
 set edge_ver_layer  M5
 set pin_track_step  2
@@ -102,6 +106,8 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # ------------------------------------------------------------------------------
 set place_density   0.70
 set scan_en_fanout  24
+# Margin for the clock tree and routing, which the placed estimate leaves out
+set place_setup_margin 20
 
 # ------------------------------------------------------------------------------
 # Corners

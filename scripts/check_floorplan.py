@@ -225,8 +225,8 @@ def main():
     checks.expect(listed > 0 and unpadded == 0, "padding", f"{unpadded} of {listed} listed cells without a free site each side")
 
     # Pins by edge
-    north_bottom = min((box[1] for box in boxes.values() if box[1] > 0), default=height)
-    south_top = max((box[3] for box in boxes.values() if box[1] == 0), default=0)
+    north_bottom = min((box[1] for box in boxes.values() if box[1] > height / 2), default=height)
+    south_top = max((box[3] for box in boxes.values() if box[1] < height / 2), default=0)
     reserved_every = int(settings["reserved_every"])
     wrong = []
     for name, (layer, place) in placed["pins"].items():
