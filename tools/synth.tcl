@@ -58,7 +58,9 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
-synthesize -effort medium
+# The clock is near the reach of the floating-point stages: build for speed
+# so that no stage is relaxed to the reach of the worst one
+synthesize -effort medium -goal speed
 
 # ------------------------------------------------------------------------------
 # Results
