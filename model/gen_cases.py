@@ -27,6 +27,8 @@ LISTS = [
     "storm_prime", "storm_misses", "storm_parent", "storm_pinned", "storm_more",
     "flush_warm", "flush_pinned_old", "flush_filling_old", "flush_other", "flush_new", "flush_after",
     "race",
+    "set_fill", "set_probe",
+    "fair_prime", "fair_hit", "fair_malformed",
 ]
 
 # File group of each list
@@ -36,10 +38,10 @@ GROUPS = {
     "mixed": ["mixed"],
     "reset": [name for name in LISTS if name.startswith("reset") or name.startswith("register_reset")],
     "registers": ["register_hits", "register_probe"],
-    "malformed": ["malformed", "size_fill", "size_format1", "size_format3"],
+    "malformed": ["malformed", "size_fill", "size_format1", "size_format3", "fair_prime", "fair_hit", "fair_malformed"],
     "storm": [name for name in LISTS if name.startswith("storm")],
     "flush": [name for name in LISTS if name.startswith("flush")],
-    "race": ["race"],
+    "race": ["race", "set_fill", "set_probe"],
 }
 
 GENERATION_ANY = 1
@@ -354,6 +356,40 @@ def build(generator):
                 parent = (grandparent << 2) | k
                 race.append(hit(block, (parent << 2) | ((first_children[parent] + 1 + generator.randrange(3)) & 3)))
     lists["race"] = race
+
+    # Four parents in one ancestor-cache set, right after a core reset. The
+    # set index is not in the specification; parent k is S xor 8k, which
+    # shares one set when the index is the sub-triangle xor eight times the
+    # slot and the blocks take slots 0 to 3. Four keys fit any 4-way set.
+    set_blocks = [make_block(generator, image, "C%d" % k, 3) for k in range(4)]
+    set_common = generator.randrange(256)
+    set_first = []
+    set_probe = []
+    for k, block in enumerate(set_blocks):
+        parent = set_common ^ (k << 3)
+        child = generator.randrange(4)
+        set_first.append(hit(block, (parent << 2) | child))
+        set_probe.append(hit(block, (parent << 2) | ((child + 1 + generator.randrange(3)) & 3)))
+    lists["set_fill"] = set_first
+    lists["set_probe"] = set_probe
+
+    # One resident parent hit ahead of a stream of malformed requests
+    fair_block = make_block(generator, image, "R0", 3)
+    fair_first = random_hit(generator, fair_block)
+    lists["fair_prime"] = [fair_first]
+    lists["fair_hit"] = [hit(fair_block, sibling(fair_first.index, (fair_first.index + 1) & 3))]
+    fair_malformed = []
+    for k in range(48):
+        if k % 3 == 0:
+            fair_malformed.append(Case(None, generator.randrange(1024), fair_block.attributes,
+                                       raw=(0, image.free_address(1), 0)))
+        elif k % 3 == 1:
+            fair_malformed.append(Case(None, generator.randrange(64), fair_block.attributes,
+                                       raw=(1, image.free_address(1), 1 << generator.randrange(10))))
+        else:
+            fair_malformed.append(Case(None, generator.randrange(256), fair_block.attributes,
+                                       raw=(2, image.free_address(2) | 1, 0)))
+    lists["fair_malformed"] = fair_malformed
 
     return image, lists
 

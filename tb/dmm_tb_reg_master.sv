@@ -17,6 +17,7 @@ module dmm_tb_reg_master (
 );
 
     int   ack_count;
+    real  ack_time;
     int   error_count;
     int   restart_count;
     int   core_reset_edges;
@@ -30,6 +31,7 @@ module dmm_tb_reg_master (
         reg_addr = '0;
         reg_wdata = '0;
         ack_count = 0;
+        ack_time = 0.0;
         error_count = 0;
         restart_count = 0;
         core_reset_edges = 0;
@@ -102,6 +104,7 @@ module dmm_tb_reg_master (
         // The first edge of the first reset sees the power-up state
         if (reg_ack && (started || register_reset_edges > 0)) begin
             ack_count++;
+            ack_time = $realtime;
             if (!reg_req)
                 report_error("reg_ack without a request");
             if (ack_previous)

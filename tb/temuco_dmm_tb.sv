@@ -44,7 +44,12 @@ module temuco_dmm_tb;
     localparam int LIST_FLUSH_NEW              = 31;
     localparam int LIST_FLUSH_AFTER            = 32;
     localparam int LIST_RACE                   = 33;
-    localparam int LIST_COUNT                  = 34;
+    localparam int LIST_SET_FILL               = 34;
+    localparam int LIST_SET_PROBE              = 35;
+    localparam int LIST_FAIR_PRIME             = 36;
+    localparam int LIST_FAIR_HIT               = 37;
+    localparam int LIST_FAIR_MALFORMED         = 38;
+    localparam int LIST_COUNT                  = 39;
 
     // Register addresses
     localparam logic [15:0] REG_ID         = 16'h0000;
@@ -64,9 +69,15 @@ module temuco_dmm_tb;
     localparam logic [3:0] GENERATION_OLD = 4'd2;
     localparam logic [3:0] GENERATION_NEW = 4'd3;
 
-    localparam int LATENCY_BOUND  = 18;
-    localparam int SCRUB_CYCLES   = 256;
-    localparam int WATCHDOG_NS    = 600_000;
+    localparam int  LATENCY_BOUND  = 18;
+    localparam int  SCRUB_CYCLES   = 256;
+    localparam int  WATCHDOG_NS    = 600_000;
+    localparam int  ACK_ALLOWANCE  = 3;
+    localparam int  FAIR_PERIOD    = 3;
+    localparam int  SWEEP_STEPS    = 60;
+    localparam real SWEEP_FIRST_NS = 0.1;
+    localparam real SWEEP_STEP_NS  = 0.4;
+    localparam real REG_PERIOD_NS  = 4.0;
 
     logic [31:0]  list_table [64];
     logic [543:0] hits [65536];
@@ -262,13 +273,18 @@ module temuco_dmm_tb;
     // -------------------------------------------------------------------------
 
     int   tri_ready_percent;
+    int   tri_ready_period;
     bit   tri_hold;
     logic tri_ready_register;
 
     assign tri_ready = tri_ready_register && rst_core_n;
 
+    // A period above zero gives tri_ready one cycle in that many
     always @(posedge clk_core)
-        tri_ready_register <= !tri_hold && (int'($urandom_range(99)) < tri_ready_percent);
+        if (tri_ready_period > 0)
+            tri_ready_register <= !tri_hold && (u_board.cycle % tri_ready_period == 0);
+        else
+            tri_ready_register <= !tri_hold && (int'($urandom_range(99)) < tri_ready_percent);
 
     // -------------------------------------------------------------------------
     // Reset rules on the ports
@@ -656,6 +672,8 @@ module temuco_dmm_tb;
         int ack_before;
         int outputs_before;
         int first_tag;
+        int done_before;
+        int held_across;
 
         l1_settings(10, 80, 80, 20);
         traffic_settings(10, 85);
@@ -740,6 +758,68 @@ module temuco_dmm_tb;
         send_list(LIST_RESET_AFTER);
         wait_drained(20000);
         check_counters();
+        u_reg.expect_read(REG_CONTROL, 32'h0000_0001);
+
+        // Core reset at each point of a register write. An acknowledge before
+        // the release means the write was done before the reset, which then
+        // restores CONTROL; one after it means the write was done after it.
+        // The reset never falls on a clk_reg edge, whose cycle count would
+        // then depend on the order of events.
+        done_before = 0;
+        held_across = 0;
+        for (int step = 0; step < SWEEP_STEPS; step++) begin
+            int          waited;
+            real         reset_time;
+            real         release_time;
+            real         ack_time;
+            logic [31:0] control;
+
+            @(negedge clk_reg);
+            ack_before = u_reg.ack_count;
+            background_write(REG_CONTROL, 32'h0000_0000);
+            #(SWEEP_FIRST_NS + SWEEP_STEP_NS * step);
+            rst_core_n = 1'b0;
+            reset_time = $realtime;
+            wait_cycles(40);
+            #(core_period_ns * 0.3);
+            rst_core_n = 1'b1;
+            release_time = $realtime;
+
+            // Acknowledge, once
+            waited = 0;
+            while (background_busy && waited < 2000) begin
+                @(posedge clk_core);
+                waited++;
+            end
+            if (background_busy) begin
+                fail($sformatf("register write with a core reset %0.1f ns after its request never acknowledged",
+                               SWEEP_FIRST_NS + SWEEP_STEP_NS * step));
+                return;
+            end
+            if (u_reg.ack_count != ack_before + 1)
+                fail($sformatf("register write with a core reset %0.1f ns after its request acknowledged %0d times",
+                               SWEEP_FIRST_NS + SWEEP_STEP_NS * step, u_reg.ack_count - ack_before));
+            ack_time = u_reg.ack_time;
+
+            // Done before or after the reset
+            u_reg.read(REG_CONTROL, control);
+            if (ack_time < release_time) begin
+                done_before++;
+                if (ack_time > reset_time + ACK_ALLOWANCE * REG_PERIOD_NS)
+                    fail($sformatf("register write acknowledged %0.1f ns into the core reset", ack_time - reset_time));
+                if (control != 32'h0000_0001)
+                    fail($sformatf("CONTROL %08h after a core reset that followed the write's acknowledge", control));
+            end
+            else begin
+                held_across++;
+                if (control != 32'h0000_0000)
+                    fail($sformatf("CONTROL %08h after a write held across a core reset %0.1f ns after its request",
+                                   control, SWEEP_FIRST_NS + SWEEP_STEP_NS * step));
+            end
+        end
+        $display("core reset during a register write: %0d writes done before it, %0d held across it",
+                 done_before, held_across);
+        u_reg.write(REG_CONTROL, 32'h0000_0001);
         u_reg.expect_read(REG_CONTROL, 32'h0000_0001);
     endtask
 
@@ -914,6 +994,9 @@ module temuco_dmm_tb;
 
     task automatic run_malformed();
         int since;
+        int latency;
+        int fair_tag;
+        int overtaken;
         logic [41:0] address;
 
         l1_settings(10, 30, 90, 10);
@@ -951,6 +1034,29 @@ module temuco_dmm_tb;
         if (requests_for(address, 1'b0, since) != 1 || requests_for(address, 1'b1, since) != 1)
             fail($sformatf("block %h fetched %0d times with 64 bytes and %0d times with 128 bytes, expected once each",
                            address, requests_for(address, 1'b0, since), requests_for(address, 1'b1, since)));
+        check_counters();
+
+        // Round robin between the lane and malformed requests. Once its lane
+        // has the result, the parent hit waits at most for the two outputs
+        // held and one malformed transfer, each one output period long.
+        isolated_hit(list_tag(LIST_FAIR_PRIME, 0), latency);
+        traffic_settings(0, 100);
+        tri_ready_period = FAIR_PERIOD;
+        fair_tag = list_base(LIST_FAIR_HIT);
+        send(fair_tag);
+        send_list(LIST_FAIR_MALFORMED);
+        wait_drained(5000);
+        tri_ready_period = 0;
+        latency = u_board.done_cycle[fair_tag] - u_board.accept_cycle[fair_tag];
+        overtaken = 0;
+        for (int position = 0; position < list_count(LIST_FAIR_MALFORMED); position++)
+            if (u_board.done_cycle[list_tag(LIST_FAIR_MALFORMED, position)] < u_board.done_cycle[fair_tag])
+                overtaken++;
+        $display("parent hit among %0d malformed requests, output one cycle in %0d: taken %0d cycles after accept, %0d malformed before it",
+                 list_count(LIST_FAIR_MALFORMED), FAIR_PERIOD, latency, overtaken);
+        if (latency > LATENCY_BOUND + 4 * FAIR_PERIOD)
+            fail($sformatf("parent hit tag %04h taken %0d cycles after accept behind malformed requests, bound %0d",
+                           fair_tag, latency, LATENCY_BOUND + 4 * FAIR_PERIOD));
         check_counters();
     endtask
 
@@ -1075,16 +1181,38 @@ module temuco_dmm_tb;
     task automatic run_cache_race();
         logic [31:0] probe_hits;
         logic [31:0] probe_misses;
+        int          latency;
+        int          parents;
 
         l1_settings(20, 20, 100, 0);
         traffic_settings(0, 100);
         start();
+
+        // Four parents after the reset, then their siblings. The cache is
+        // empty after the scrub and has four ways, so four keys all stay.
+        parents = list_count(LIST_SET_FILL);
+        for (int position = 0; position < parents; position++)
+            isolated_hit(list_tag(LIST_SET_FILL, position), latency);
+        u_reg.expect_read(REG_PROBE_HITS, 32'd0);
+        u_reg.expect_read(REG_PROBE_MISS, parents);
+        for (int position = 0; position < parents; position++)
+            isolated_hit(list_tag(LIST_SET_PROBE, position), latency);
+        u_reg.read(REG_PROBE_HITS, probe_hits);
+        u_reg.read(REG_PROBE_MISS, probe_misses);
+        $display("four parents probed again: %0d hits, %0d misses", probe_hits, probe_misses - parents);
+        if (probe_hits != parents || probe_misses != parents)
+            fail($sformatf("%0d parents filled after the reset probed again with %0d hits and %0d misses",
+                           parents, probe_hits, probe_misses - parents));
+
+        // Sibling parents back to back
         send_list(LIST_RACE);
         wait_drained(40000);
 
         // The second touch of each parent must find some entries
         u_reg.read(REG_PROBE_HITS, probe_hits);
         u_reg.read(REG_PROBE_MISS, probe_misses);
+        probe_hits = probe_hits - parents;
+        probe_misses = probe_misses - parents;
         $display("cache race probes: %0d hits, %0d misses", probe_hits, probe_misses);
         if (probe_hits == 0)
             fail("no ancestor-cache probe hit in the sibling run");
@@ -1143,6 +1271,7 @@ module temuco_dmm_tb;
         hit_valid_register = 1'b0;
         hit_data_register = '0;
         tri_ready_percent = 100;
+        tri_ready_period = 0;
         tri_hold = 1'b0;
         tri_ready_register = 1'b0;
         core_reset_edges = 0;
