@@ -17,5 +17,6 @@ EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
     --blackbox fakeram_256x64 --blackbox fakeram7_256x34 --blackbox fakeram7_64x256 \
     --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) rtl/models/*.sv > $(EQUIV_DIR)/ref.log 2>&1 && \
   python3 tools/drop_scan_outputs.py $(BUILD)/place.v $(EQUIV_DIR)/in/net.v && \
+  cp -r $(BUILD)/reports/stages $(EQUIV_DIR)/in/stages && \
   python3 tools/equiv_job.py $(EQUIV_DIR) $(TOP) $(EQUIV_LIBS) > $(EQUIV_DIR)/job.yaml && \
   cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(EQUIV_DIR)/equiv.log 2>&1

@@ -22,4 +22,5 @@ print("constants: {scan_en: 0, test_mode: 0}")
 # Both resets held for a few ticks, as at power-up
 print("reset: {rst_core_n: 0, rst_reg_n: 0}")
 print("reset_cycles: 4")
+print("hints: ['in/stages']")
 print("budget_wall_s: 1800")

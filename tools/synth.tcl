@@ -60,7 +60,8 @@ if {[llength $clock_gates]} {
 
 # The clock is near the reach of the floating-point stages: build for speed
 # so that no stage is relaxed to the reach of the worst one
-synthesize -effort medium -goal speed
+# The inner stages guide the equivalence check of the placed netlist
+synthesize -effort medium -goal speed -stages $report_dir/stages
 
 # ------------------------------------------------------------------------------
 # Results
