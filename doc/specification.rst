@@ -20,7 +20,7 @@ the intersection unit.
 The block is one flat level, top module ``temuco_dmm``, implemented on ASAP7
 with clk_core at 943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C). It holds
 ten SRAM macros. Its size is set by the number of decode lanes,
-``NUM_LANES``, each with its own interpolator. Section 12 gives the lane count
+``NUM_LANES``, each with its own interpolator. Section 13 gives the lane count
 chosen from the first synthesis.
 
 The block sustains one micro-triangle every 3 cycles with two or three lanes
@@ -419,3 +419,150 @@ minutes. The ancestor-cache model has two sets, of which one is used, one key
 for each slot and epoch, and only one slot is refilled. Both use a 2-bit
 epoch. The RTL's epoch is 12 bits and is not a parameter, so no bench run
 reaches a wrap (about 131,000 misses); the models stand in for that case.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The outline is a rectangle 1.5 times as tall as wide, with the core equal to
+the die and its origin at the kit's track origin. Utilization is the
+synthesized standard-cell area without padding, plus the macro area, over the
+core area, and starts at 56%. The floorplan stage computes the outline from
+the netlist and prints it. With the netlist of run 02 D (12,062 um2 of cells
+and 7,421 um2 of macros) the core is 152.28 um wide and 228.42 um tall, at
+56.01%.
+
+12.2 Macros and pins
+--------------------
+
+The fakeram pins all lie on one side edge on M4, so the macros stand in pairs
+that face an 8 um channel, the west macro of each pair mirrored (MY) and the
+east one in R0. The rows stand 20 placement rows (5.4 um) in from the north
+and south edges, which leaves the edge pins room to reach the logic.
+
+- North row: ancestor-cache data ways 0 and 1, the tag pair in the middle,
+  then data ways 2 and 3, under the L1 pins, so that the probe's four-way
+  compare sits between the tag and data macros.
+- South row: the request-context pair under the intake on the west, the
+  block-buffer pair east of it, beside the lane.
+
+The logic fills the band between the rows, from the hit pins on the west
+edge (on M4, between the rows, off the reserved tracks) to the output pins on
+the east edge. The L1 pins lie on the north edge and the register port, clocks,
+resets and scan on the south edge.
+
+12.3 Manufacturability rules
+----------------------------
+
+The rules below are built by script from the installed kit and only tighten
+it.
+
+- Every fourth M6 and M7 track, counting from the kit's track 0 at the die
+  origin, is covered by a routing blockage. No pin, strap or via landing of
+  the block lies on one.
+- clk_core trunk nets, from the port through the buffers above the clock
+  gates, route on M5 and M6 only; leaf nets route on M2 to M4.
+- One site of padding is kept on each side of every scan flip-flop, clock
+  gate and cell with five or more signal pins, found by query of the
+  libraries.
+
+The conformance report (``make check-conformance``) counts, on the routed
+database, trunk wirelength off M5 and M6 beyond 0.5 um of pin access, listed
+cells without their padding, and block shapes on reserved tracks. Each count
+must be zero.
+
+12.4 Power grid
+---------------
+
+The grid has M1 and M2 rails, M5 straps at a 10.8 um pitch, M6 and M7 straps
+at a 10.24 um pitch placed off the reserved tracks, and a mesh of 1.6 um
+straps on M8 and M9 at a 21.6 um pitch, fed at the block's M9 pins. The
+macros join it through M5 straps over their M4 supply pins. The static drop
+is held to 3% per rail with 2.0 mW for each 256x64 and 64x256 macro and
+1.2 mW for each 256x34 macro, 16.8 mW of macros in all.
+
+12.5 Clock tree
+---------------
+
+The tree is built with trunk and leaf layers as above, a bounded skew, and
+the SRAM clock pins taken off before the tree and hung on the register tree
+after it. Flip-flops and clock buffers are LVT. The skew target at the
+registers is 80 ps at SS.
+
+13 Sizes and margins
+====================
+
+13.1 Lane count
+---------------
+
+The trial synthesis of run 01 gave about 70,000 cells for one lane, 125,600
+for two and 176,100 for three, because each interpolator takes about 42,000
+cells. One lane is nearest the planned 50,000 cells, so ``NUM_LANES`` is 1,
+and the throughput goal is one micro-triangle every 5 cycles. With the RTL
+changes of run 02 D the one-lane design synthesizes to 88,187 cells.
+
+13.2 Memory sizes
+-----------------
+
+The following table derives the macro sizes from the function.
+
+==================== ================================================================
+Memory               Derivation
+==================== ================================================================
+Block buffer         32 slots x 128 bytes = 4 KB = 2 x 256 words of 64 bits
+Ancestor-cache data  256 sets x 4 ways x (3 x 11 + 1) bits, one macro a way
+Ancestor-cache tags  256 sets x 4 ways x 32 bits = 2 x 256 words of 64 bits
+Request context      64 contexts x 492 bits used of 512 = 2 x 64 words of 256 bits
+==================== ================================================================
+
+13.3 Timing margins
+-------------------
+
+The period of 943 ps carries 30 ps of setup uncertainty and 5% late derate
+on cells and nets, so a path of logic has at most about 870 ps. A macro read
+starts 240 ps after the clock (218 ps from the typical-only view, with 10%
+derate), which leaves about 630 ps for the four-way compare and way select of
+the probe, and for the field extraction of the lane. Port budgets count from
+the mean clock arrival at the registers: an input has 943 - 420 = 523 ps
+(hit), 943 - 500 = 443 ps (L1) and 4,000 - 1,600 ps (register port) to its
+first register, and every port is registered on the block's side.
+
+14 Verification
+===============
+
+The reference model (``model/dmm_model.py``) defines every output bit. Its
+self-test checks the floating-point rules, the vertex order formula, the
+curve order and watertightness. ``model/gen_cases.py`` writes the bench's
+vectors from it.
+
+The testbench (``tb/``) was written from this specification and the interface
+description by another author than the RTL. It checks every output bit
+against the model by tag, that every hit leaves exactly once, and the port
+rules. Its runs are listed in the following table.
+
+=============== ==============================================================
+Run             Checks
+=============== ==============================================================
+workload        32 resident blocks, then 4,096 hits in runs; prints
+                ``FIGURE cycles_per_triangle`` and the loaded latency
+latency         Parent-hit latency (``FIGURE parent_hit_latency_cycles``),
+                also behind a miss on a slow L1 and first of 64 back-to-back
+backpressure    Random gaps on every port, special floating-point values
+reset_core      Core reset alone in mid-traffic, scrub, held register write,
+                stray beat, second reset with the lane idle
+reset_reg       Register reset alone in mid-traffic, settings read back
+registers       Register map, W1C, counters, enable, unknown addresses
+malformed       Every malformed kind; the block tag holds the size
+miss_storm      More misses than queue entries and slots, slow L1
+flush           Flush with a pinned and a filling block, new data after
+cache_race      Misses on sibling parents sharing a cache set
+=============== ==============================================================
+
+The Murphi models of section 11 check the block-fetch protocol and the
+ancestor-cache pipeline. Their counterexamples that a bench run reaches are
+covered by ``flush``, ``miss_storm``, ``reset_core`` and ``cache_race``. Those
+that need an epoch wrap, or a fill held at the port while a scrub starts,
+have no bench run: the bench cannot set the epoch width, and a wrap takes
+about 131,000 misses.

@@ -225,7 +225,19 @@ set_io_pin_constraint -pin_names $tri_pins   -region right:[format %.3f $band_lo
 set_io_pin_constraint -pin_names $l1_pins    -region top:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
-place_pins -hor_layers $edge_hor_layer -ver_layers $edge_ver_layer -min_distance $pin_track_step -min_distance_in_tracks
+# The core grid's M5 straps run to the north and south edges, at the centres
+# that pdn.tcl gives them: edge pins on M5 stay clear of them, or the router
+# finds shorts with VSS there (runs, record 03)
+set strap_keepout [expr {$m5_width / 2 + 0.2}]
+set strap_excludes {}
+for {set center [expr {$m5_pitch / 2}]} {$center < $core_width} {set center [expr {$center + $m5_pitch}]} {
+  set low  [format %.3f [expr {max(0.0, $center - $strap_keepout)}]]
+  set high [format %.3f [expr {min($core_width, $center + $strap_keepout)}]]
+  lappend strap_excludes -exclude top:$low-$high -exclude bottom:$low-$high
+}
+
+place_pins -hor_layers $edge_hor_layer -ver_layers $edge_ver_layer -min_distance $pin_track_step -min_distance_in_tracks \
+  {*}$strap_excludes
 
 # ------------------------------------------------------------------------------
 # Taps and padding
