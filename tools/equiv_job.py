@@ -22,5 +22,7 @@ print("constants: {scan_en: 0, test_mode: 0}")
 # Both resets held for a few ticks, as at power-up
 print("reset: {rst_core_n: 0, rst_reg_n: 0}")
 print("reset_cycles: 4")
+# Data registers have no reset: each may start at any value after it
+print("unset_registers: chosen_after_reset")
 print("hints: ['in/stages']")
-print("budget_wall_s: 1800")
+print("budget_wall_s: 2400")
