@@ -204,6 +204,10 @@ foreach port [all_inputs] {
 # ------------------------------------------------------------------------------
 # scan_en reaches every scan flip-flop: a fan-out limit gives it a buffer tree
 set_max_fanout $scan_en_fanout [current_design]
+
+# A buffer at every port, so that no port drives or loads logic directly:
+# sign-off of the first routed layout found five inputs without one
+buffer_ports -inputs -outputs
 repair_design
 
 # Setup repair before the tree, with the clock ideal: the floating-point

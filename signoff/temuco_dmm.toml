@@ -92,6 +92,73 @@ name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["l1_req_data[43]", "l1_req_data[44]", "l1_req_data[45]", "l1_req_data[46]", "l1_req_data[47]",
+          "l1_req_data[48]", "l1_req_data[49]", "l1_req_data[50]", "l1_req_data[51]", "l1_req_data[52]",
+          "l1_req_data[53]", "l1_req_data[54]", "l1_req_data[55]", "l1_req_data[56]", "l1_req_data[57]",
+          "l1_req_data[58]", "l1_req_data[59]", "l1_req_data[60]", "l1_req_data[61]", "l1_req_data[62]",
+          "l1_req_data[63]"]
+reason = "bits 63:43 of an L1 read request are zero by the interface description"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]",
+          "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]",
+          "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]",
+          "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+          "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the only writable register bits are CONTROL and ERROR bits 1:0"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Resets: asserted asynchronously, released through reset_sync in each domain
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n"]
+reason = "core reset pin into its reset_sync on clk_core and the copy on clk_reg"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_reg_n"]
+reason = "register reset pin into its reset_sync on clk_reg and the copy on clk_core"
+
+# Toggle handshake of the register port
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_cdc.request_toggle"]
+gated_by = ["u_reg_cdc.register_reset_copy.stage_second", "u_reg_cdc.register_side_reset_synchronizer.stage_second"]
+reason   = "request toggle into clk_core through sync_2ff, cleared by the crossing's reset"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_cdc.acknowledge_toggle"]
+gated_by = ["u_reg_reset_sync.stage_second", "u_reg_cdc.core_reset_copy.stage_second", "u_reg_cdc.register_side_reset"]
+reason   = "acknowledge toggle into clk_reg through sync_2ff, cleared by the crossing's reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_cdc.register_side_reset"]
+reason = "the register side's reset flag into clk_core through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cdc.held_write", "u_reg_cdc.held_addr", "u_reg_cdc.held_wdata"]
+reason = "access fields held stable until the request toggle has crossed; taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cdc.response_data"]
+reason = "read data held stable until the acknowledge toggle has crossed; taken on the synchronized toggle"
+
+# ------------------------------------------------------------------------------
 # Scan, added after synthesis
 # ------------------------------------------------------------------------------
 
