@@ -11,7 +11,10 @@
 # models only declare their ports here: the macros stay black boxes.
 EQUIV_DIR   = $(realpath $(BUILD))/equiv
 KIT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBS  = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+# The macros come from their Liberty views on both sides, so that the
+# synthesis stages, which name them too, can be read as hints
+EQUIV_LIBS  = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+              $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeram7_64x256,$(KIT_LIB_DIR)/$(macro).lib)
 EQUIVALENCE = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in && \
   gatesyn ref --top $(TOP) --lib $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     --blackbox fakeram_256x64 --blackbox fakeram7_256x34 --blackbox fakeram7_64x256 \

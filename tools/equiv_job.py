@@ -7,8 +7,8 @@ import sys
 folder, top, libraries = sys.argv[1], sys.argv[2], sys.argv[3:]
 
 print("input_paths:")
-print("  - ['in/ref.v', 'in/ref.v.boxes']")
-print("  - ['in/net.v', 'in/ref.v.boxes']")
+print("  - ['in/ref.v']")
+print("  - ['in/net.v']")
 print("verilog_design1_top: '%s'" % top)
 print("verilog_design2_top: '%s'" % top)
 print("liberty_files: [%s]" % ", ".join("'%s'" % name for name in libraries))

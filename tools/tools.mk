@@ -16,3 +16,7 @@ LAYOUT_VIEW = VIEW=$(1) BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth.v \
 
 # Versions for tools/README.rst
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# Four-state simulation of the reset from unknown:
+# $(call RESET_X_SIM,file list,log)
+RESET_X_SIM = poppy sim -f $(1) --top dmm_reset_x_tb --seed 1 > $(2) 2>&1
