@@ -272,7 +272,7 @@ def main():
         checks.expect(covered == wanted, "reserved tracks", f"{layer}: {len(covered)} of {len(wanted)} blocked")
 
     # Scan chains, walked from each scan input through SI and QN, and through
-    # the buffers that repair puts on a flip-flop's output
+    # the buffers and inverters that repair puts on a flip-flop's output
     pin_net = defaultdict(dict)
     for net, terminals in placed["nets"].items():
         for component, pin in terminals:
@@ -288,7 +288,7 @@ def main():
                 return component
         for component, pin in loads.get(net, []):
             master = placed["components"].get(component, ("",))[0]
-            if depth < 8 and master.startswith(("BUF", "HB")) and pin == "A":
+            if depth < 8 and master.startswith(("BUF", "HB", "INV")) and pin == "A":
                 found = next_flop(pin_net[component].get("Y"), depth + 1)
                 if found:
                     return found
