@@ -223,3 +223,63 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad
+
+SCAN_FLUSH_DIR = build/scan_flush/$(notdir $(BUILD))
+RESET_X_DIR    = build/reset_x
+RESET_X_NAME  ?= good
+RESET_X_FILES  = $(RTL_FILES) $(wildcard rtl/models/*.sv) $(RESET_X_DIR)/cells_L.v tb/dmm_reset_x_tb.sv
+SCAN_FLUSH     = python3 scripts/scan_flush.py
+
+# Scan shift through every chain of the routed netlist
+scan-flush:
+	$(SCAN_FLUSH) --netlist $(BUILD)/final.v --work $(SCAN_FLUSH_DIR)/good
+
+# The check must fail on a netlist with one link cut and on one with two links
+# swapped, and the bench alone must fail on each against the good chain table:
+# $(call scan_flush_miss,name,arguments,expected line)
+define scan_flush_miss
+	@if $(SCAN_FLUSH) $(2) --work $(SCAN_FLUSH_DIR)/$(1) > $(SCAN_FLUSH_DIR)/$(1).log 2>&1; then \
+	  echo "scan-flush-bad: $(1) passed"; exit 1; fi
+	@grep -E '$(3)' $(SCAN_FLUSH_DIR)/$(1).log | head -3
+	@grep -qE '$(3)' $(SCAN_FLUSH_DIR)/$(1).log || { echo "scan-flush-bad: $(1) failed for another reason"; exit 1; }
+	@echo "scan-flush-bad: $(1) failed as expected"
+endef
+
+scan-flush-bad:
+	@mkdir -p $(SCAN_FLUSH_DIR)
+	python3 scripts/scan_chains.py $(BUILD)/final.v --table $(SCAN_FLUSH_DIR)/good_chains.txt > /dev/null
+	python3 tests/cases/break_scan_chain.py cut  $(BUILD)/final.v $(SCAN_FLUSH_DIR)/cut.v
+	python3 tests/cases/break_scan_chain.py swap $(BUILD)/final.v $(SCAN_FLUSH_DIR)/swap.v
+	$(call scan_flush_miss,cut_traced,--netlist $(SCAN_FLUSH_DIR)/cut.v,^scan chains: FAIL)
+	$(call scan_flush_miss,swap_traced,--netlist $(SCAN_FLUSH_DIR)/swap.v,^scan chains: FAIL)
+	$(call scan_flush_miss,cut_bench,--netlist $(SCAN_FLUSH_DIR)/cut.v --table $(SCAN_FLUSH_DIR)/good_chains.txt,^scan flush: FAIL.*chains wrong)
+	$(call scan_flush_miss,swap_bench,--netlist $(SCAN_FLUSH_DIR)/swap.v --table $(SCAN_FLUSH_DIR)/good_chains.txt,^scan flush: FAIL.*chains wrong)
+
+# Four-state reset from unknown on the RTL: $(call reset_x,name,file list)
+define reset_x
+	@mkdir -p $(RESET_X_DIR)/$(1)
+	@python3 scripts/cell_models.py $(RESET_X_DIR) --threshold L > /dev/null
+	@printf '%s\n' $(2) > $(RESET_X_DIR)/$(1)/files.f
+	@$(call RESET_X_SIM,$(RESET_X_DIR)/$(1)/files.f,$(RESET_X_DIR)/$(1)/sim.log); status=$$?; \
+	grep -E '^(reset x: |  )' $(RESET_X_DIR)/$(1)/sim.log | head -12; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset x: PASS' $(RESET_X_DIR)/$(1)/sim.log; then \
+	  echo "reset x: FAIL, simulator exit $$status, see $(RESET_X_DIR)/$(1)/sim.log"; exit 1; fi
+endef
+
+reset-x:
+	$(call reset_x,$(RESET_X_NAME),$(RESET_X_FILES))
+
+# The check must fail when tri_valid loses its reset, in a copy of the RTL
+reset-x-bad:
+	@mkdir -p $(RESET_X_DIR)/bad
+	python3 tests/cases/drop_reset.py rtl/dmm_output.sv tri_valid $(RESET_X_DIR)/bad/dmm_output.sv
+	@if $(MAKE) --no-print-directory reset-x RESET_X_NAME=bad RESET_X_FILES="$(subst rtl/dmm_output.sv,$(RESET_X_DIR)/bad/dmm_output.sv,$(RESET_X_FILES))" \
+	  > $(RESET_X_DIR)/bad.log 2>&1; then echo "reset-x-bad: the variant passed"; exit 1; fi
+	@grep -E '^reset x: FAIL, [0-9]+ samples' $(RESET_X_DIR)/bad.log || { cat $(RESET_X_DIR)/bad.log; \
+	  echo "reset-x-bad: failed for another reason"; exit 1; }
+	@echo "reset-x-bad: failed as expected"
