@@ -40,10 +40,16 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($core_target / $aspect_ratio)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+# Until RTL freeze the outline follows the netlist; from it on, the frozen
+# outline holds and the utilization is only reported
+if {[llength $frozen_outline]} {
+  lassign $frozen_outline core_width core_height
+} else {
+  set core_target [expr {($cell_area + $macro_area) / $utilization}]
+  set core_width  [expr {sqrt($core_target / $aspect_ratio)}]
+  set core_width  [expr {round($core_width / $site_width) * $site_width}]
+  set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+}
 set core_area   [expr {$core_width * $core_height}]
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, aspect %.4f" \
