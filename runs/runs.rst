@@ -2,13 +2,38 @@
 .. runs.rst     Table of layout runs
 .. ============================================================================
 
-==========
+===========
 Layout runs
-==========
+===========
 
 Each run that reached placement or further is listed below, with the figures
 that its own stage logs printed at SS: setup WNS and TNS, hold WNS, global
 route overflow, detailed-route faults and placed standard-cell area. The
 records named in the last column give the cause and fix.
 
-RUNTABLE
+The runs are listed in the following table. Blank cells were not read from
+the logs of that run.
+
+===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
+Run   Change                         Stage  WNS (ps)  TNS (ns)  Hold (ps) Overflow  DRC   Area (um2)  Record
+===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
+02 A  RTL of 17:45, balanced         place  -273      -201                                18,217      02
+      synthesis
+02 B  Synthesis for speed            place  -137      -80.4                                           02
+02 C  B with setup repair after      place  -46.5     -0.80                               20,377      02
+      placement
+02 D  RTL with lookup, extract and   place  +30.1     0                                   20,617      02
+      step fixes
+03 A  Scratch build, RTL of 18:17,   route            0                   535       131               03
+      rows on the edges
+03 B  Committed RTL, rows 5.4 um in, route                                65        30                03
+      hit pins on M4
+03 C  B with edge pins off the M5    GDS    +26.4     0         +10.3     35        0     21,893      03,
+      straps                                                                                          signoff_run2
+===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
+
+Overflow is the global router's count of tracks over capacity; DRC is the
+detailed router's fault count at the end of the route stage (run 03 C after
+its ECO stage). Area is the placed standard-cell area that OpenROAD reports.
+Run 03 C's setup and hold figures are the ECO stage's, the worst over the SS
+and FF corners loaded together, with the route's parasitics.
