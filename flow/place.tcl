@@ -78,11 +78,29 @@ foreach inst [$block getInsts] {
 # A synchronizer's first stage samples a register of the other clock; a chain
 # must not end on it
 proc first_stage {inst clock} {
-  set driver [source_of [$inst findITerm D]]
-  if {$driver eq "" || [$::block findBTerm $driver] ne "NULL"} {
-    return 0
+  # Registers within a few gates of D: a synchronizer with a synchronous
+  # reset has a gate between its first stage and the foreign register
+  set todo [list [list [$inst findITerm D] 0]]
+  while {[llength $todo]} {
+    set todo [lassign $todo item]
+    lassign $item iterm depth
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach candidate [$net getITerms] {
+      if {![$candidate isOutputSignal]} continue
+      set driver [$candidate getInst]
+      set master [$driver getMaster]
+      if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} {
+        if {[clock_of $driver] ne $clock} { return 1 }
+        continue
+      }
+      if {$depth >= 4} continue
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} { lappend todo [list $input [expr {$depth + 1}]] }
+      }
+    }
   }
-  expr {[clock_of $driver] ne $clock}
+  return 0
 }
 
 proc location {inst} {

@@ -85,13 +85,15 @@ set adjustments     {M6 0.25 M7 0.25}
 # Power grid
 # ------------------------------------------------------------------------------
 set rail_width      0.018
-set m5_width        0.120
+# M5 straps of the next legal width and an M8/M9 mesh at half the first
+# pitch: the first sign-off read 5.3% of static drop on VDD (record 05)
+set m5_width        0.216
 set m5_pitch        10.80
 set m6_width        0.160
 set m7_width        0.160
 set m67_pitch       10.24
 set mesh_width      1.600
-set mesh_pitch      21.60
+set mesh_pitch      10.80
 set mesh_rc         {M8 8.4e-3 M9 8.9e-3}
 
 # ------------------------------------------------------------------------------
