@@ -26,6 +26,7 @@ Try  Job                                                    Outcome
 6    As 4, registers paired by name                         Undecided: 23,878 registers without a partner,
                                                             the reference naming array bits by generated names
 7    As 4, registers without reset free after it            Undecided, no register relation at 1,607 s
+8    As 6, cloned gates allowed                             Undecided: registers without a partner, as in 6
 ==== ====================================================== ===================================================
 
 The register names are the likely cause: the reference writes the bits of

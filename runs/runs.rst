@@ -28,12 +28,15 @@ Run   Change                         Stage  WNS (ps)  TNS (ns)  Hold (ps) Overfl
       rows on the edges
 03 B  Committed RTL, rows 5.4 um in, route                                65        30                03
       hit pins on M4
-03 C  B with edge pins off the M5    GDS    +26.4     0         +10.3     35        0     21,893      03,
-      straps                                                                                          signoff_run2
+03 C  B with edge pins off the M5    GDS    +26.4     0         +10.3     35        0     21,893      03, 05
+      straps
+03 D  C with port buffers, wider M5  GDS    +13.7     0         +7.1      58        0     21,873      05
+      straps, denser mesh
+03 E  D with the scan stitch fix     GDS    +30.2     0         +3.3      51        0     22,060      05
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
-detailed router's fault count at the end of the route stage (run 03 C after
-its ECO stage). Area is the placed standard-cell area that OpenROAD reports.
-Run 03 C's setup and hold figures are the ECO stage's, the worst over the SS
+detailed router's fault count at the end of the route stage (runs 03 C to 03 E
+after their ECO stage). Area is the placed standard-cell area that OpenROAD reports.
+The setup and hold figures of runs 03 C to 03 E are the ECO stage's, the worst over the SS
 and FF corners loaded together, with the route's parasitics.
