@@ -85,3 +85,25 @@ ir             Static drop of 5.3% at the north-west cache data macro     M5 str
                and the cells beside it, with the grid fed over 7 M9       M8/M9 mesh pitch halved to 10.8 um
                shapes                                                     (layout run 03 D)
 ============== ========================================================== ==========================================
+
+A partial run on the final layout (run 03 E, commit 279b96c) checked the
+fixes:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 4.0514 % (at most 3), 28.4 mV at u_ancestor_cache.g_data[3].u_data.macro
+           note: static, with ideal supplies: VDD over its 14 pin shapes on M9; VSS over its 14 pin shapes on M9
+   figures: cell_area_um2=14477 power_mw=74.836 setup_slack_ns=0.066581 hold_slack_ns=0.009442
+
+The denser grid brought VDD within 3% and VSS to 4.05%. Both peaks sit at the
+corner cache-data macros of the north row, which the mesh feeds from one side
+only; straps along the macro rows and feeds near the corners are the next
+step. drc, lvs, gatesim, equiv and rtl were not rerun on run 03 E.
