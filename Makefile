@@ -286,3 +286,47 @@ reset-x-bad:
 	@grep -E '^reset x: FAIL, [0-9]+ samples' $(RESET_X_DIR)/bad.log || { cat $(RESET_X_DIR)/bad.log; \
 	  echo "reset-x-bad: failed for another reason"; exit 1; }
 	@echo "reset-x-bad: failed as expected"
+
+# ------------------------------------------------------------------------------
+# Epoch-wrap bench
+# ------------------------------------------------------------------------------
+# The sign-off bench may not reach inside the design, so the run that sets a
+# slot's epoch to its last value is a bench of its own on the RTL, from zeros
+# and from all ones: $(call bench_wrap,name,files)
+.PHONY: bench-wrap bench-wrap-bad
+
+BENCH_WRAP_DIR   = build/bench_wrap
+BENCH_WRAP_TB    = tb/dmm_tb_icg_model.sv $(wildcard rtl/models/*.sv)
+BENCH_WRAP_BENCH = tb/dmm_tb_l1_model.sv tb/dmm_tb_reg_master.sv tb/dmm_tb_scoreboard.sv tb/dmm_epoch_wrap_tb.sv
+
+define bench_wrap
+	@mkdir -p $(BENCH_WRAP_DIR)/$(1)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  --x-initial unique --x-assign unique --top-module dmm_epoch_wrap_tb -j $(THREADS) \
+	  --Mdir $(BENCH_WRAP_DIR)/$(1)/obj -o bench $(BENCH_WRAP_TB) $(2) $(BENCH_WRAP_BENCH) \
+	  > $(BENCH_WRAP_DIR)/$(1)/build.log 2>&1 || { echo "bench-wrap: $(1) not built, see $(BENCH_WRAP_DIR)/$(1)/build.log"; exit 1; }
+	@for start in 0 1; do \
+	  $(BENCH_WRAP_DIR)/$(1)/obj/bench +verilator+rand+reset+$$start > $(BENCH_WRAP_DIR)/$(1)/start$$start.log 2>&1; \
+	  grep -E '^(ERROR|errors|hits|BENCH)' $(BENCH_WRAP_DIR)/$(1)/start$$start.log | head -6; \
+	  grep -q '^BENCH PASS' $(BENCH_WRAP_DIR)/$(1)/start$$start.log || exit 1; \
+	done
+endef
+
+bench-wrap:
+	$(call bench_wrap,good,$(RTL_FILES))
+
+# The bench must fail when no wrap reaches the cache or the lanes
+bench-wrap-bad:
+	@mkdir -p $(BENCH_WRAP_DIR)/bad
+	python3 tests/cases/drop_wrap.py rtl/temuco_dmm.sv $(BENCH_WRAP_DIR)/bad/temuco_dmm.sv
+	@if $(MAKE) --no-print-directory bench-wrap-variant BENCH_WRAP_NAME=bad \
+	  BENCH_WRAP_FILES="$(subst rtl/temuco_dmm.sv,$(BENCH_WRAP_DIR)/bad/temuco_dmm.sv,$(RTL_FILES))" \
+	  > $(BENCH_WRAP_DIR)/bad.log 2>&1; then echo "bench-wrap-bad: the variant passed"; exit 1; fi
+	@grep -E '^ERROR.*mismatch' $(BENCH_WRAP_DIR)/bad.log | head -2 | cut -c1-160
+	@grep -qE '^ERROR.*mismatch' $(BENCH_WRAP_DIR)/bad.log || { cat $(BENCH_WRAP_DIR)/bad.log; \
+	  echo "bench-wrap-bad: failed for another reason"; exit 1; }
+	@echo "bench-wrap-bad: failed as expected"
+
+.PHONY: bench-wrap-variant
+bench-wrap-variant:
+	$(call bench_wrap,$(BENCH_WRAP_NAME),$(BENCH_WRAP_FILES))

@@ -76,7 +76,8 @@
       "+test=malformed",
       "+test=miss_storm",
       "+test=flush",
-      "+test=cache_race"
+      "+test=cache_race",
+      "+test=refill"
     ]
   },
   "spec": "doc/specification.rst",

@@ -25,8 +25,8 @@ Case  Failing case                                 Severity Fix                 
 ===== ============================================ ======== ============================================ ==================================
 R1    A cache entry (slot 7, epoch e) survives     serious  Any epoch wrap scrubs the ancestor cache     Murphi ancestor-cache model, 2-bit
       4,096 refills of slot 7 in a set that gets            before the slot's new block is used; fills   epoch (counterexample without the
-      no fills; epoch e returns and a later probe           carry the epoch read at lookup; lane copies  scrub in 12 steps); no bench run
-      takes the old block's corners.                        carry slot and epoch.                        reaches a wrap
+      no fills; epoch e returns and a later probe           carry the epoch read at lookup; lane copies  scrub in 12 steps); epoch-wrap
+      takes the old block's corners.                        carry slot and epoch.                        bench (make bench-wrap)
 R2    Two fills of ways 0 and 1 of one set, each   serious  One fill port rereads the set's tag words in Murphi ancestor-cache model with
       from its own earlier probe copy, leave way 0          the cycle before it writes them; the         two lanes; cache_race
       with one tag and another key's corners (the           replacement pointer comes from that read.
@@ -73,8 +73,8 @@ Case  Failing case                                 Severity Fix                 
 ===== ============================================ ======== ============================================ ==================================
 S1    A gated idle lane keeps a copy tagged (slot  serious  An epoch wrap invalidates the lane copies of Murphi block-fetch model with lane
       5, epoch 7); after 4,096 refills the same             that slot, with the lane's clock enabled,    copies (counterexample without the
-      tag names a new block, and the tie-break              before the slot's new block is used.         fix in 23 steps); no bench run
-      sends its next hit to that lane.                                                                   reaches a wrap
+      tag names a new block, and the tie-break              before the slot's new block is used.         fix in 23 steps); epoch-wrap
+      sends its next hit to that lane.                                                                   bench (make bench-wrap)
 S2    64 back-to-back hits keep the context macros serious  A context read wins over an intake write;    latency (first of 64 back-to-back
       busy with writes, so the first hit's context          the intake holds its write and lowers        hits)
       read waits until all 64 contexts are taken.           hit_ready.

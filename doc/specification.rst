@@ -417,8 +417,10 @@ and one lane, with lookup and decode as single steps; flush and lane copies
 are checked in separate runs, since together they did not finish in five
 minutes. The ancestor-cache model has two sets, of which one is used, one key
 for each slot and epoch, and only one slot is refilled. Both use a 2-bit
-epoch. The RTL's epoch is 12 bits and is not a parameter, so no bench run
-reaches a wrap (about 131,000 misses); the models stand in for that case.
+epoch. The RTL's epoch is 12 bits and is not a parameter, so no run of the
+sign-off bench reaches a wrap (about 131,000 misses). The epoch-wrap bench of
+section 14 sets a slot's epoch to its last value and checks the scrub and the
+lane copies on the RTL itself.
 
 12 Floorplan
 ============
@@ -560,11 +562,38 @@ malformed       Every malformed kind; the block tag holds the size
 miss_storm      More misses than queue entries and slots, slow L1
 flush           Flush with a pinned and a filling block, new data after
 cache_race      Misses on sibling parents sharing a cache set
+refill          A block in every slot with its parent hit, no scrub without a
+                reset, flush or wrap; then every slot refilled with a block
+                whose hit has the old block's cached parent, exact probe counts
 =============== ==============================================================
 
 The Murphi models of section 11 check the block-fetch protocol and the
 ancestor-cache pipeline. Their counterexamples that a bench run reaches are
-covered by ``flush``, ``miss_storm``, ``reset_core`` and ``cache_race``. Those
-that need an epoch wrap, or a fill held at the port while a scrub starts,
-have no bench run: the bench cannot set the epoch width, and a wrap takes
-about 131,000 misses.
+covered by ``flush``, ``miss_storm``, ``reset_core``, ``cache_race`` and
+``refill``. A fill held at the port while a scrub starts has no bench run.
+
+An epoch wrap takes about 131,000 misses, and the sign-off bench may not
+reach inside the design, so a bench of its own (``tb/dmm_epoch_wrap_tb.sv``,
+``make bench-wrap``) sets a slot's epoch to its last value through a
+hierarchical reference while the block is idle. It runs on the RTL from a
+start of zeros and of all ones and checks the cases in the following table,
+with every output against the model. ``make bench-wrap-bad`` runs it on a copy
+of the RTL whose cache and lane take no wrap, which must fail.
+
+=============================== ==============================================
+Case                            Checks
+=============================== ==============================================
+Core reset at the last epochs   Every epoch reads 0 after the reset; the first
+                                fill of each slot wraps nothing and starts no
+                                scrub
+Wrap at a fill                  One wrap, the slot at epoch 0, ``STATUS``
+                                scrub bit high, then low again
+Lane copy across a wrap         Block A's copy (slot 0, epoch 0) in the lane;
+                                block B refills slot 0 at epoch 0; the copy is
+                                invalid in the cycle after the wrap, and B's
+                                hit on another parent decodes B's words
+Cache across a wrap             B's hit on the parent that A cached under the
+                                same slot and epoch misses and decodes B's
+                                corners; its sibling then hits
+=============================== ==============================================
+

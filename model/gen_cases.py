@@ -29,6 +29,8 @@ LISTS = [
     "race",
     "set_fill", "set_probe",
     "fair_prime", "fair_hit", "fair_malformed",
+    "refill_load", "refill_sibling", "refill_filler", "refill_filler_last", "refill_pin", "refill_new",
+    "wrap_first", "wrap_walk", "wrap_fill", "wrap_sibling", "wrap_lane", "wrap_parent", "wrap_parent_sibling",
 ]
 
 # File group of each list
@@ -42,6 +44,8 @@ GROUPS = {
     "storm": [name for name in LISTS if name.startswith("storm")],
     "flush": [name for name in LISTS if name.startswith("flush")],
     "race": ["race", "set_fill", "set_probe"],
+    "refill": [name for name in LISTS if name.startswith("refill")],
+    "wrap": [name for name in LISTS if name.startswith("wrap")],
 }
 
 GENERATION_ANY = 1
@@ -390,6 +394,37 @@ def build(generator):
             fair_malformed.append(Case(None, generator.randrange(256), fair_block.attributes,
                                        raw=(2, image.free_address(2) | 1, 0)))
     lists["fair_malformed"] = fair_malformed
+
+    # Every slot loaded and probed, then refilled with a block whose hit has
+    # the same parent sub-triangle, so a refill that kept the old epoch would
+    # probe the old block's corners
+    load_blocks = [make_block(generator, image, "L%d" % k, 2 + k % 2) for k in range(32)]
+    refill_blocks = [make_block(generator, image, "N%d" % k, block.format) for k, block in enumerate(load_blocks)]
+    loads = [random_hit(generator, block) for block in load_blocks]
+    lists["refill_load"] = loads
+    lists["refill_sibling"] = [hit(c.block, sibling(c.index, (c.index + 1 + generator.randrange(3)) & 3)) for c in loads]
+    news = [hit(refill_blocks[k], sibling(c.index, generator.randrange(4))) for k, c in enumerate(loads)]
+    lists["refill_filler"] = [hit(loads[31].block, sibling(loads[31].index, generator.randrange(4))) for _ in range(8)]
+    lists["refill_filler_last"] = [hit(news[0].block, sibling(news[0].index, generator.randrange(4))) for _ in range(8)]
+    lists["refill_pin"] = [hit(c.block, sibling(c.index, (c.index + 1 + generator.randrange(3)) & 3)) for c in news]
+    lists["refill_new"] = news
+
+    # Epoch wrap: block A, 31 others, then block B in A's slot after a wrap.
+    # The lane hit of B has another parent than A's cached one; the parent
+    # hit of B has the same.
+    wrap_a = make_block(generator, image, "A", 3)
+    wrap_b = make_block(generator, image, "B", 3)
+    wrap_others = [make_block(generator, image, "O%d" % k, 1 + k % 3) for k in range(31)]
+    first = random_hit(generator, wrap_a)
+    walk = hit(wrap_a, first.index ^ 0x10)
+    lists["wrap_first"] = [first]
+    lists["wrap_walk"] = [walk]
+    lists["wrap_fill"] = [random_hit(generator, block) for block in wrap_others]
+    lists["wrap_sibling"] = [hit(wrap_a, sibling(walk.index, (walk.index + 1 + generator.randrange(3)) & 3))]
+    lists["wrap_lane"] = [hit(wrap_b, walk.index ^ 0x3C)]
+    parent = hit(wrap_b, sibling(walk.index, generator.randrange(4)))
+    lists["wrap_parent"] = [parent]
+    lists["wrap_parent_sibling"] = [hit(wrap_b, sibling(parent.index, (parent.index + 1 + generator.randrange(3)) & 3))]
 
     return image, lists
 

@@ -57,6 +57,8 @@ module dmm_tb_scoreboard (
         $readmemh("tests/cases/expect_storm.hex",     expected);
         $readmemh("tests/cases/expect_flush.hex",     expected);
         $readmemh("tests/cases/expect_race.hex",      expected);
+        $readmemh("tests/cases/expect_refill.hex",    expected);
+        $readmemh("tests/cases/expect_wrap.hex",      expected);
         cycle = 0;
         accepted_count = 0;
         output_count = 0;

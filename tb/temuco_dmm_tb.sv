@@ -49,7 +49,13 @@ module temuco_dmm_tb;
     localparam int LIST_FAIR_PRIME             = 36;
     localparam int LIST_FAIR_HIT               = 37;
     localparam int LIST_FAIR_MALFORMED         = 38;
-    localparam int LIST_COUNT                  = 39;
+    localparam int LIST_REFILL_LOAD            = 39;
+    localparam int LIST_REFILL_SIBLING         = 40;
+    localparam int LIST_REFILL_FILLER          = 41;
+    localparam int LIST_REFILL_FILLER_LAST     = 42;
+    localparam int LIST_REFILL_PIN             = 43;
+    localparam int LIST_REFILL_NEW             = 44;
+    localparam int LIST_COUNT                  = 52;
 
     // Register addresses
     localparam logic [15:0] REG_ID         = 16'h0000;
@@ -1225,6 +1231,66 @@ module temuco_dmm_tb;
         check_counters();
     endtask
 
+    task automatic run_refill();
+        logic [31:0] status;
+        int          latency;
+        int          since;
+        int          slots;
+
+        l1_settings(20, 20, 100, 0);
+        traffic_settings(0, 100);
+        start();
+        slots = list_count(LIST_REFILL_LOAD);
+
+        // One block a slot, each followed by a hit on its parent. Nothing
+        // after the reset's scrub may start another: no flush, reset or wrap.
+        for (int block = 0; block < slots; block++) begin
+            isolated_hit(list_tag(LIST_REFILL_LOAD, block), latency);
+            u_reg.read(REG_STATUS, status);
+            if (status[1])
+                fail($sformatf("ancestor-cache scrub active after the fill of block %0d since the core reset", block));
+            isolated_hit(list_tag(LIST_REFILL_SIBLING, block), latency);
+        end
+        u_reg.expect_read(REG_PROBE_HITS, slots);
+        u_reg.expect_read(REG_PROBE_MISS, slots);
+
+        // Each slot in turn refilled with a block whose hit has the parent
+        // sub-triangle of the slot's first block, so a refill that kept the
+        // old epoch would decode from the old block's corners. Hits held
+        // behind the stalled output pin the slots already refilled, so that
+        // the lowest unpinned slot is the next one.
+        since = u_l1.request_count;
+        for (int slot = 0; slot < slots; slot++) begin
+            int filler;
+            int accepted;
+
+            filler = (slot == slots - 1) ? LIST_REFILL_FILLER_LAST : LIST_REFILL_FILLER;
+            tri_hold = 1'b1;
+            accepted = u_board.accepted_count;
+            send_list(filler);
+            wait_accepted(accepted + list_count(filler), 2000);
+            wait_cycles(60);
+            accepted = u_board.accepted_count;
+            for (int pinned = 0; pinned < slot; pinned++)
+                send(list_tag(LIST_REFILL_PIN, pinned));
+            send(list_tag(LIST_REFILL_NEW, slot));
+            wait_accepted(accepted + slot + 1, 2000);
+            wait_cycles(60);
+            tri_hold = 1'b0;
+            wait_drained(5000);
+        end
+        for (int slot = 0; slot < slots; slot++) begin
+            int fetched;
+            fetched = requests_for(block_address(list_tag(LIST_REFILL_NEW, slot)), 1'b1, since);
+            if (fetched != 1)
+                fail($sformatf("refill block %0d fetched %0d times", slot, fetched));
+        end
+
+        // Only the refills missed the cache
+        u_reg.expect_read(REG_PROBE_MISS, 2 * slots);
+        check_counters();
+    endtask
+
     // -------------------------------------------------------------------------
     // Main
     // -------------------------------------------------------------------------
@@ -1263,6 +1329,7 @@ module temuco_dmm_tb;
         $readmemh("tests/cases/hits_storm.hex",     hits);
         $readmemh("tests/cases/hits_flush.hex",     hits);
         $readmemh("tests/cases/hits_race.hex",      hits);
+        $readmemh("tests/cases/hits_refill.hex",    hits);
 
         rst_core_n = 1'b0;
         rst_reg_n = 1'b0;
@@ -1306,6 +1373,7 @@ module temuco_dmm_tb;
             "miss_storm":   run_miss_storm();
             "flush":        run_flush();
             "cache_race":   run_cache_race();
+            "refill":       run_refill();
             default:        fail($sformatf("unknown run %s", test));
         endcase
         wait_cycles(20);
