@@ -175,7 +175,7 @@ reports-bad: finish
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: model model-selftest cases-check bench mutants coverage equiv early signoff ci
+.PHONY: model model-selftest cases-check bench mutants coverage equiv early signoff signoff-run ci
 
 # Murphi models of the block-fetch protocol and the ancestor-cache pipeline
 model:
@@ -189,37 +189,75 @@ cases-check:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat tests/cases
 
+# Cores for each simulation step
+SIM_JOBS ?= 4
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 coverage:
-	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
+# The placed netlist against the RTL
 equiv: place
-	$(EQUIVALENCE)
-	@tail -3 $(BUILD)/equiv/equiv.log
+	@$(EQUIV_PASS)
+
+# The check must fail on a placed netlist with one gate changed
+.PHONY: equiv-bad
+equiv-bad: place
+	python3 tests/cases/change_gate.py $(BUILD)/place.v u_reg_cdc.reg_rdata $(BUILD)/changed_gate.v
+	@$(call EQUIV_BAD,$(BUILD)/changed_gate.v)
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
-signoff: finish reports
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# The whole sign-off: the command's checks, then the own scripts, each run
+# whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS    = check-conformance check-utilization check-skew check-vt scan-flush reset-x
 
-# Continuous integration: every step runs, and the summary counts them. The
-# equivalence check of the placed netlist (make equiv) is left out: it has not
-# concluded within its budget (runs, record 04), and an undecided proof would
-# fail every landing. It stays an open item.
-CI_STEPS = model-selftest cases-check bench mutants ci-flow check-floorplan-bad early reset-x reset-x-bad
+signoff-run: finish
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)/full
 
-ci:
+signoff: finish
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in signoff-run $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Continuous integration: every step runs, and the summary counts them. The
+# flow's steps share one build and run in order in one lane; the others run
+# side by side in further lanes.
+CI_DIR         = build/ci
+CI_JOBS       ?= 4
+CI_FLOW        = ci-flow check-floorplan-bad early equiv equiv-bad
+CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad
+CI_STEPS       = $(CI_FLOW) $(CI_INDEPENDENT)
+
+ci-step-%:
+	@echo "=== $* started"
+	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(CI_DIR)/$*.log 2>&1; \
+	  echo "$$? $$(( $$(date +%s) - start ))" > $(CI_DIR)/$*.rc
+
+ci-lane-flow:
+	@for step in $(CI_FLOW); do $(MAKE) --no-print-directory ci-step-$$step; done
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-lane-flow $(addprefix ci-step-,$(CI_INDEPENDENT))
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_DIR)/$$step.rc ]; then read rc seconds < $(CI_DIR)/$$step.rc; else rc=missing; seconds=0; fi; \
+	  if [ "$$rc" = 0 ]; then passed=$$((passed + 1)); echo "=== $$step passed in $$seconds s"; \
+	  else failed=$$((failed + 1)); echo "=== $$step failed ($$rc) in $$seconds s, log $(CI_DIR)/$$step.log:"; \
+	    tail -20 $(CI_DIR)/$$step.log 2>/dev/null; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
