@@ -189,8 +189,8 @@ proc bus_ports {pattern} {
   lsort -dictionary [lmap port $ports { get_name $port }]
 }
 
-# Hit request: west, between the macro rows, alternating M4 and M6 and never on
-# a reserved M6 track
+# Hit request: west, between the macro rows, spread evenly over the layers of
+# hit_layers (M4 alone at present), never on a reserved track
 set hit_pins [concat hit_valid hit_ready [bus_ports {hit_data[*]}]]
 set band_low  [expr {$south_top + 2 * $macro_halo}]
 set band_high [expr {$north_bottom - 2 * $macro_halo}]

@@ -47,8 +47,8 @@ define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width   -pitch $m5_pitch   -offset [expr {$m5_pitch / 2}]
-add_pdn_stripe -grid core -layer M6 -width $m6_width   -pitch $m67_pitch  -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_width   -pitch $m67_pitch  -offset $m7_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width   -pitch $m6_pitch   -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width   -pitch $m7_pitch   -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 2}]
 

@@ -91,7 +91,11 @@ set m5_width        0.216
 set m5_pitch        10.80
 set m6_width        0.160
 set m7_width        0.160
-set m67_pitch       10.24
+set m6_pitch        10.24
+# M7 at half the M6 pitch, so that every SRAM has straps of both supplies over
+# it: the east-edge cache-data macro drew its VSS current sideways over 9 um of
+# M6 to one M7 strap, which gave 4.05% of drop (record 06)
+set m7_pitch        5.12
 set mesh_width      1.600
 set mesh_pitch      10.80
 set mesh_rc         {M8 8.4e-3 M9 8.9e-3}
