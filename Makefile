@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan scan pdn place cts route eco finish picture views ci-flow check-floorplan \
+.PHONY: all synth floorplan scan pdn place cts route eco finish picture handoff views ci-flow check-floorplan \
         check-floorplan-bad reports reports-bad check-conformance check-utilization check-skew check-vt clean
 
 all: place
@@ -85,17 +85,52 @@ MERGE_GDS = mkdir -p $(BUILD)/klayout && \
               -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd blank="fakeram.*" \
               -rd out=$(BUILD)/$(TOP).gds -r flow/merge_gds.py > $(BUILD)/gds.log 2>&1
 
+# Macros, standard-cell rows, edge pins and the M8/M9 mesh, without the signal
+# routing. The script needs the GUI, run without a display; the time limit
+# ends a session that stops at a prompt, and the GUI's exit status is always
+# zero, so the log must show the picture written.
 picture: finish
-	$(call stage,picture,$(BUILD)/final.def flow/picture.tcl,QT_QPA_PLATFORM=offscreen $(OPENROAD) \
-	  -log $(BUILD)/picture.log flow/picture.tcl > /dev/null)
+	$(call stage,picture,$(BUILD)/final.def flow/picture.tcl,rm -f $(BUILD)/picture.png && \
+	  BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash -threads $(THREADS) \
+	    -log $(BUILD)/picture.log flow/picture.tcl > /dev/null 2>&1 && \
+	  grep -q '^picture: [0-9]* macros' $(BUILD)/picture.log && test -s $(BUILD)/picture.png)
 
-# One session a view: LEF abstract, SDC of each mode, Liberty of each corner
-VIEWS   = abstract func shift ss ff
-HANDOFF = $(BUILD)/$(TOP).gds $(BUILD)/final.v $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef
+# Every hand-off view in one folder, with its manifest. One session a view:
+# LEF abstract, SDC of each mode, netlists, and the timing model of each
+# corner and mode.
+HANDOFF_DIR    = $(BUILD)/handoff
+HANDOFF_MODELS = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(corner)_$(mode)))
+HANDOFF_VIEWS  = abstract func shift netlist $(HANDOFF_MODELS)
+HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/$(TOP).gds $(BUILD)/final_ss.spef \
+                 $(BUILD)/final_ff.spef flow/views.tcl $(SETTINGS) $(SDC) scripts/conformance.tcl scripts/manifest.py
+HANDOFF_FILES  = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v \
+                 $(foreach corner,ss tt ff,$(TOP)_$(corner).spef) $(TOP)_func.sdc $(TOP)_shift.sdc \
+                 $(foreach model,$(HANDOFF_MODELS),$(TOP)_$(model).lib) $(TOP)_conformance.rpt
 
-views: finish
-	$(call stage,views,$(BUILD)/final.odb $(HANDOFF) flow/views.tcl $(SETTINGS) $(SDC),\
-	  $(foreach view,$(VIEWS),$(call LAYOUT_VIEW,$(view)) &&) cp $(HANDOFF) $(BUILD)/views/)
+# The kit has one set of extraction rules, so the typical SPEF is the same
+# extraction as the slow and fast ones
+HANDOFF_COPY = rm -rf $(HANDOFF_DIR) $(BUILD)/handoff_work && mkdir -p $(HANDOFF_DIR) && \
+               cp $(BUILD)/final.odb $(HANDOFF_DIR)/$(TOP).odb && \
+               cp $(BUILD)/final.def $(HANDOFF_DIR)/$(TOP).def && \
+               cp $(BUILD)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).gds && \
+               cp $(BUILD)/final_ss.spef $(HANDOFF_DIR)/$(TOP)_ss.spef && \
+               cp $(BUILD)/final_ss.spef $(HANDOFF_DIR)/$(TOP)_tt.spef && \
+               cp $(BUILD)/final_ff.spef $(HANDOFF_DIR)/$(TOP)_ff.spef
+
+# The report goes into the hand-off whatever its verdict, since the hand-off
+# follows the best routed database; a report without a verdict stops it
+HANDOFF_CONFORMANCE = { CONFORMANCE_DEF=$(BUILD)/final.def $(CONFORMANCE) > $(BUILD)/handoff_conformance.log 2>&1; \
+                        grep -E '^(conformance: |  )' $(BUILD)/handoff_conformance.log > $(HANDOFF_DIR)/$(TOP)_conformance.rpt; \
+                        grep -E '^conformance: (PASS|FAIL)' $(HANDOFF_DIR)/$(TOP)_conformance.rpt; \
+                        test $$(grep -cE '^conformance: (clock trunk|padding|reserved tracks),' \
+                          $(HANDOFF_DIR)/$(TOP)_conformance.rpt) -eq 3; }
+
+handoff: finish
+	$(call stage,handoff,$(HANDOFF_INPUTS),( $(HANDOFF_COPY) && \
+	  $(foreach view,$(HANDOFF_VIEWS),$(call LAYOUT_VIEW,$(view)) &&) $(HANDOFF_CONFORMANCE) && \
+	  python3 scripts/manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_FILES) ))
+
+views: handoff
 
 # ------------------------------------------------------------------------------
 # Checks

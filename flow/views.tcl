@@ -1,28 +1,318 @@
 # ==============================================================================
-# views.tcl     LEF abstract, SDC and one corner's timing model
+# views.tcl     Hand-off views of the routed block
 # ==============================================================================
 source [file join [file dirname [info script]] settings.tcl]
 
-set view      $::env(VIEW)
-set views_dir $build_dir/views
-file mkdir $views_dir
+set view        $::env(VIEW)
+set handoff_dir $build_dir/handoff
+set work_dir    $build_dir/handoff_work
+file mkdir $handoff_dir $work_dir
 
 read_db $build_dir/final.odb
 
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
+
 # ------------------------------------------------------------------------------
-# Abstract
+# Shared steps
 # ------------------------------------------------------------------------------
-# The reserved-track blockages keep the block's own nets off the GPU's M6
-# and M7 tracks; the top routes on those tracks, so the abstract leaves them
-# open. Shapes are written unbloated, since bloating would close them too.
-if {$view eq "abstract"} {
-  set block [ord::get_db_block]
-  foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] in $reserved_layers} {
-      odb::dbObstruction_destroy $obstruction
+# Box a minus box b, as the pieces of a that remain
+proc subtract {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  if {$bx1 >= $ax2 || $bx2 <= $ax1 || $by1 >= $ay2 || $by2 <= $ay1} {
+    return [list $a]
+  }
+  set pieces {}
+  set x1 [expr {max($ax1, $bx1)}]
+  set x2 [expr {min($ax2, $bx2)}]
+  if {$bx1 > $ax1} { lappend pieces [list $ax1 $ay1 $bx1 $ay2] }
+  if {$bx2 < $ax2} { lappend pieces [list $bx2 $ay1 $ax2 $ay2] }
+  if {$by1 > $ay1} { lappend pieces [list $x1 $ay1 $x2 $by1] }
+  if {$by2 < $ay2} { lappend pieces [list $x1 $by2 $x2 $ay2] }
+  return $pieces
+}
+
+proc clip_to_die {x1 y1 x2 y2} {
+  list [expr {max($x1, [$::die xMin])}] [expr {max($y1, [$::die yMin])}] \
+       [expr {min($x2, [$::die xMax])}] [expr {min($y2, [$::die yMax])}]
+}
+
+# Constraints of one mode, with the corner's parasitics loaded so that the
+# port budgets take their reference register from the routed clock tree
+proc read_mode {mode spef {drop_driving_cell 0}} {
+  set source [open $::project_dir/constraints/$mode.sdc]
+  set sdc    $::work_dir/$mode.sdc
+  set target [open $sdc w]
+  foreach line [split [read $source] "\n"] {
+    if {!($drop_driving_cell && [string match "set_driving_cell*" [string trim $line]])} {
+      puts $target $line
     }
   }
-  write_abstract_lef -bloat_factor 0 $views_dir/$design.lef
+  close $source
+  close $target
+
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $sdc
+}
+
+# ------------------------------------------------------------------------------
+# LEF abstract
+# ------------------------------------------------------------------------------
+# The abstract holds the signal pins, the M8 and M9 straps as supply pins,
+# and obstructions over the whole block on M1 to M7. On M6 and M7 the
+# obstructions leave a lane open along every reserved track, reaching to the
+# block's nearest own track, so that a GPU net of minimum width routes there
+# at minimum spacing. The kit asks more spacing from metal wider than the
+# minimum (72 nm against 32), so a lane that a strap or a wide clock wire of
+# the block comes too near to stays closed.
+if {$view eq "abstract"} {
+  set reserved [dict create]
+  foreach layer_name $reserved_layers {
+    set layer [$tech findLayer $layer_name]
+    set grid  [$block findTrackGrid $layer]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+    set start  [lindex $tracks 0]
+    set pitch  [expr {[lindex $tracks 1] - $start}]
+    set period [expr {[lindex $tracks $reserved_every] - $start}]
+    set count  [expr {([llength $tracks] + $reserved_every - 1) / $reserved_every}]
+    dict set reserved $layer_name [list $horizontal $start $pitch $period $count]
+  }
+
+  # Lanes that a shape of the block comes too near to, by the spacing that
+  # its width asks from a GPU wire on the reserved track
+  set closed [dict create]
+  proc close_lanes {layer_name x1 y1 x2 y2 kind} {
+    if {![dict exists $::reserved $layer_name]} return
+    lassign [dict get $::reserved $layer_name] horizontal start pitch period count
+    set layer [$::tech findLayer $layer_name]
+    set width [expr {min($x2 - $x1, $y2 - $y1)}]
+    set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing $width [expr {max($x2 - $x1, $y2 - $y1)}]]}]
+    lassign [expr {$horizontal ? [list $y1 $y2] : [list $x1 $x2]}] low high
+    set first [expr {max(0, int(floor(double($low - $reach - $start) / $period)))}]
+    set last  [expr {min($count - 1, int(ceil(double($high + $reach - $start) / $period)))}]
+    for {set index $first} {$index <= $last} {incr index} {
+      set center [expr {$start + $index * $period}]
+      if {$center - $reach < $high && $center + $reach > $low} {
+        dict set ::closed "$layer_name $index" $kind
+      }
+    }
+  }
+
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set iterator [odb::dbWirePathItr]
+      set path     [odb::dbWirePath]
+      set element  [odb::dbWirePathShape]
+      $iterator begin $wire
+      while {[$iterator getNextPath $path]} {
+        while {[$iterator getNextShape $element]} {
+          set shape [$element cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+              set layer [$box getTechLayer]
+              if {$layer ne "NULL"} {
+                close_lanes [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                             [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via
+              }
+            }
+          } else {
+            close_lanes [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] wire
+          }
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        foreach part [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
+          set layer [$part getTechLayer]
+          if {$layer ne "NULL"} {
+            close_lanes [$layer getName] [$part xMin] [$part yMin] [$part xMax] [$part yMax] strap
+          }
+        }
+      }
+    }
+  }
+
+  set open_lanes [dict create]
+  dict for {layer_name lane} $reserved {
+    lassign $lane horizontal start pitch period count
+    set half [expr {$pitch - [[$tech findLayer $layer_name] getWidth] / 2}]
+    set causes [dict create]
+    for {set index 0} {$index < $count} {incr index} {
+      if {[dict exists $closed "$layer_name $index"]} {
+        dict incr causes [dict get $closed "$layer_name $index"]
+        continue
+      }
+      set center [expr {$start + $index * $period}]
+      if {$horizontal} {
+        dict lappend open_lanes $layer_name [list [$die xMin] [expr {$center - $half}] [$die xMax] [expr {$center + $half}]]
+      } else {
+        dict lappend open_lanes $layer_name [list [expr {$center - $half}] [$die yMin] [expr {$center + $half}] [$die yMax]]
+      }
+    }
+    set open [expr {[dict exists $open_lanes $layer_name] ? [llength [dict get $open_lanes $layer_name]] : 0}]
+    puts "abstract: $layer_name $open of $count reserved tracks open, closed by [expr {[dict size $causes] ? $causes : {nothing}}]"
+  }
+
+  # Signal pins, clipped to the outline: edge pins are centred on the die edge
+  set clipped 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      set outside 0
+      foreach box [$bpin getBoxes] {
+        set clip [clip_to_die [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$clip ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} { set outside 1 }
+        lappend boxes [list [$box getTechLayer] {*}$clip]
+      }
+      if {!$outside} continue
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $bpin {*}$box
+      }
+      $bpin setPlacementStatus $status
+      incr clipped
+    }
+  }
+
+  # Supply pins: each M8 and M9 strap of the mesh, in place of the grid's own
+  # pin shapes, which also hold the rail ends on M1 and M2
+  set supply_pins [dict create]
+  foreach net_name {VDD VSS} {
+    set net   [$block findNet $net_name]
+    set bterm [lindex [$net getBTerms] 0]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} continue
+        odb::dbBox_create $bpin [$box getTechLayer] {*}[clip_to_die [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict incr supply_pins "$net_name [[$box getTechLayer] getName]"
+      }
+    }
+    $bpin setPlacementStatus FIRM
+  }
+
+  # Notches about the signal pins, at the layer's spacing
+  set notches [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer   [$box getTechLayer]
+        set spacing [$layer getSpacing]
+        dict lappend notches [$layer getName] [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+                                                    [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+      }
+    }
+  }
+
+  # The block's own contents give way to the obstructions
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+  foreach inst [$block getInsts] {
+    odb::dbInst_destroy $inst
+  }
+
+  # Obstructions: the die, less the open lanes on M6 and M7, then less the
+  # notches. The edge strips are cut apart from the middle first, so that a
+  # notch splits only its own strip.
+  set obstructed_layers {M1 M2 M3 M4 M5 M6 M7}
+  set rectangles 0
+  foreach layer_name $obstructed_layers {
+    set layer [$tech findLayer $layer_name]
+    set edge  0
+    if {[dict exists $notches $layer_name]} {
+      foreach notch [dict get $notches $layer_name] {
+        lassign $notch x1 y1 x2 y2
+        set depth [tcl::mathfunc::min [expr {$x2 - [$die xMin]}] [expr {$y2 - [$die yMin]}] \
+                                      [expr {[$die xMax] - $x1}] [expr {[$die yMax] - $y1}]]
+        set edge [expr {max($edge, $depth)}]
+      }
+    }
+
+    lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x1 y1 x2 y2
+    if {$edge} {
+      set pieces [list [list $x1 $y1 $x2 [expr {$y1 + $edge}]] \
+                       [list $x1 [expr {$y2 - $edge}] $x2 $y2] \
+                       [list $x1 [expr {$y1 + $edge}] [expr {$x1 + $edge}] [expr {$y2 - $edge}]] \
+                       [list [expr {$x2 - $edge}] [expr {$y1 + $edge}] $x2 [expr {$y2 - $edge}]] \
+                       [list [expr {$x1 + $edge}] [expr {$y1 + $edge}] [expr {$x2 - $edge}] [expr {$y2 - $edge}]]]
+    } else {
+      set pieces [list [list $x1 $y1 $x2 $y2]]
+    }
+
+    set cuts {}
+    if {[dict exists $open_lanes $layer_name]} {
+      set cuts [dict get $open_lanes $layer_name]
+    }
+    if {[dict exists $notches $layer_name]} {
+      set cuts [concat $cuts [dict get $notches $layer_name]]
+    }
+    foreach cut $cuts {
+      set remaining {}
+      foreach piece $pieces {
+        lappend remaining {*}[subtract $piece $cut]
+      }
+      set pieces $remaining
+    }
+
+    foreach piece $pieces {
+      odb::dbObstruction_create $block $layer {*}$piece
+    }
+    incr rectangles [llength $pieces]
+    puts "abstract: $layer_name obstruction of [llength $pieces] rectangles"
+  }
+
+  puts "abstract: $clipped signal pins clipped to the outline, supply pins $supply_pins"
+  write_abstract_lef -bloat_factor 0 $handoff_dir/$design.lef
+
+  # The M6 and M7 obstructions stand for minimum-width wires next to the
+  # lanes, so the router must keep minimum spacing to them, not the wide
+  # spacing that their drawn width would ask
+  set source [open $handoff_dir/$design.lef]
+  set text   [read $source]
+  close $source
+  set obstruction_start [string first "\n  OBS" $text]
+  if {$obstruction_start < 0} {
+    error "views: no obstructions in $handoff_dir/$design.lef"
+  }
+  set head [string range $text 0 $obstruction_start-1]
+  set tail [string range $text $obstruction_start end]
+  foreach layer_name $reserved_layers {
+    set rule_width [format %g [expr {[[$tech findLayer $layer_name] getWidth] / double([$tech getDbUnitsPerMicron])}]]
+    set marked [regsub -all "LAYER $layer_name ;" $tail "LAYER $layer_name DESIGNRULEWIDTH $rule_width ;" tail]
+    if {!$marked} {
+      error "views: no $layer_name obstruction in $handoff_dir/$design.lef"
+    }
+  }
+  set target [open $handoff_dir/$design.lef w]
+  puts -nonewline $target $head$tail
+  close $target
   exit
 }
 
@@ -30,24 +320,50 @@ if {$view eq "abstract"} {
 # Constraints of one mode
 # ------------------------------------------------------------------------------
 # One mode a session, since a second read_sdc would keep the first mode's
-# exceptions
+# exceptions. The written file has every name and budget resolved, so the
+# top reads it without the sign-off command's SDC procedures.
 if {$view in {func shift}} {
   read_libraries
-  set ::clock_tree_built 1
-  read_sdc $project_dir/constraints/$view.sdc
-  write_sdc $views_dir/${design}_$view.sdc
+  read_mode $view $handoff_dir/${design}_ss.spef
+  write_sdc $handoff_dir/${design}_$view.sdc
   exit
 }
 
 # ------------------------------------------------------------------------------
-# Timing model of one corner
+# Netlists
 # ------------------------------------------------------------------------------
-# One corner a session: with both loaded, the fast model takes the slow
-# clock-to-output and hides hold misses at the top
-switch $view {
+# The physical netlist holds every cell and the supply connections, as LVS
+# reads it; the logical one leaves out fill, decap and taps
+if {$view eq "netlist"} {
+  set physical_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+        lappend physical_masters [$master getName]
+      }
+    }
+  }
+  write_verilog -include_pwr_gnd $handoff_dir/${design}_physical.v
+  write_verilog -remove_cells $physical_masters $handoff_dir/$design.v
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing model of one corner and mode
+# ------------------------------------------------------------------------------
+# One corner a session: with several loaded, the fast model takes the slow
+# clock-to-output and hides hold misses at the top. The SRAM views are
+# typical only and serve every corner.
+lassign [split $view _] corner mode
+if {$mode ni {func shift}} {
+  error "views: unknown view $view"
+}
+set sram_libs [lmap name $sram_names { string cat $lib_dir/$name.lib }]
+switch $corner {
   ss      { set libraries $slow_libs }
-  ff      { set libraries [concat $fast_libs [lmap name $sram_names { string cat $lib_dir/$name.lib }]] }
-  default { error "views: unknown view $view" }
+  ff      { set libraries [concat $fast_libs $sram_libs] }
+  tt      { set libraries [concat [string map {_SS_ _TT_} [lrange $slow_libs 0 end-[llength $sram_names]]] $sram_libs] }
+  default { error "views: unknown corner $corner" }
 }
 foreach lib $libraries {
   read_liberty $lib
@@ -55,20 +371,7 @@ foreach lib $libraries {
 
 # The driving cell on the clock port would be counted into every arc, so the
 # model is written from a copy of the constraints without set_driving_cell
-set source [open $project_dir/constraints/func.sdc]
-set model_sdc $views_dir/func_model.sdc
-set target [open $model_sdc w]
-foreach line [split [read $source] "\n"] {
-  if {![string match "set_driving_cell*" [string trim $line]]} {
-    puts $target $line
-  }
-}
-close $source
-close $target
+read_mode $mode $handoff_dir/${design}_$corner.spef 1
 
-set ::clock_tree_built 1
-read_sdc $model_sdc
-read_spef $build_dir/final_$view.spef
-
-report_clock_skew -clock $clock_port
-write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
+write_timing_model -library_name ${design}_${corner}_$mode -cell_name $design \
+  $handoff_dir/${design}_${corner}_$mode.lib
