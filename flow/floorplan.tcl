@@ -214,7 +214,9 @@ foreach pin $hit_pins {
   set layer [lindex $hit_layers [expr {$index % [llength $hit_layers]}]]
   set y     [free_track $layer [expr {$band_low + ($index + 0.5) * $hit_step}]]
   set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
-  place_pin -pin_name $pin -layer $layer -location [list 0 $y] -pin_size [list [expr {4 * $width}] $width]
+  # The location is the pin's centre: half its length in, so that it ends on
+  # the die edge
+  place_pin -pin_name $pin -layer $layer -location [list [expr {2 * $width}] $y] -pin_size [list [expr {4 * $width}] $width]
   incr index
 }
 
