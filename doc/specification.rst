@@ -479,11 +479,16 @@ must be zero.
 ---------------
 
 The grid has M1 and M2 rails, M5 straps 0.216 um wide at a 10.8 um pitch,
-M6 and M7 straps at a 10.24 um pitch placed off the reserved tracks, and a
-mesh of 1.6 um straps on M8 and M9 at a 10.8 um pitch, fed at the block's M9
-pins, which are the M9 straps themselves. The first grid (0.12 um M5 straps,
-a 21.6 um mesh) read 5.3% of static drop on VDD at sign-off. The
-macros join it through M5 straps over their M4 supply pins. The static drop
+0.16 um straps on M6 at a 10.24 um pitch and on M7 at a 5.12 um pitch, each
+midway between two reserved tracks, and a mesh of 1.6 um straps on M8 and M9
+at a 10.8 um pitch, fed at the block's M9 pins, which are the M9 straps
+themselves. The macros join it through M5 straps over their M4 supply pins.
+The first grid (0.12 um M5 straps, a 21.6 um mesh) read 5.3% of static drop
+on VDD at sign-off, and the second (M7 at 10.24 um) 4.05% on VSS, at the
+cache-data macro on the east edge, which had one VSS M7 strap along its edge
+only. The M7 pitch is a trade: the kit's spacing to metal wider than 33 nm
+closes the reserved track on each side of a strap for the GPU's wires, about
+a fifth of the M7 reserved tracks and a tenth of the M6 ones. The static drop
 is held to 3% per rail with 2.0 mW for each 256x64 and 64x256 macro and
 1.2 mW for each 256x34 macro, 16.8 mW of macros in all.
 

@@ -33,6 +33,10 @@ Run   Change                         Stage  WNS (ps)  TNS (ns)  Hold (ps) Overfl
 03 D  C with port buffers, wider M5  GDS    +13.7     0         +7.1      58        0     21,873      05
       straps, denser mesh
 03 E  D with the scan stitch fix     GDS    +30.2     0         +3.3      51        0     22,060      05
+03 F  E with M7 straps at half the   GDS    +12.9     0         +11.1     50        0     22,000      06
+      M6 pitch
+03 G  F with the west pins ending on GDS    -6.4      -0.07     +10.2     59        0     21,944      11, 12
+      the die edge
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
@@ -40,3 +44,9 @@ detailed router's fault count at the end of the route stage (runs 03 C to 03 E
 after their ECO stage). Area is the placed standard-cell area that OpenROAD reports.
 The setup and hold figures of runs 03 C to 03 E are the ECO stage's, the worst over the SS
 and FF corners loaded together, with the route's parasitics.
+
+The worst setup figure of run 03 G (-6.4 ps) is a path from the ``test_mode``
+port to a register of the register crossing, under the crossing's 943 ps
+bound. The flow leaves ``test_mode`` free so that shift paths are repaired
+too; both sign-off modes hold it constant, so the path does not exist there.
+The worst clk_core path of run 03 G has +14.3 ps at the ECO stage.
