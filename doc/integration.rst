@@ -15,11 +15,11 @@ with ten SRAM macros inside, clk_core at 943 ps and clk_reg at 4 ns. Its
 function, ports and protocols are given in the Temuco-DMM specification and
 the Temuco-DMM interface description.
 
-The figures below are from layout run 03 G, the final layout (commit
-b041cf8), and from the whole sign-off run of that layout. The release build
-of the same commit, at the same thread count, reproduced layout 03 G byte for
-byte (routed DEF, netlist and parasitics), and the sign-off ran on that
-build. Each figure names its source, with the keys of the following table.
+The figures below are from layout run 03 G, the final layout (flow of
+commit b041cf8, unchanged to release 1.0), and from the whole sign-off run of
+that layout. The release builds, from clean checkouts at the same thread
+count, reproduced layout 03 G byte for byte (routed DEF, netlist and
+parasitics), and the sign-off ran on such a build. Each figure names its source, with the keys of the following table.
 
 =============== ==============================================================
 Source          Meaning
@@ -635,14 +635,11 @@ port margins and the model's port arcs rest on the standard cells alone.
 9 What was not checked
 ======================
 
-The whole sign-off run of layout 03 G passed 27 checks, and five had
-nothing to judge (frozen, antenna, rebuilt, levels and faults). It ended
-SIGNOFF FAIL on two more, static drop and the figure record. Each failed only
-on a row of the project's list of open items that no longer has a failure
-under it: the static drop is within its limit on both rails, and the record
-wrote its figures. The block is therefore not signed off until those rows
-are removed and the run is repeated. The project's own scripts passed on the
-same layout. The following were not checked, or not on layout 03 G.
+The whole sign-off run of layout 03 G, the release run of commit 854d8bf
+from a clean checkout, ended SIGNOFF PASS: 28 checks passed, and six had
+nothing to judge (frozen, antenna, rebuilt, levels, faults, and record,
+which wrote its figures). The project's own scripts passed on the same
+layout. The following were not checked, or not on layout 03 G.
 
 - Dynamic drop, electromigration limits, and the drop during scan shift,
   when every flip-flop toggles, were not analysed. The power figure covers

@@ -487,8 +487,8 @@ The first grid (0.12 um M5 straps, a 21.6 um mesh) read 5.3% of static drop
 on VDD at sign-off, and the second (M7 at 10.24 um) 4.05% on VSS, at the
 cache-data macro on the east edge, which had one VSS M7 strap along its edge
 only. The M7 pitch is a trade: the kit's spacing to metal wider than 33 nm
-closes the reserved track on each side of a strap for the GPU's wires, about
-a fifth of the M7 reserved tracks and a tenth of the M6 ones. The static drop
+closes the reserved track on each side of a strap for the GPU's wires, 120
+of the 595 M7 reserved tracks and 94 of the 893 M6 ones. The static drop
 is held to 3% per rail with 2.0 mW for each 256x64 and 64x256 macro and
 1.2 mW for each 256x34 macro, 16.8 mW of macros in all.
 
