@@ -11,12 +11,14 @@ Run 11: whole sign-off and hand-off, release 1.0
 
 Commit 854d8bf was cloned into an empty folder, with ``build/`` linked to an
 empty folder of its own, and ``make signoff RECORD=1 THREADS=8`` ran there
-(sign-off with four cores). It synthesized the RTL, built layout 03 G
-(synthesis 100 s, floorplan to GDS 421 s; the sign-off command took 5,789 s), ran the sign-off
-command in full with ``--record``, and then every own script. ``make
-handoff`` followed in the same folder. The routed DEF, netlist and
-parasitics equal those of the development build of layout 03 G byte for
-byte, and those of the earlier release attempt below.
+(sign-off with four cores). It synthesized the RTL in 100 s, built layout
+03 G from floorplan to GDS in 421 s, ran the sign-off command in full with
+``--record`` (5,789 s), and then every own script. ``make handoff`` ran in
+the same folder once the layout was built, while the sign-off command was
+still running; it reads only the routed files, and its stages found their
+inputs unchanged. The routed DEF, netlist and parasitics equal those of the
+development build of layout 03 G byte for byte, and those of the earlier
+release attempt below.
 
 The sign-off command ended as follows.
 
