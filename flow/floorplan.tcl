@@ -56,11 +56,17 @@ puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, uti
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {$core_height / $core_width}]]
 
-# Core and die coincide, so the outline and the track grid share the origin
+# The die and the track grid share the origin. The core leaves the first and
+# last row of the die empty: a cell's layout reaches 22 nm past its row (gate
+# cut) and the rails and their via stacks are centred on the row edges, so
+# rows that fill the die put shapes past its north and south edges.
+set core_inset [expr {$row_inset * $row_height}]
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height]
+  -core_area [list 0 $core_inset $core_width [expr {$core_height - $core_inset}]]
 source $platform_dir/openRoad/make_tracks.tcl
+puts [format "core: %.3f x %.3f um, %d rows" $core_width [expr {$core_height - 2 * $core_inset}] \
+  [llength [$block getRows]]]
 
 # ------------------------------------------------------------------------------
 # Macro rows
@@ -220,32 +226,21 @@ foreach pin $hit_pins {
   incr index
 }
 
-# Other interfaces by edge; east pins stay between the macro rows, where M4
-# is free of macro blockages
-set tri_pins   [concat tri_valid tri_ready [bus_ports {tri_data[*]}]]
-set l1_pins    [concat l1_req_valid l1_req_ready l1_rsp_valid l1_rsp_ready \
-                  [bus_ports {l1_req_data[*]}] [bus_ports {l1_rsp_data[*]}]]
-set south_pins [concat clk_core clk_reg rst_core_n rst_reg_n scan_en test_mode \
-                  reg_req reg_write reg_ack [bus_ports {reg_addr[*]}] [bus_ports {reg_wdata[*]}] \
-                  [bus_ports {reg_rdata[*]}] [bus_ports {scan_in[*]}] [bus_ports {scan_out[*]}]]
-
-set_io_pin_constraint -pin_names $tri_pins   -region right:[format %.3f $band_low]-[format %.3f $band_high]
-set_io_pin_constraint -pin_names $l1_pins    -region top:*
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-
-# The core grid's M5 straps run to the north and south edges, at the centres
-# that pdn.tcl gives them: edge pins on M5 stay clear of them, or the router
-# finds shorts with VSS there (runs, record 03)
-set strap_keepout [expr {$m5_width / 2 + 0.2}]
-set strap_excludes {}
-for {set center [expr {$m5_pitch / 2}]} {$center < $core_width} {set center [expr {$center + $m5_pitch}]} {
-  set low  [format %.3f [expr {max(0.0, $center - $strap_keepout)}]]
-  set high [format %.3f [expr {min($core_width, $center + $strap_keepout)}]]
-  lappend strap_excludes -exclude top:$low-$high -exclude bottom:$low-$high
+# Other interfaces by edge: tri_ east between the macro rows, where M4 is free
+# of macro blockages, l1_ north, clocks, resets, register port and scan
+# south, all on M4 and M5 clear of the M5 straps. The pin placer chose their
+# places in release 1.0; the chip floorplan depends on them, so they are
+# read back from that release's table (scripts/pin_table.py).
+source $flow_dir/pins.tcl
+set placed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] && [[lindex [$bterm getBPins] 0] getPlacementStatus] ne "NONE"} { incr placed }
 }
-
-place_pins -hor_layers $edge_hor_layer -ver_layers $edge_ver_layer -min_distance $pin_track_step -min_distance_in_tracks \
-  {*}$strap_excludes
+set signal_ports [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] { $bterm getSigType }] {POWER|GROUND}]]
+if {$placed != $signal_ports} {
+  error "floorplan: $placed of $signal_ports signal pins placed"
+}
 
 # ------------------------------------------------------------------------------
 # Taps and padding

@@ -42,6 +42,8 @@ set utilization     0.56
 set frozen_outline  {152.280 228.420}
 set aspect_ratio    1.5
 set site_name       asap7sc7p5t
+# Empty rows at the north and south edges of the die
+set row_inset       1
 
 # Macro rows: facing pairs across a pin channel. The rows stand 20 rows in from
 # the north and south edges: flush with the edge, the edge pins had no room to
@@ -67,9 +69,6 @@ set padding_signal_pins  5
 # ------------------------------------------------------------------------------
 # Hit pins on M4 only: M6 edge pins drew pin-access faults (runs, record 03)
 set hit_layers      {M4}
-set edge_hor_layer  M4
-set edge_ver_layer  M5
-set pin_track_step  2
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -89,13 +88,15 @@ set rail_width      0.018
 # pitch: the first sign-off read 5.3% of static drop on VDD (record 05)
 set m5_width        0.216
 set m5_pitch        10.80
-set m6_width        0.160
-set m7_width        0.160
-set m6_pitch        10.24
-# M7 at half the M6 pitch, so that every SRAM has straps of both supplies over
-# it: the east-edge cache-data macro drew its VSS current sideways over 9 um of
-# M6 to one M7 strap, which gave 4.05% of drop (record 06)
-set m7_pitch        5.12
+# M6 and M7 straps are bundles of three minimum-width wires on the free tracks
+# between two reserved tracks; the pitch is from one bundle of a net to the
+# next, the other net's bundle lying midway. A bundle of 0.096 um of metal in
+# place of one 0.160 um strap asks M6 at half the 1.0 pitch (specification,
+# power grid). The phase is the reserved period below a net's first bundle.
+set bundle_pitch    {M6 5.12 M7 5.12}
+set bundle_phase    5
+# Cut pitch of V5 and V7 along a strap: 45 nm of spacing for 32 nm cuts
+set bundle_cut_pitch 0.078
 set mesh_width      1.600
 set mesh_pitch      10.80
 set mesh_rc         {M8 8.4e-3 M9 8.9e-3}

@@ -70,6 +70,12 @@ def read_def(path):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
     design["site_width"] = int(re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+)", text, re.M).group(1))
+    # The core is the rows' bounding box
+    rows = [tuple(int(value) for value in row) for row in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY \d+ STEP (\d+) (\d+)", text, re.M)]
+    heights = sorted({row[1] for row in rows})
+    design["core"] = (min(row[0] for row in rows), heights[0],
+                      max(row[0] + row[2] * row[3] for row in rows), heights[-1] + min(b - a for a, b in zip(heights, heights[1:])))
     for axis, start, count, step, layer in re.findall(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\w+)", text):
         design["tracks"][layer].append((axis, int(start), int(count), int(step)))
 
@@ -157,7 +163,7 @@ def main():
             macro_area += area
         elif not master.startswith("TAPCELL"):
             cell_area += area
-    core = (floorplan["die"][2] - floorplan["die"][0]) * (floorplan["die"][3] - floorplan["die"][1]) / dbu ** 2
+    core = (floorplan["core"][2] - floorplan["core"][0]) * (floorplan["core"][3] - floorplan["core"][1]) / dbu ** 2
     utilization = 100.0 * (cell_area + macro_area) / core
     target = round(100.0 * float(settings["utilization"]), 6)
     checks.expect(abs(utilization - 56.0) <= UTILIZATION_TOLERANCE and target == 56.0, "utilization",
