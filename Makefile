@@ -102,7 +102,8 @@ HANDOFF_DIR    = $(BUILD)/handoff
 HANDOFF_MODELS = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(corner)_$(mode)))
 HANDOFF_VIEWS  = abstract func shift netlist $(HANDOFF_MODELS)
 HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/$(TOP).gds $(BUILD)/final_ss.spef \
-                 $(BUILD)/final_ff.spef flow/views.tcl $(SETTINGS) $(SDC) scripts/conformance.tcl scripts/manifest.py
+                 $(BUILD)/final_ff.spef flow/views.tcl $(SETTINGS) $(SDC) scripts/conformance.tcl scripts/manifest.py \
+                 scripts/check_outline.py
 HANDOFF_FILES  = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v \
                  $(foreach corner,ss tt ff,$(TOP)_$(corner).spef) $(TOP)_func.sdc $(TOP)_shift.sdc \
                  $(foreach model,$(HANDOFF_MODELS),$(TOP)_$(model).lib) $(TOP)_conformance.rpt
@@ -125,9 +126,14 @@ HANDOFF_CONFORMANCE = { CONFORMANCE_DEF=$(BUILD)/final.def $(CONFORMANCE) > $(BU
                         test $$(grep -cE '^conformance: (clock trunk|padding|reserved tracks),' \
                           $(HANDOFF_DIR)/$(TOP)_conformance.rpt) -eq 3; }
 
+# Every shape of the merged GDS inside the outline, or no hand-off
+HANDOFF_OUTLINE = { $(OUTLINE) --gds $(BUILD)/$(TOP).gds --def $(BUILD)/final.def > $(BUILD)/handoff_outline.log 2>&1; \
+                    grep -E '^outline: (PASS|FAIL)' $(BUILD)/handoff_outline.log; \
+                    grep -qE '^outline: PASS' $(BUILD)/handoff_outline.log; }
+
 handoff: finish
 	$(call stage,handoff,$(HANDOFF_INPUTS),( $(HANDOFF_COPY) && \
-	  $(foreach view,$(HANDOFF_VIEWS),$(call LAYOUT_VIEW,$(view)) &&) $(HANDOFF_CONFORMANCE) && \
+	  $(foreach view,$(HANDOFF_VIEWS),$(call LAYOUT_VIEW,$(view)) &&) $(HANDOFF_CONFORMANCE) && $(HANDOFF_OUTLINE) && \
 	  python3 scripts/manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_FILES) ))
 
 views: handoff
@@ -196,10 +202,12 @@ reports-bad: finish
 	python3 tests/cases/damage_routed_def.py trunk    $(BUILD)/final.def $(BUILD)/bad_trunk.def
 	python3 tests/cases/damage_routed_def.py padding  $(BUILD)/final.def $(BUILD)/bad_padding.def
 	python3 tests/cases/damage_routed_def.py reserved $(BUILD)/final.def $(BUILD)/bad_reserved.def
+	python3 tests/cases/damage_routed_def.py near     $(BUILD)/final.def $(BUILD)/bad_near.def
 	python3 tests/cases/raise_slvt.py $(BUILD)/final.def $(BUILD)/bad_slvt.def
 	$(call expect_failure,bad_trunk,CONFORMANCE_DEF=$(BUILD)/bad_trunk.def $(CONFORMANCE))
 	$(call expect_failure,bad_padding,CONFORMANCE_DEF=$(BUILD)/bad_padding.def $(CONFORMANCE))
 	$(call expect_failure,bad_reserved,CONFORMANCE_DEF=$(BUILD)/bad_reserved.def $(CONFORMANCE))
+	$(call expect_failure,bad_near,CONFORMANCE_DEF=$(BUILD)/bad_near.def $(CONFORMANCE))
 	$(call expect_failure,bad_utilization,python3 scripts/utilization.py --def $(BUILD)/floorplan.def --target 50)
 	$(call expect_failure,bad_skew,SKEW_LIMIT=10 SKEW_DEF=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final_ss.spef $(SKEW))
 	$(call expect_failure,bad_slvt,python3 scripts/vt_mix.py --def $(BUILD)/bad_slvt.def)
@@ -252,7 +260,7 @@ early: place
 # The whole sign-off: the command's checks, then the own scripts, each run
 # whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS    = check-conformance check-utilization check-skew check-vt scan-flush reset-x
+OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-outline scan-flush reset-x
 
 signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)/full
@@ -403,3 +411,19 @@ bench-wrap-bad:
 .PHONY: bench-wrap-variant
 bench-wrap-variant:
 	$(call bench_wrap,$(BENCH_WRAP_NAME),$(BENCH_WRAP_FILES))
+
+# ------------------------------------------------------------------------------
+# Outline of the merged GDS
+# ------------------------------------------------------------------------------
+# Every shape of the GDS, through the hierarchy, must lie inside the DEF's die
+# area. Text labels and cell boxes are not shapes.
+OUTLINE = python3 scripts/check_outline.py --layer-names $(PLATFORM)/KLayout/asap7.lyp
+
+.PHONY: check-outline check-outline-bad
+
+check-outline: finish
+	$(call report,outline,$(OUTLINE) --gds $(BUILD)/$(TOP).gds --def $(BUILD)/final.def)
+
+check-outline-bad: finish
+	python3 tests/cases/outside_shape.py $(BUILD)/$(TOP).gds $(BUILD)/final.def $(BUILD)/bad_outline.gds
+	$(call expect_failure,bad_outline,$(OUTLINE) --gds $(BUILD)/bad_outline.gds --def $(BUILD)/final.def)

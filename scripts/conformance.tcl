@@ -232,10 +232,13 @@ foreach name [lrange $unpadded 0 4] {
 }
 
 # ------------------------------------------------------------------------------
-# 3. Block shapes on reserved M6 and M7 tracks
+# 3. Reserved M6 and M7 tracks closed by block shapes
 # ------------------------------------------------------------------------------
 # Track k is reserved when k is a multiple of four, counting from the first
-# track at the die origin; its footprint is the layer's width about the track
+# track at the die origin. The GPU's wire on it has the layer's minimum width
+# and runs the whole track. A block shape closes the track where it lies on
+# that wire, or nearer to it than the technology's spacing table asks for the
+# wider of the two, or nearer than an end-of-line rule asks of a line end.
 set reserved [dict create]
 foreach layer_name $rule_reserved {
   set layer [$tech findLayer $layer_name]
@@ -243,34 +246,75 @@ foreach layer_name $rule_reserved {
   if {$grid eq "NULL"} {
     fail "no track grid on $layer_name"
   }
-  if {[$layer getDirection] eq "HORIZONTAL"} {
+  if {![$layer hasV55SpacingRules]} {
+    fail "no spacing table on $layer_name in the technology LEF"
+  }
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  if {$horizontal} {
     set tracks [$grid getGridY]
-    set axis   y
   } else {
     set tracks [$grid getGridX]
-    set axis   x
   }
   set start  [lindex $tracks 0]
   set period [expr {[lindex $tracks $rule_every] - $start}]
-  dict set reserved $layer_name [list $axis $start $period [expr {[$layer getWidth] / 2}] [lindex $tracks end]]
-}
-
-proc on_reserved {layer_name x1 y1 x2 y2} {
-  if {![dict exists $::reserved $layer_name]} { return 0 }
-  lassign [dict get $::reserved $layer_name] axis start period half last
-  if {$axis eq "y"} {
-    set low $y1; set high $y2
-  } else {
-    set low $x1; set high $x2
+  set count  [expr {([llength $tracks] - 1) / $rule_every + 1}]
+  set line_ends {}
+  foreach rule [$layer getTechLayerSpacingEolRules] {
+    lappend line_ends [list [$rule getEolSpace] [$rule getEolWidth] [$rule getEolWithin]]
   }
-  set index  [expr {int(ceil(double($low - $half - $start) / $period))}]
-  set index  [expr {max($index, 0)}]
-  set centre [expr {$start + $index * $period}]
-  expr {$centre <= $last && $centre - $half < $high && $centre + $half > $low}
+  dict set reserved $layer_name [list $layer $horizontal $start $period $count [$layer getWidth] $line_ends]
 }
 
-# A strap or a via of the grid, as {layer xMin yMin xMax yMax} metal shapes
-proc strap_shapes {box} {
+# Spacing that the wire on a reserved track needs from a shape, by the shape's
+# extents across and along the track, and the rule that sets it
+proc needed_spacing {layer wire across along line_ends} {
+  set need [$layer findV55Spacing [expr {max(min($across, $along), $wire)}] $along]
+  set rule "spacing table"
+  foreach line_end $line_ends {
+    lassign $line_end space width within
+    # A line end facing the wire, or a line end beside it and within reach
+    if {$along < $width && $space > $need} {
+      set need $space
+      set rule "end of line"
+    }
+    set beside [expr {min($space, $within)}]
+    if {$across < $width && $beside > $need} {
+      set need $beside
+      set rule "end of line"
+    }
+  }
+  list $need $rule
+}
+
+# Record each reserved track that a shape closes, with the stretch it closes
+set closed [dict create]
+set examined 0
+proc close_tracks {layer_name x1 y1 x2 y2 kind owner} {
+  incr ::examined
+  lassign [dict get $::reserved $layer_name] layer horizontal start period count wire line_ends
+  if {$horizontal} {
+    lassign [list $y1 $y2 $x1 $x2] low high begin end
+  } else {
+    lassign [list $x1 $x2 $y1 $y2] low high begin end
+  }
+  set across [expr {$high - $low}]
+  set along  [expr {$end - $begin}]
+  lassign [needed_spacing $layer $wire $across $along $line_ends] need rule
+  set half [expr {$wire / 2}]
+
+  # Track centres strictly within need of the shape; Tcl's integer division floors
+  set first [expr {max(0, ($low - $half - $need - $start) / $period + 1)}]
+  set last  [expr {min($count - 1, -(($start - $high - $half - $need) / $period) - 1)}]
+  for {set index $first} {$index <= $last} {incr index} {
+    set centre [expr {$start + $index * $period}]
+    set gap    [expr {max($low - $centre - $half, $centre - $half - $high)}]
+    dict lappend ::closed [list $layer_name $index] \
+      [list $begin $end $gap $need $rule $kind $owner [expr {min($across, $along)}]]
+  }
+}
+
+# Metal shapes of a box, or of a via's metal layers, as {layer xMin yMin xMax yMax}
+proc metal_shapes {box} {
   if {![$box isVia]} {
     return [list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
   }
@@ -290,45 +334,203 @@ proc strap_shapes {box} {
   return $shapes
 }
 
-set hits [dict create wires 0 vias 0 pins 0 straps 0]
-set examples {}
+# Signal wires and vias, straps and their vias
 foreach net [$block getNets] {
+  set net_name [$net getName]
   foreach shape [wire_shapes $net] {
     lassign $shape layer x1 y1 x2 y2 via
-    if {[on_reserved $layer $x1 $y1 $x2 $y2]} {
-      dict incr hits [expr {$via ? "vias" : "wires"}]
-      lappend examples "[$net getName] $layer ($x1 $y1) ($x2 $y2)"
+    if {$layer in $rule_reserved} {
+      close_tracks $layer $x1 $y1 $x2 $y2 [expr {$via ? "via" : "wire"}] $net_name
     }
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      foreach part [strap_shapes $box] {
-        lassign $part layer x1 y1 x2 y2
-        if {[on_reserved $layer $x1 $y1 $x2 $y2]} {
-          dict incr hits straps
-          lappend examples "[$net getName] $layer ($x1 $y1) ($x2 $y2)"
+      set kind [expr {[$box isVia] ? "strap via" : "strap"}]
+      foreach shape [metal_shapes $box] {
+        if {[lindex $shape 0] in $rule_reserved} {
+          close_tracks {*}$shape $kind $net_name
         }
       }
     }
   }
 }
+
+# Block pins
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [on_reserved [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        dict incr hits pins
-        lappend examples "pin [$bterm getName] [$layer getName]"
+      foreach shape [metal_shapes $box] {
+        if {[lindex $shape 0] in $rule_reserved} {
+          close_tracks {*}$shape pin [$bterm getName]
+        }
       }
     }
   }
 }
-set reserved_total [tcl::mathop::+ {*}[dict values $hits]]
-puts [format "conformance: reserved tracks, %d shapes on every fourth %s track (wires %d, vias %d, straps %d, pins %d)" \
-  $reserved_total [join $rule_reserved /] [dict get $hits wires] [dict get $hits vias] \
-  [dict get $hits straps] [dict get $hits pins]]
-foreach example [lrange $examples 0 4] {
-  puts "  $example"
+
+# Metal fill
+foreach fill [$block getFills] {
+  set layer_name [[$fill getTechLayer] getName]
+  set rect [$fill getRect]
+  if {$layer_name in $rule_reserved} {
+    close_tracks $layer_name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] fill ""
+  }
+}
+
+# Pins and obstructions of the masters on the reserved layers, in each
+# master's own frame, then placed with each instance
+set master_shapes [dict create]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          foreach shape [metal_shapes $box] {
+            lappend shapes [concat $shape [list "macro pin" [$mterm getName]]]
+          }
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      foreach shape [metal_shapes $box] {
+        lappend shapes [concat $shape [list "macro obstruction" ""]]
+      }
+    }
+    set shapes [lsearch -all -inline -regexp $shapes "^([join $rule_reserved |]) "]
+    if {[llength $shapes]} {
+      dict set master_shapes [$master getName] $shapes
+    }
+  }
+}
+
+proc place_point {orient x y} {
+  switch $orient {
+    R0    { list $x $y }
+    R90   { list [expr {-$y}] $x }
+    R180  { list [expr {-$x}] [expr {-$y}] }
+    R270  { list $y [expr {-$x}] }
+    MY    { list [expr {-$x}] $y }
+    MYR90 { list [expr {-$y}] [expr {-$x}] }
+    MX    { list $x [expr {-$y}] }
+    MXR90 { list $y $x }
+  }
+}
+
+if {[dict size $master_shapes]} {
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $master_shapes $master_name] || ![$inst isPlaced]} continue
+    set transform [$inst getTransform]
+    lassign [$transform getOffset] dx dy
+    set orient [$transform getOrient]
+    foreach shape [dict get $master_shapes $master_name] {
+      lassign $shape layer_name x1 y1 x2 y2 kind pin
+      lassign [place_point $orient $x1 $y1] ax ay
+      lassign [place_point $orient $x2 $y2] bx by
+      close_tracks $layer_name [expr {min($ax, $bx) + $dx}] [expr {min($ay, $by) + $dy}] \
+        [expr {max($ax, $bx) + $dx}] [expr {max($ay, $by) + $dy}] $kind [string trimright "[$inst getName]/$pin" /]
+    }
+  }
+}
+if {!$examined} {
+  fail "no shapes found on [join $rule_reserved /]"
+}
+
+# Closed stretch of each track: the union of its closing shapes along it,
+# within the die
+set die [$block getDieArea]
+set summary [dict create]
+set closed_tracks {}
+dict for {key items} $closed {
+  lassign $key layer_name index
+  lassign [dict get $reserved $layer_name] layer horizontal start period
+  if {$horizontal} {
+    lassign [list [$die xMin] [$die xMax]] low high
+  } else {
+    lassign [list [$die yMin] [$die yMax]] low high
+  }
+  set reach  $low
+  set length 0
+  set on     0
+  set worst  {}
+  set kinds  {}
+  foreach item [lsort -integer -index 0 $items] {
+    lassign $item begin end gap need rule kind
+    set begin [expr {max($begin, $reach)}]
+    set end   [expr {min($end, $high)}]
+    if {$end > $begin} {
+      incr length [expr {$end - $begin}]
+      set reach $end
+    }
+    if {$gap < 0} { incr on }
+    if {$kind ni $kinds} { lappend kinds $kind }
+    # Worst shape: the nearest, then the longest
+    if {![llength $worst] || $gap < [lindex $worst 2] ||
+        ($gap == [lindex $worst 2] && [lindex $item 1] - [lindex $item 0] > [lindex $worst 1] - [lindex $worst 0])} {
+      set worst $item
+    }
+  }
+  dict incr summary "$layer_name tracks"
+  dict incr summary "$layer_name length" $length
+  dict incr summary "$layer_name on" $on
+  foreach kind $kinds {
+    dict incr summary "$layer_name kind $kind"
+  }
+  lappend closed_tracks [list $layer_name $index $length $on $worst [expr {$start + $index * $period}]]
+}
+
+set closed_total 0
+set on_total     0
+set reserved_total 0
+set layer_counts {}
+foreach layer_name $rule_reserved {
+  set count [lindex [dict get $reserved $layer_name] 4]
+  set layer_closed [expr {[dict exists $summary "$layer_name tracks"] ? [dict get $summary "$layer_name tracks"] : 0}]
+  incr closed_total $layer_closed
+  incr reserved_total $count
+  if {[dict exists $summary "$layer_name on"]} {
+    incr on_total [dict get $summary "$layer_name on"]
+  }
+  lappend layer_counts "$layer_name $layer_closed of $count"
+}
+puts [format "conformance: reserved tracks, %d of %d every fourth %s track closed (%s), %d on-track shapes" \
+  $closed_total $reserved_total [join $rule_reserved /] [join $layer_counts ", "] $on_total]
+
+foreach layer_name $rule_reserved {
+  lassign [dict get $reserved $layer_name] layer horizontal start period count wire line_ends
+  set by {}
+  foreach kind {wire via strap "strap via" pin "macro pin" "macro obstruction" fill} {
+    if {[dict exists $summary "$layer_name kind $kind"]} {
+      lappend by "$kind [dict get $summary "$layer_name kind $kind"]"
+    }
+  }
+  if {[dict exists $summary "$layer_name tracks"]} {
+    puts [format "  %s %d of %d closed over %.3f um, %d on-track shapes, closed by %s" $layer_name \
+      [dict get $summary "$layer_name tracks"] $count [expr {[dict get $summary "$layer_name length"] / double($dbu)}] \
+      [dict get $summary "$layer_name on"] [join $by ", "]]
+  } else {
+    puts [format "  %s 0 of %d closed" $layer_name $count]
+  }
+
+  # Worst tracks: shapes on them first, then the longest closed
+  set layer_tracks [lsearch -all -inline -index 0 $closed_tracks $layer_name]
+  set layer_tracks [lsort -integer -decreasing -index 2 $layer_tracks]
+  set layer_tracks [lsort -integer -decreasing -index 3 $layer_tracks]
+  foreach track [lrange $layer_tracks 0 2] {
+    lassign $track layer_name index length on worst centre
+    lassign $worst begin end gap need rule kind owner width
+    if {$gap < 0} {
+      set distance "on the track"
+    } else {
+      set distance [format "%.3f um away where %.3f um is needed (%s)" \
+        [expr {$gap / double($dbu)}] [expr {$need / double($dbu)}] $rule]
+    }
+    puts [format "  %s track %d (%s %.3f um) closed over %.3f um: %s %s, %.3f um wide, %s %.3f to %.3f um, %s" \
+      $layer_name [expr {$index * $rule_every}] [expr {$horizontal ? "y" : "x"}] [expr {$centre / double($dbu)}] \
+      [expr {$length / double($dbu)}] $kind $owner [expr {$width / double($dbu)}] [expr {$horizontal ? "x" : "y"}] \
+      [expr {$begin / double($dbu)}] [expr {$end / double($dbu)}] $distance]
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -338,9 +540,9 @@ set failed {}
 if {$trunk_off > 0} { lappend failed "trunk wire off [join $rule_trunk /]" }
 if {$leaf_off > 0}  { lappend failed "leaf wire off [join $rule_leaf /]" }
 if {[llength $unpadded]} { lappend failed "unpadded cells" }
-if {$reserved_total} { lappend failed "shapes on reserved tracks" }
+if {$closed_total} { lappend failed "closed reserved tracks" }
 if {[llength $failed]} {
   fail [join $failed ", "]
 }
-puts "conformance: PASS, trunk wire off [join $rule_trunk /] 0 um, unpadded cells 0, reserved-track shapes 0, leaf wire off [join $rule_leaf /] 0 um"
+puts "conformance: PASS, trunk wire off [join $rule_trunk /] 0 um, unpadded cells 0, closed reserved tracks 0, leaf wire off [join $rule_leaf /] 0 um"
 exit 0

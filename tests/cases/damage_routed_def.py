@@ -48,6 +48,19 @@ elif rule == "reserved":
     add_wire(r"^\s*-\s+\S+\s+\(\s*PIN\s+clk_core\s*\)[^;]*?\+\s+ROUTED",
              f"M6 ( {x} {y} ) ( {x + 10 * units} * )")
 
+elif rule == "near":
+    # 10 um of 0.160 um M6 strap midway between two reserved tracks in the
+    # middle of the die: on neither, but 0.032 um from both
+    track = re.search(r"TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER M6", text)
+    if not track:
+        sys.exit("damage_routed_def: no M6 tracks")
+    start, count, step = (int(value) for value in track.groups())
+    period = 4 * step
+    y = start + (count // 8) * period + period // 2
+    x = (die[0] + die[2]) // 2
+    add_wire(r"^\s*-\s+VSS\s+\(\s*PIN\s+VSS\s*\)",
+             f"M6 {160 * units // 1000} + SHAPE STRIPE ( {x} {y} ) ( {x + 10 * units} {y} )")
+
 else:
     sys.exit(f"damage_routed_def: unknown rule {rule}")
 
