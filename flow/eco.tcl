@@ -14,24 +14,7 @@ foreach corner {ss ff} {
 
 set block [ord::get_db_block]
 
-# ------------------------------------------------------------------------------
-# What fails
-# ------------------------------------------------------------------------------
-set setup_slack [worst_slack max]
-set hold_slack  [worst_slack min]
-set violations  [router_violations $build_dir/eco_drc_before.rpt]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps, router violations %d" $setup_slack $hold_slack $violations]
-
-if {$setup_slack >= 0 && $hold_slack >= 0 && $violations == 0} {
-  puts "eco: nothing to repair"
-  save_stage eco
-  exit
-}
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-# Cells and their nets before the edits, to find what the repair touches
+# Cells and their nets, to find what a repair touches
 proc cell_state {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -46,56 +29,79 @@ proc cell_state {} {
   return $state
 }
 
-set before [cell_state]
+# ------------------------------------------------------------------------------
+# Rounds of repair
+# ------------------------------------------------------------------------------
+# Each round times the routed database on its extracted parasitics, repairs
+# what fails, reroutes the nets of every new, resized or moved cell and
+# extracts again. A repair made on estimated wires can fall a few ps short
+# once the wires are drawn (into the SRAM data pins at FF, for instance), so a
+# second round takes what the first left.
+set rounds 3
+set violations [router_violations $build_dir/eco_drc_before.rpt]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set setup_slack [worst_slack max]
+  set hold_slack  [worst_slack min]
+  puts [format "eco: round %d, before, setup %.1f ps, hold %.1f ps, router violations %d" \
+    $round $setup_slack $hold_slack $violations]
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $violations == 0} {
+    puts "eco: nothing to repair"
+    break
+  }
+  if {$round == $rounds} {
+    puts "eco: $rounds rounds run, timing or routing still fails"
+    break
+  }
 
-global_route -start_incremental
-if {$setup_slack < 0 || $hold_slack < 0} {
-  repair_design
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold  -hold_margin  $hold_margin
-  apply_padding
-  detailed_placement
-}
-set after [cell_state]
+  set before [cell_state]
+  global_route -start_incremental
+  if {$setup_slack < 0 || $hold_slack < 0} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold  -hold_margin  $hold_margin
+    apply_padding
+    detailed_placement
+  }
+  set after [cell_state]
 
-# Every net of a new, resized, moved or removed cell loses its wires
-set touched [dict create]
-dict for {name state} $after {
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
-    foreach net [lindex $state 3] { dict set touched $net 1 }
+  # Every net of a new, resized, moved or removed cell loses its wires
+  set touched [dict create]
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $state 0 2]} {
+      foreach net [lindex $state 3] { dict set touched $net 1 }
+    }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      foreach net [lindex $state 3] { dict set touched $net 1 }
+    }
+  }
+  set destroyed 0
+  foreach net_name [dict keys $touched] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: round $round, [dict size $touched] nets touched, $destroyed wires removed"
+
+  restrict_clock_layers
+  global_route -end_incremental
+
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $build_dir/eco_drc.rpt -verbose 1
+  set violations [router_violations $build_dir/eco_drc_after.rpt]
+  puts "eco: round $round, after, router violations $violations"
+
+  extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+  write_spef $build_dir/eco.spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/eco.spef
   }
 }
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    foreach net [lindex $state 3] { dict set touched $net 1 }
-  }
-}
-set destroyed 0
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
-  }
-}
-puts "eco: [dict size $touched] nets touched, $destroyed wires removed"
-
-restrict_clock_layers
-global_route -end_incremental
-
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build_dir/eco_drc.rpt -verbose 1
-set violations [router_violations $build_dir/eco_drc_after.rpt]
-puts "eco: after, router violations $violations"
 
 save_stage eco
-
-# ------------------------------------------------------------------------------
-# Timing after the repair
-# ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack max] [worst_slack min]]
+puts [format "eco: after, setup %.1f ps, hold %.1f ps, router violations %d" [worst_slack max] [worst_slack min] $violations]
 report_corners
