@@ -258,12 +258,13 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
 # The whole sign-off: the command's checks, then the own scripts, each run
-# whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv.
+# whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
+# RELEASE=1 applies the release bars, under which an open item fails.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-outline scan-flush reset-x
 
 signoff-run: finish
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
 
 signoff: finish
 	@passed=0; failed=0; \
