@@ -428,13 +428,21 @@ lane copies on the RTL itself.
 12.1 Outline
 ------------
 
-The outline is a rectangle 1.5 times as tall as wide, with the core equal to
-the die and its origin at the kit's track origin. Utilization is the
+The outline is a rectangle 1.5 times as tall as wide, with its origin at the
+kit's track origin. It was computed from the netlist of run 02 D (12,062 um2
+of cells and 7,421 um2 of macros) at a starting utilization of 56% and frozen
+at RTL freeze: 152.280 um wide and 228.420 um tall. Utilization is the
 synthesized standard-cell area without padding, plus the macro area, over the
-core area, and starts at 56%. The floorplan stage computes the outline from
-the netlist and prints it. With the netlist of run 02 D (12,062 um2 of cells
-and 7,421 um2 of macros) the core is 152.28 um wide and 228.42 um tall, at
-56.01%.
+core area, the rows' extent.
+
+The core fills the die's width but leaves the first and last placement row
+of the die empty: 152.280 x 227.880 um, from y = 0.270 to 228.150 um, at
+56.14%. A cell's layout reaches 22 nm past its row (gate cut) and 9 nm (M1),
+and the rails and their via stacks are centred on the row edges, so rows that
+fill the die put shapes past its north and south edges, where an abutted
+neighbour lies. Rows, rails and the grid stay inside the core; only the edge
+pins reach the die edge. Every shape of the merged GDS must lie inside the
+outline (``make check-outline``, and the hand-off stops on a miss).
 
 12.2 Macros and pins
 --------------------
@@ -442,7 +450,7 @@ and 7,421 um2 of macros) the core is 152.28 um wide and 228.42 um tall, at
 The fakeram pins all lie on one side edge on M4, so the macros stand in pairs
 that face an 8 um channel, the west macro of each pair mirrored (MY) and the
 east one in R0. The rows stand 20 placement rows (5.4 um) in from the north
-and south edges, which leaves the edge pins room to reach the logic.
+and south die edges, which leaves the edge pins room to reach the logic.
 
 - North row: ancestor-cache data ways 0 and 1, the tag pair in the middle,
   then data ways 2 and 3, under the L1 pins, so that the probe's four-way
@@ -453,7 +461,10 @@ and south edges, which leaves the edge pins room to reach the logic.
 The logic fills the band between the rows, from the hit pins on the west
 edge (on M4, between the rows, off the reserved tracks) to the output pins on
 the east edge. The L1 pins lie on the north edge and the register port, clocks,
-resets and scan on the south edge.
+resets and scan on the south edge. The hit pins are spread by the floorplan
+stage itself; the other edge pins keep the places that the pin placer gave
+them in release 1.0, read from a table generated from that release's
+floorplan, since the chip floorplan depends on them.
 
 12.3 Manufacturability rules
 ----------------------------
@@ -462,8 +473,13 @@ The rules below are built by script from the installed kit and only tighten
 it.
 
 - Every fourth M6 and M7 track, counting from the kit's track 0 at the die
-  origin, is covered by a routing blockage. No pin, strap or via landing of
-  the block lies on one.
+  origin, is reserved for the GPU's wires over the block and covered by a
+  routing blockage. No shape of the block may lie on one, or nearer to a
+  minimum-width (32 nm) wire on it than the kit's rules allow: the spacing
+  table asks 32 nm between minimum-width shapes and 72 nm from any shape
+  wider than 33 nm, and the end-of-line rules ask no more here. With two
+  reserved tracks 0.256 um apart, any M6 or M7 shape wider than the minimum
+  closes the reserved track beside it.
 - clk_core trunk nets, from the port through the buffers above the clock
   gates, route on M5 and M6 only; leaf nets route on M2 to M4.
 - One site of padding is kept on each side of every scan flip-flop, clock
@@ -472,25 +488,54 @@ it.
 
 The conformance report (``make check-conformance``) counts, on the routed
 database, trunk wirelength off M5 and M6 beyond 0.5 um of pin access, listed
-cells without their padding, and block shapes on reserved tracks. Each count
-must be zero.
+cells without their padding, and closed reserved tracks with their closed
+length per layer. Each count must be zero.
 
 12.4 Power grid
 ---------------
 
-The grid has M1 and M2 rails, M5 straps 0.216 um wide at a 10.8 um pitch,
-0.16 um straps on M6 at a 10.24 um pitch and on M7 at a 5.12 um pitch, each
-midway between two reserved tracks, and a mesh of 1.6 um straps on M8 and M9
+The grid has M1 and M2 rails on the rows, M5 straps 0.216 um wide at a
+10.8 um pitch, bundles on M6 and M7, and a mesh of 1.6 um straps on M8 and M9
 at a 10.8 um pitch, fed at the block's M9 pins, which are the M9 straps
-themselves. The macros join it through M5 straps over their M4 supply pins.
-The first grid (0.12 um M5 straps, a 21.6 um mesh) read 5.3% of static drop
-on VDD at sign-off, and the second (M7 at 10.24 um) 4.05% on VSS, at the
-cache-data macro on the east edge, which had one VSS M7 strap along its edge
-only. The M7 pitch is a trade: the kit's spacing to metal wider than 33 nm
-closes the reserved track on each side of a strap for the GPU's wires, 120
-of the 595 M7 reserved tracks and 94 of the 893 M6 ones. The static drop
-is held to 3% per rail with 2.0 mW for each 256x64 and 64x256 macro and
-1.2 mW for each 256x34 macro, 16.8 mW of macros in all.
+themselves. The macros join it through M5 straps at a 2.7 um pitch over
+their M4 supply pins.
+
+The kit allows M6 and M7 shapes of 32 nm or of 160 nm and up, and a 160 nm
+strap closes the reserved track on each side of it (12.3). Release 1.0 had
+such straps on M6 at a 10.24 um pitch and on M7 at 5.12 um, which closed 94
+of the 893 M6 and 120 of the 595 M7 reserved tracks. Each M6 and M7 strap is
+therefore a bundle:
+
+- Three 32 nm wires of one net on the three free tracks between two reserved
+  tracks, 32 nm apart and never joined into a wider shape; the outer wires
+  stand 32 nm from the reserved tracks, the least the kit allows. A bundle
+  takes the same three tracks of signal room that a 160 nm strap took.
+- V6 cuts at alternate squares of the nine crossings of an M6 and an M7
+  bundle of one net. Cuts 64 nm apart on a 32 nm cut would stand 32 nm
+  apart, where the kit asks 34 nm in its LEF and 45 nm in its deck; the
+  diagonal of a checkerboard is 45.3 nm. A five-cut crossing joins the outer
+  wires only to each other and the middle wires only to each other, so the
+  crossings alternate between the five-cut and the four-cut square, and every
+  middle wire reaches the outer ones.
+- V5 cuts (M5 strap to M6 bundle) and V7 cuts (M7 bundle to M8 strap) on the
+  two outer wires of a bundle only, 78 nm apart along the strap: three V5
+  cuts on each outer wire at each M5 strap, 21 V7 cuts on each outer wire at
+  each M8 strap.
+
+A bundle holds 0.096 um of metal against 0.160 um for one strap. At the 1.0
+pitches that would have raised the static drop to about 2.7% on VSS, so the
+M6 bundles stand at half the 1.0 pitch: one bundle of each net every
+5.12 um on both layers, the other net's midway, which gives M6 1.2 times and
+M7 0.6 times the 1.0 metal per unit of block. Every macro, the narrowest
+8.9 um wide and 42 um tall, has at least one M7 bundle and eight M6 bundles
+of each net over it, so the east-edge cache-data macro that set the 1.0
+drop (runs, record 06) draws from both supplies on its own M7 bundles. Per
+rail the block draws about 107 mA (74.6 mW at 0.7 V in the release 1.0 run);
+spread over 30 M7 and 45 M6 bundles of a net, that is on average about
+3.6 mA for each M7 bundle and 2.4 mA for each M6 bundle, and the kit gives no
+current limits for these layers. The static drop is held to about 2.7% per rail with
+2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 256x34 macro,
+16.8 mW of macros in all.
 
 12.5 Clock tree
 ---------------
