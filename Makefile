@@ -96,14 +96,16 @@ picture: finish
 	  grep -q '^picture: [0-9]* macros' $(BUILD)/picture.log && test -s $(BUILD)/picture.png)
 
 # Every hand-off view in one folder, with its manifest. One session a view:
-# LEF abstract, SDC of each mode, netlists, and the timing model of each
-# corner and mode.
+# LEF abstract, SDC of each mode, netlists, and two timing models of each
+# corner and mode, one for a top with ideal clocks and one for a top with
+# propagated clocks (the ideal one first, since the other takes its reset
+# arcs from it).
 HANDOFF_DIR    = $(BUILD)/handoff
-HANDOFF_MODELS = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(corner)_$(mode)))
+HANDOFF_MODELS = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(foreach clocks,ideal propagated,$(corner)_$(mode)_$(clocks))))
 HANDOFF_VIEWS  = abstract func shift netlist $(HANDOFF_MODELS)
 HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/$(TOP).gds $(BUILD)/final_ss.spef \
                  $(BUILD)/final_ff.spef flow/views.tcl $(SETTINGS) $(SDC) scripts/conformance.tcl scripts/manifest.py \
-                 scripts/check_outline.py
+                 scripts/check_outline.py scripts/model_margin.py
 HANDOFF_FILES  = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v \
                  $(foreach corner,ss tt ff,$(TOP)_$(corner).spef) $(TOP)_func.sdc $(TOP)_shift.sdc \
                  $(foreach model,$(HANDOFF_MODELS),$(TOP)_$(model).lib) $(TOP)_conformance.rpt
@@ -428,3 +430,32 @@ check-outline: finish
 check-outline-bad: finish
 	python3 tests/cases/outside_shape.py $(BUILD)/$(TOP).gds $(BUILD)/final.def $(BUILD)/bad_outline.gds
 	$(call expect_failure,bad_outline,$(OUTLINE) --gds $(BUILD)/bad_outline.gds --def $(BUILD)/final.def)
+
+# ------------------------------------------------------------------------------
+# Timing models against flat timing
+# ------------------------------------------------------------------------------
+# Every port of the SS models for setup and of the FF models for hold, each
+# model read in its own clock mode, against the netlist with its parasitics
+# in the same top. The netlist runs take about three minutes a corner and
+# mode, and are used again while their inputs stay the same.
+.PHONY: model-check model-check-bad
+
+MODEL_CHECK_DIR    = $(BUILD)/model_check
+MODEL_CHECK_MODELS = $(foreach corner,ss ff,$(foreach mode,func shift,$(foreach clocks,ideal propagated,$(corner)_$(mode)_$(clocks))))
+MODEL_VS_FLAT      = python3 scripts/model_vs_flat.py --handoff $(HANDOFF_DIR) --threads $(THREADS)
+
+model-check: handoff
+	$(MODEL_VS_FLAT) --work $(MODEL_CHECK_DIR) $(foreach model,$(MODEL_CHECK_MODELS),$(model)=$(HANDOFF_DIR)/$(TOP)_$(model).lib)
+
+# The check must fail on a fast model whose hold requirement at one L1
+# response pin is 100 ps too small
+model-check-bad: handoff
+	@mkdir -p $(MODEL_CHECK_DIR)
+	python3 tests/cases/speed_up_arc.py $(HANDOFF_DIR)/$(TOP)_ff_func_ideal.lib 'l1_rsp_data[181]' hold_rising 100 \
+	  $(MODEL_CHECK_DIR)/fast_hold.lib
+	@if $(MODEL_VS_FLAT) --work $(MODEL_CHECK_DIR) ff_func_ideal=$(MODEL_CHECK_DIR)/fast_hold.lib \
+	  > $(MODEL_CHECK_DIR)/bad.log 2>&1; then echo "model-check-bad: the fast model passed"; exit 1; fi
+	@grep -F 'l1_rsp_data[181] hold slack' $(MODEL_CHECK_DIR)/bad.log || { cat $(MODEL_CHECK_DIR)/bad.log; \
+	  echo "model-check-bad: failed for another reason"; exit 1; }
+	@grep -E '^model vs flat: FAIL' $(MODEL_CHECK_DIR)/bad.log
+	@echo "model-check-bad: failed as expected"

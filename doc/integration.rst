@@ -57,12 +57,11 @@ View                             Contents
 ``temuco_dmm_ss.spef``,          Parasitics of each corner; the kit has one set
 ``temuco_dmm_tt.spef``,          of extraction rules, so the three files hold
 ``temuco_dmm_ff.spef``           the same extraction
-``temuco_dmm_ss_func.lib``,      Timing model of each corner (SS, TT, FF) in
-``temuco_dmm_ss_shift.lib``,     each mode (functional and scan shift), six
-``temuco_dmm_tt_func.lib``,      files (section 8)
-``temuco_dmm_tt_shift.lib``,
-``temuco_dmm_ff_func.lib``,
-``temuco_dmm_ff_shift.lib``
+``temuco_dmm_*_ideal.lib``,      Timing models of each corner (SS, TT, FF) and
+``temuco_dmm_*_propagated.lib``  mode (functional and scan shift), one for a
+                                 top with ideal clocks and one for a top after
+                                 its clock tree, twelve files such as
+                                 ``temuco_dmm_ss_func_ideal.lib`` (section 8)
 ``temuco_dmm_func.sdc``,         Constraints of each mode, with the reference
 ``temuco_dmm_shift.sdc``         pins of section 5.2 resolved
 ``temuco_dmm_conformance.rpt``   Conformance report on the routed layout
@@ -319,10 +318,11 @@ clk_reg   FF     45.8 ps  49.3 ps  51.4 ps  5.5 ps   Sign-off 03 G
 The project's skew report gives the same tree with late arrivals at SS:
 282.3 to 312.5 ps at 13,978 registers, 30.2 ps of skew against the
 specification's 80 ps, and 311.7 to 357.9 ps at the ten SRAM clock pins (Own
-03 G). The timing models state the insertion delay as clock tree paths, the
-same in both modes. Their figures for a rising clock at zero input slew, and
-the clock pins' capacitance, are given in the following table (source:
-Layout 03 G).
+03 G). The propagated timing models state the insertion delay as clock tree
+paths, the same in both modes, and the ideal models give it as zero. The
+propagated models' figures for a rising clock at zero input slew, and the
+clock pins' capacitance, which in both models includes the wire from the pin
+to the first buffer, are given in the following table (source: Layout 03 G).
 
 ========= ====== ==================== ===========
 Clock     Corner Clock tree path      Capacitance
@@ -573,43 +573,151 @@ bound of 943 ps limits (worst -6.4 ps at SS, Layout 03 G; path from Query 03
 G). Neither signed-off mode has these paths, because ``test_mode`` is a
 constant in both.
 
-8 Timing model and estimates
-============================
+8 Timing models and estimates
+=============================
 
-The block is timed in every mode at three corners, and a timing model is
+8.1 Models
+----------
+
+The block is timed in every mode at three corners, and two timing models are
 written for each corner and mode, as given in the following table. One set
 of RC rules serves every corner.
 
 ====== ========= ========= ======================================= ===========================
 Corner Supply    Junction  Used for                                Models
 ====== ========= ========= ======================================= ===========================
-SS     0.63 V    100 C     Sign-off timing, skew report            ``temuco_dmm_ss_func.lib``,
-                                                                   ``temuco_dmm_ss_shift.lib``
-TT     0.70 V    25 C      Sign-off timing, power, clock slew,     ``temuco_dmm_tt_func.lib``,
-                           static drop                             ``temuco_dmm_tt_shift.lib``
-FF     0.77 V    0 C       Sign-off timing                         ``temuco_dmm_ff_func.lib``,
-                                                                   ``temuco_dmm_ff_shift.lib``
+SS     0.63 V    100 C     Sign-off timing, skew report            ``temuco_dmm_ss_*.lib``,
+                                                                   four files
+TT     0.70 V    25 C      Sign-off timing, power, clock slew,     ``temuco_dmm_tt_*.lib``,
+                           static drop                             four files
+FF     0.77 V    0 C       Sign-off timing                         ``temuco_dmm_ff_*.lib``,
+                                                                   four files
 ====== ========= ========= ======================================= ===========================
 
 Each model is written in its own session, from its mode's constraints
 without their driving cells, so that the GPU's own drivers count instead. Its
 generator leaves out path exceptions with ``-through`` or ``-to``, which here
 are the bounds and hold exclusions between clk_core and clk_reg inside the
-block, so the model can be tighter than the block. The SS models give
-clk_core a minimum period of 928.7 ps, and clk_reg one of 532.5 ps in the
-functional mode and 425.9 ps in shift mode (Layout 03 G). The shift models
-differ from the functional ones mainly in the reset arcs and the minimum
-periods.
+block, so the model can be tighter than the block. The SS propagated models
+give clk_core a minimum period of 928.7 ps, and clk_reg one of 532.5 ps in
+the functional mode and 425.9 ps in shift mode, and the SS ideal models
+927.5 ps, 522.9 ps and 415.7 ps (Layout 03 G). The shift models differ from
+the functional ones mainly in the reset arcs and the minimum periods.
 
-The models carry the block's clock insertion as a clock tree path (section
-5.1). A top that times them with ideal clocks takes one figure of that path
-off every check, so the spread of the block's own register arrivals shows up
-as error at the ports. On three port paths of layout 03 E at SS, compared
-with flat timing of the netlist and SPEF and with ideal clocks in both, the
-model read setup up to 10 ps and hold up to 49 ps optimistic (run record 12,
-hand-off views). Hold at the GPU's side of every interface must therefore be
-judged by flat timing, with the block's netlist and SPEF. The models serve
-placement and early timing of the GPU.
+The two models of a corner and mode serve the tops given in the following
+table. Read in the other clock mode, a model is wrong by up to the block's
+insertion delay. With an ideal clock, OpenSTA takes the propagated model's
+clock tree path (section 5.1) off every check, and the ideal model holds no
+latency for a propagated clock to add to.
+
+=========================== ============================== ===============================
+Top                         Model                          Block's registers clocked at
+=========================== ============================== ===============================
+Ideal clocks (placement,    ``temuco_dmm_<corner>_<mode>`` The ideal edge, as in flat
+early timing)               ``_ideal.lib``                 timing with ideal clocks
+After the GPU's clock tree  ``temuco_dmm_<corner>_<mode>`` The arrival at the clock pin
+                            ``_propagated.lib``            plus the block's own tree
+=========================== ============================== ===============================
+
+8.2 Derates and margins
+-----------------------
+
+The model generator applies the constraints' derates to the setup and hold
+arcs but not to the clock-to-output arcs, which therefore came out 5% fast
+at SS and 5% slow at FF. The hand-off step edits each written model with
+``scripts/model_margin.py``, as given in the following table, and notes the
+edit in the file's first line.
+
+=================================== ============================ ============================
+Arcs and pins                       Ideal model                  Propagated model
+=================================== ============================ ============================
+Clock to output, late (max) delay   times 1.05, plus 1 ps        times 1.05, plus 3 ps
+Clock to output, early (min) delay  times 0.95, less 1 ps        times 0.95, less 3 ps
+Setup requirement                   plus 1 ps                    plus 3 ps
+Hold requirement                    plus 1 ps                    plus 3 ps
+Arcs of ``rst_core_n``,             as written                   those of the ideal model
+``rst_reg_n``
+Clock pin capacitance               plus the wire of the clock   as written, wire included
+                                    port's net (6.80 fF on
+                                    clk_core, 4.80 fF on
+                                    clk_reg)
+=================================== ============================ ============================
+
+The derate is exact on the clock-to-output arcs, because every cell and net
+of such a path, the block's clock tree included, carries the same 5%, and no
+port path passes through a macro. The resets are bounded with the clock
+latency ignored (section 5.2), so their arcs must hold no latency. The
+propagated generator takes the capturing register's latency off them, which
+made them 249 ps optimistic, so the propagated model takes the ideal model's
+reset arcs. An ideal clock net has no wire in the generator, so the ideal
+model's clock pins get the wire of their port net back for the GPU's clock
+tree.
+
+Each margin moves its arc to the pessimistic side. The 1 ps covers table
+interpolation, which left the derated ideal models within 0.21 ps of flat
+timing at every port (Own 03 G). The further 2 ps of the propagated model
+cover its clock pin. The model sees the GPU's driver load the pin with a
+lumped 9.05 fF and then a ramp of that slew, where flat timing sees the
+driver load the 6.8 fF wire to the block's root buffer. With a BUFx4 on the
+pin (about 33 ps of slew at SS), that puts the block's registers about 2 ps
+later in the model than in flat timing, which gave at most 2.07 ps of
+optimism on a setup arc and 1.66 ps on an early clock-to-output arc before
+the margin (Own 03 G). The error grows with the slew at the pin, so a GPU
+tree that drives the pin more weakly than a BUFx4 must repeat the comparison
+of section 8.3 with its own driver.
+
+The models hold the block's derates. A top that derates every cell delay
+derates the models' clock-to-output arcs once more, which is pessimistic.
+
+8.3 Comparison with flat timing
+-------------------------------
+
+``make model-check`` compares every port of the SS models for setup and of
+the FF models for hold, in both modes, each model in its own clock mode,
+with flat timing of the routed netlist and its SPEF in the same top, which
+holds one instance of the block (``scripts/model_vs_flat.py``, in OpenSTA).
+The top reads the block's SDC view of the mode at its own ports, so the
+clocks, uncertainties, budgets, the BUFx4 on every input and clock pin and
+the 6 fF on every output are the block's. With propagated clocks, the port
+delays count from the clock arrival at the view's reference register, taken
+from the flat run and used in both runs. A port's slack is that of its worst
+path, from an input or to an output. The check fails where a model gives
+any port more slack than flat timing, or leaves out a port that flat timing
+times. ``make model-check-bad`` shows it failing on a model with one hold
+arc 100 ps too small.
+
+The worst difference over the ports, model slack less flat slack, is given
+in the following table for the models of release 1.0 and of this release
+on layout 03 G (Own 03 G). A negative difference is pessimistic. Each row
+covers 1,244 timed ports for setup and 1,242 for hold, and the shift mode
+gave the same worst differences as the functional mode except at the resets.
+
+=================== ===== ====================== ==================== ===================
+Top's clocks        Check Release 1.0 model,     Release 1.0 model,   This release's
+                          worst port             optimistic ports     model, worst port
+=================== ===== ====================== ==================== ===================
+Ideal               Setup +245.5 ps (resets),    659                  -0.82 ps
+                          +75.3 ps (others)
+Ideal               Hold  +33.5 ps               1,237                -0.79 ps
+Propagated          Setup +249.0 ps (resets),    1,243                -0.93 ps
+                          +27.6 ps (others)
+Propagated          Hold  +17.6 ps               401                  -1.34 ps
+=================== ===== ====================== ==================== ===================
+
+Within these conditions, no model gives a port more slack than flat timing,
+so the GPU can time setup and hold at its interfaces with the models. Two
+traps of flat timing in OpenSTA 3.1 showed in these runs, and a GPU-level
+flat run must avoid them as well. Read with ``read_spef -path`` alone, the
+block's port nets keep no wire, because they cross the instance boundary
+(1,269 drivers partly unannotated, 6.8 fF lost on clk_core), so the check
+reads those nets once more at the top. A clock gate whose test enable is
+held at 1 passes no rising edge, so in shift mode the gated registers lose
+the rising edge of their clock. The check therefore holds the scan
+flip-flops' SE pins at 1 in place of ``scan_en``, which leaves the clock
+gates' timing unchanged.
+
+8.4 Estimates
+-------------
 
 The kit's SRAM macros have one timing view only, at the typical corner
 (nominal 0.7 V, 25 C). Every corner reads that view, and the constraints
@@ -655,9 +763,12 @@ layout. The following were not checked, or not on layout 03 G.
   stopped. Only straight wires drawn along one open M6 lane and one open M7
   lane were shown legal (run record 12, hand-off views). The abstract of
   layout 03 G was not placed in such a top.
-- The timing models were compared with flat timing on three port paths of
-  layout 03 E at SS only. The TT models, the shift models and the
-  shift-mode SDC were written but not read in a second tool.
+- The timing models were compared with flat timing at every port, for
+  setup at SS and hold at FF in both modes, with a BUFx4 on every input and
+  clock pin and 6 fF on every output (section 8.3). The TT models, hold at
+  SS, setup at FF, other drivers, slews and loads, and the models' minimum
+  periods, pulse widths and clock tree paths were not compared. The
+  flat reference is OpenSTA's, not the sign-off command's.
 - No capture mode, at-speed test or test pattern generation was checked. The
   scan check is the flush simulation of section 7.
 - The reset sequences were simulated with both clocks running and pulses of

@@ -353,9 +353,11 @@ if {$view eq "netlist"} {
 # ------------------------------------------------------------------------------
 # One corner a session: with several loaded, the fast model takes the slow
 # clock-to-output and hides hold misses at the top. The SRAM views are
-# typical only and serve every corner.
-lassign [split $view _] corner mode
-if {$mode ni {func shift}} {
+# typical only and serve every corner. Each corner and mode has two models:
+# one with the block's clocks ideal, for a top with ideal clocks, and one
+# with its clock tree propagated, for a top after its own tree.
+lassign [split $view _] corner mode clocking
+if {$mode ni {func shift} || $clocking ni {ideal propagated}} {
   error "views: unknown view $view"
 }
 set sram_libs [lmap name $sram_names { string cat $lib_dir/$name.lib }]
@@ -372,6 +374,54 @@ foreach lib $libraries {
 # The driving cell on the clock port would be counted into every arc, so the
 # model is written from a copy of the constraints without set_driving_cell
 read_mode $mode $handoff_dir/${design}_$corner.spef 1
+if {$clocking eq "ideal"} {
+  unset_propagated_clock [all_clocks]
+}
 
-write_timing_model -library_name ${design}_${corner}_$mode -cell_name $design \
-  $handoff_dir/${design}_${corner}_$mode.lib
+set model ${design}_${corner}_${mode}_$clocking
+write_timing_model -library_name $model -cell_name $design $work_dir/$model.lib
+
+# The generator leaves the derates off the clock-to-output arcs, so they are
+# applied afterwards; cell and net derates must then be equal
+set source [open $project_dir/constraints/$mode.sdc]
+set derates [dict create]
+foreach line [split [read $source] "\n"] {
+  if {[regexp {^set_timing_derate\s+-(early|late)\s+([0-9.]+)\s+-(cell|net)_delay$} [string trim $line] -> side value]} {
+    dict lappend derates $side $value
+  }
+}
+close $source
+foreach side {early late} {
+  if {![dict exists $derates $side] || [llength [lsort -unique -real [dict get $derates $side]]] != 1} {
+    error "views: no single $side derate in constraints/$mode.sdc"
+  }
+}
+
+# Margins in ps, each in the pessimistic direction of its arc: table
+# interpolation for every model (up to 0.21 ps seen on layout 03 G), and for
+# the propagated model the clock pin's lumped load in place of its port
+# net (up to 2.07 ps seen there, the pin driven by a BUFx4)
+set interpolation_margin 1.0
+set clock_pin_margin     [expr {$clocking eq "propagated" ? 2.0 : 0.0}]
+set margin               [expr {$interpolation_margin + $clock_pin_margin}]
+set margin_options [list --early [lindex [dict get $derates early] 0] --late [lindex [dict get $derates late] 0] \
+                         --setup-margin $margin --hold-margin $margin --output-margin $margin]
+
+# Ideal clock nets carry no wire in the model, so a clock pin takes its port
+# net's wire as well, for the top's tree. The resets are bounded with the
+# clock latency ignored, so the propagated model takes their arcs, which
+# hold no latency, from the ideal one.
+if {$clocking eq "ideal"} {
+  lappend margin_options --clock-wire
+  foreach clock [all_clocks] {
+    set port [get_full_name [get_property $clock sources]]
+    with_output_to_variable report [list report_net -digits 6 $port]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $report -> wire]} {
+      error "views: no wire capacitance of $port in: $report"
+    }
+    lappend margin_options $port=$wire
+  }
+} else {
+  lappend margin_options --arcs-from $handoff_dir/${design}_${corner}_${mode}_ideal.lib --arc-pins rst_core_n rst_reg_n
+}
+puts [exec python3 $project_dir/scripts/model_margin.py $work_dir/$model.lib --out $handoff_dir/$model.lib {*}$margin_options]
