@@ -37,6 +37,12 @@ Run   Change                         Stage  WNS (ps)  TNS (ns)  Hold (ps) Overfl
       M6 pitch
 03 G  F with the west pins ending on GDS    -6.4      -0.07     +10.2     59        0     21,944      11, 12
       the die edge
+03 H  G with M6/M7 bundles, core one GDS    +18.7     0         +10.7     61        0     21,930      14
+      row in from the north and
+      south edges (build/dev1)
+03 I  H with the 1.0 edge pins read  GDS    -2.2      0         +10.3     69        0     21,996      14
+      back, ECO in rounds
+      (build/dev2)
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
@@ -49,4 +55,8 @@ The worst setup figure of run 03 G (-6.4 ps) is a path from the ``test_mode``
 port to a register of the register crossing, under the crossing's 943 ps
 bound. The flow leaves ``test_mode`` free so that shift paths are repaired
 too; both sign-off modes hold it constant, so the path does not exist there.
-The worst clk_core path of run 03 G has +14.3 ps at the ECO stage.
+The worst clk_core path of run 03 G has +14.3 ps at the ECO stage. The
+same holds for the -2.2 ps of run 03 I (``test_mode`` to
+``u_reg_cdc.held_addr[2]``); its sign-off timing, run alone (``--only
+slack,electrical,clocks``), gave setup +38.6 ps at SS and hold +9.2 ps at FF.
+Runs 03 H and 03 I are the ECO stage's figures after the last round.
