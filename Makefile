@@ -263,7 +263,8 @@ early: place
 # whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
 # RELEASE=1 applies the release bars, under which an open item fails.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-outline scan-flush reset-x
+OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-outline scan-flush reset-x \
+                abstract-route model-check
 
 signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
@@ -430,6 +431,31 @@ check-outline: finish
 check-outline-bad: finish
 	python3 tests/cases/outside_shape.py $(BUILD)/$(TOP).gds $(BUILD)/final.def $(BUILD)/bad_outline.gds
 	$(call expect_failure,bad_outline,$(OUTLINE) --gds $(BUILD)/bad_outline.gds --def $(BUILD)/final.def)
+
+# ------------------------------------------------------------------------------
+# Routing across the abstract
+# ------------------------------------------------------------------------------
+# A top a little larger than the block holds the hand-off abstract in the
+# orientation that the integration notes allow (R0; the mirrored ones cannot
+# keep both the reserved tracks and the pins on the GPU's grid, which the
+# script reports). The router routes 64 GPU nets across the block on M6 and
+# 64 on M7, and 32 nets to the block's pins, in about five minutes.
+.PHONY: abstract-route abstract-route-bad
+
+ABSTRACT_ROUTE = BUILD_DIR=$(BUILD) $(OPENROAD) scripts/abstract_route_test.tcl
+
+abstract-route: handoff
+	$(call report,abstract_route,ABSTRACT_LEF=$(HANDOFF_DIR)/$(TOP).lef ORIENTATION=R0 \
+	  ROUTE_DIR=$(BUILD)/abstract_route/R0 $(ABSTRACT_ROUTE))
+
+# The check must fail on an abstract whose M4 and M5 obstructions are read at
+# their drawn width, as in release 1.0: the router then reaches no pin
+abstract-route-bad: handoff
+	python3 tests/cases/drop_rule_width.py $(HANDOFF_DIR)/$(TOP).lef $(BUILD)/bad_abstract.lef M4 M5
+	$(call expect_failure,bad_abstract,ABSTRACT_LEF=$(BUILD)/bad_abstract.lef ORIENTATION=R0 ROUTE_NETS=4 ROUTE_PIN_NETS=2 \
+	  ROUTE_DIR=$(BUILD)/abstract_route/bad $(ABSTRACT_ROUTE))
+	@grep -E 'No access point|pin nets not joined' $(BUILD)/bad_abstract.log || \
+	  { echo "abstract-route-bad: failed for another reason"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Timing models against flat timing

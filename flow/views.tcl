@@ -62,12 +62,25 @@ proc read_mode {mode spef {drop_driving_cell 0}} {
 # LEF abstract
 # ------------------------------------------------------------------------------
 # The abstract holds the signal pins, the M8 and M9 straps as supply pins,
-# and obstructions over the whole block on M1 to M7. On M6 and M7 the
-# obstructions leave a lane open along every reserved track, reaching to the
-# block's nearest own track, so that a GPU net of minimum width routes there
-# at minimum spacing. The kit asks more spacing from metal wider than the
-# minimum (72 nm against 32), so a lane that a strap or a wide clock wire of
-# the block comes too near to stays closed.
+# and obstructions over the whole block on M1 to M5. On M6 and M7 it marks
+# each of the block's own tracks with a line 2 nm wide at the track's
+# centre, along the whole block, and leaves the reserved tracks free. The
+# lines carry DESIGNRULEWIDTH 0.032, so spacing is counted as from a wire of
+# minimum width. The kit allows right-way M6 and M7 wires only on the track
+# grid (its RIGHTWAYONGRIDONLY rule), and the cut layer between the two is
+# obstructed over the whole block, so a router that keeps the kit's rules
+# can put a wire of the top on a reserved track only, as if the lines were
+# the block's wires at their full 32 nm (a wrong-way piece of wire could
+# reach 15 nm further towards an own track than beside a full-width wire).
+# Drawn at full width, a wire crosses a global-routing cell edge at about
+# every other own track, and the global router then takes a track off both
+# cells, which left rows of cells with no free track and moved most GPU nets
+# of the router test onto other tracks; drawn as one obstruction between two
+# reserved tracks, the detailed router costs its paths by the drawn width
+# (72 nm of spacing from metal wider than 32 nm) and wanders between the
+# reserved tracks. A block shape on M6 or M7 that an own track's wire would
+# not cover is obstructed as drawn, and a reserved track that a block shape
+# comes too near to gets a line as well (closed).
 if {$view eq "abstract"} {
   set reserved [dict create]
   foreach layer_name $reserved_layers {
@@ -84,8 +97,20 @@ if {$view eq "abstract"} {
 
   # Lanes that a shape of the block comes too near to, by the spacing that
   # its width asks from a GPU wire on the reserved track
-  set closed [dict create]
+  set closed    [dict create]
+  set uncovered [dict create]
+  set wide_shapes [dict create]
   proc close_lanes {layer_name x1 y1 x2 y2 kind} {
+    # The nearest shape wider than the minimum to the outline, on each layer
+    set layer [$::tech findLayer $layer_name]
+    if {[$layer getType] eq "ROUTING" && min($x2 - $x1, $y2 - $y1) > [$layer getWidth]} {
+      set distance [tcl::mathfunc::min [expr {$x1 - [$::die xMin]}] [expr {$y1 - [$::die yMin]}] \
+                                       [expr {[$::die xMax] - $x2}] [expr {[$::die yMax] - $y2}]]
+      set spacing  [$layer getSpacing [expr {min($x2 - $x1, $y2 - $y1)}] [expr {max($x2 - $x1, $y2 - $y1)}]]
+      if {![dict exists $::wide_shapes $layer_name] || $distance - $spacing < [lindex [dict get $::wide_shapes $layer_name] 0]} {
+        dict set ::wide_shapes $layer_name [list [expr {$distance - $spacing}] $distance $spacing]
+      }
+    }
     if {![dict exists $::reserved $layer_name]} return
     lassign [dict get $::reserved $layer_name] horizontal start pitch period count
     set layer [$::tech findLayer $layer_name]
@@ -99,6 +124,15 @@ if {$view eq "abstract"} {
       if {$center - $reach < $high && $center + $reach > $low} {
         dict set ::closed "$layer_name $index" $kind
       }
+    }
+
+    # A shape that no own track's wire of minimum width covers across its
+    # track is kept in the obstruction as drawn
+    set half  [expr {[$layer getWidth] / 2}]
+    set track [expr {int(round(double(($low + $high) / 2 - $start) / $pitch))}]
+    set center [expr {$start + $track * $pitch}]
+    if {$track % $::reserved_every == 0 || $low < $center - $half || $high > $center + $half} {
+      dict lappend ::uncovered $layer_name [list $x1 $y1 $x2 $y2]
     }
   }
 
@@ -143,25 +177,56 @@ if {$view eq "abstract"} {
     }
   }
 
-  set open_lanes [dict create]
+  # Track lines: one 2 nm wide along every own track and every closed
+  # reserved track, across the whole die, and the uncovered shapes
+  set track_wires [dict create]
+  set line_half [expr {max(1, [$tech getDbUnitsPerMicron] / 1000)}]
   dict for {layer_name lane} $reserved {
     lassign $lane horizontal start pitch period count
-    set half [expr {$pitch - [[$tech findLayer $layer_name] getWidth] / 2}]
+    set half [expr {[[$tech findLayer $layer_name] getWidth] / 2}]
+    set span [expr {$horizontal ? [$die yMax] : [$die xMax]}]
     set causes [dict create]
-    for {set index 0} {$index < $count} {incr index} {
-      if {[dict exists $closed "$layer_name $index"]} {
+    set open 0
+    for {set track 0} {$start + $track * $pitch <= $span} {incr track} {
+      set index [expr {$track / $reserved_every}]
+      if {$track % $reserved_every == 0} {
+        if {![dict exists $closed "$layer_name $index"]} {
+          incr open
+          continue
+        }
         dict incr causes [dict get $closed "$layer_name $index"]
-        continue
       }
-      set center [expr {$start + $index * $period}]
+      set center [expr {$start + $track * $pitch}]
+      set low    [expr {max($center - $line_half, $horizontal ? [$die yMin] : [$die xMin])}]
+      set high   [expr {min($center + $line_half, $span)}]
       if {$horizontal} {
-        dict lappend open_lanes $layer_name [list [$die xMin] [expr {$center - $half}] [$die xMax] [expr {$center + $half}]]
+        dict lappend track_wires $layer_name [list [$die xMin] $low [$die xMax] $high]
       } else {
-        dict lappend open_lanes $layer_name [list [expr {$center - $half}] [$die yMin] [expr {$center + $half}] [$die yMax]]
+        dict lappend track_wires $layer_name [list $low [$die yMin] $high [$die yMax]]
       }
     }
-    set open [expr {[dict exists $open_lanes $layer_name] ? [llength [dict get $open_lanes $layer_name]] : 0}]
-    puts "abstract: $layer_name $open of $count reserved tracks open, closed by [expr {[dict size $causes] ? $causes : {nothing}}]"
+    # Beyond the outermost tracks, the die is obstructed from where the next
+    # track's wire would begin, so that no wire of the top reaches past the
+    # outline onto the block while a GPU wire on the outermost reserved
+    # track keeps its spacing
+    set reach [expr {$pitch - $half}]
+    set low   [expr {$horizontal ? [$die yMin] : [$die xMin]}]
+    set first [expr {$start + int(ceil(double($low - $start) / $pitch)) * $pitch}]
+    set last  [expr {$start + int(floor(double($span - $start) / $pitch)) * $pitch}]
+    foreach {edge_low edge_high} [list $low [expr {$first - $reach}] [expr {$last + $reach}] $span] {
+      if {$edge_high <= $edge_low} continue
+      if {$horizontal} {
+        dict lappend track_wires $layer_name [list [$die xMin] $edge_low [$die xMax] $edge_high]
+      } else {
+        dict lappend track_wires $layer_name [list $edge_low [$die yMin] $edge_high [$die yMax]]
+      }
+    }
+    set extra [expr {[dict exists $uncovered $layer_name] ? [llength [dict get $uncovered $layer_name]] : 0}]
+    if {$extra} {
+      dict lappend track_wires $layer_name {*}[dict get $uncovered $layer_name]
+    }
+    puts "abstract: $layer_name $open of $count reserved tracks open, closed by [expr {[dict size $causes] ? $causes : {nothing}}];\
+      $extra block shapes outside the own tracks' wires"
   }
 
   # Signal pins, clipped to the outline: edge pins are centred on the die edge
@@ -238,13 +303,32 @@ if {$view eq "abstract"} {
     odb::dbInst_destroy $inst
   }
 
-  # Obstructions: the die, less the open lanes on M6 and M7, then less the
-  # notches. The edge strips are cut apart from the middle first, so that a
-  # notch splits only its own strip.
+  # Obstructions: the die on M1 to M5 and the track lines on M6 and M7, each
+  # less the notches. The edge strips are cut apart from the middle first, so
+  # that a notch splits only its own strip.
   set obstructed_layers {M1 M2 M3 M4 M5 M6 M7}
+  set notch_depths [dict create]
   set rectangles 0
   foreach layer_name $obstructed_layers {
     set layer [$tech findLayer $layer_name]
+    if {[dict exists $track_wires $layer_name]} {
+      set pieces [dict get $track_wires $layer_name]
+      if {[dict exists $notches $layer_name]} {
+        foreach cut [dict get $notches $layer_name] {
+          set remaining {}
+          foreach piece $pieces {
+            lappend remaining {*}[subtract $piece $cut]
+          }
+          set pieces $remaining
+        }
+      }
+      foreach piece $pieces {
+        odb::dbObstruction_create $block $layer {*}$piece
+      }
+      incr rectangles [llength $pieces]
+      puts "abstract: $layer_name obstruction of [llength $pieces] rectangles, track lines and edges"
+      continue
+    }
     set edge  0
     if {[dict exists $notches $layer_name]} {
       foreach notch [dict get $notches $layer_name] {
@@ -253,6 +337,7 @@ if {$view eq "abstract"} {
                                       [expr {[$die xMax] - $x1}] [expr {[$die yMax] - $y1}]]
         set edge [expr {max($edge, $depth)}]
       }
+      dict set notch_depths $layer_name $edge
     }
 
     lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x1 y1 x2 y2
@@ -267,9 +352,6 @@ if {$view eq "abstract"} {
     }
 
     set cuts {}
-    if {[dict exists $open_lanes $layer_name]} {
-      set cuts [dict get $open_lanes $layer_name]
-    }
     if {[dict exists $notches $layer_name]} {
       set cuts [concat $cuts [dict get $notches $layer_name]]
     }
@@ -288,12 +370,40 @@ if {$view eq "abstract"} {
     puts "abstract: $layer_name obstruction of [llength $pieces] rectangles"
   }
 
+  # The cut layer between the reserved layers, over the whole block
+  set cut_layer [[$tech findLayer [lindex $reserved_layers 0]] getUpperLayer]
+  if {$cut_layer eq "NULL" || [$cut_layer getType] ne "CUT" || [[$cut_layer getUpperLayer] getName] ne [lindex $reserved_layers 1]} {
+    error "views: no cut layer between [join $reserved_layers { and }]"
+  }
+  odb::dbObstruction_create $block $cut_layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  puts "abstract: [$cut_layer getName] obstructed over the whole block"
+
   puts "abstract: $clipped signal pins clipped to the outline, supply pins $supply_pins"
   write_abstract_lef -bloat_factor 0 $handoff_dir/$design.lef
 
-  # The M6 and M7 obstructions stand for minimum-width wires next to the
-  # lanes, so the router must keep minimum spacing to them, not the wide
-  # spacing that their drawn width would ask
+  # The M6 and M7 lines stand for minimum-width wires, and the notches
+  # about the pins on M4 and M5 leave the minimum spacing, so on these layers
+  # the router must keep minimum spacing to the obstructions, not the wide
+  # spacing that their drawn width would ask (without it, the detailed
+  # router finds no access to any pin). On a pin layer that holds only where
+  # no block shape wider than the minimum lies within its wide spacing of
+  # the notches, which reach the edge depth into the block.
+  set rule_width_layers [lsort -unique [concat [dict keys $notches] $reserved_layers]]
+  foreach layer_name [dict keys $notches] {
+    if {[dict exists $wide_shapes $layer_name]} {
+      lassign [dict get $wide_shapes $layer_name] room distance spacing
+      set depth [dict get $notch_depths $layer_name]
+      set unit  [$tech getDbUnitsPerMicron]
+      if {$room < $depth} {
+        error [format "views: a %s shape wider than the minimum lies %.3f um from the outline, within %.3f um of spacing and the notches' %.3f um" \
+          $layer_name [expr {$distance / double($unit)}] [expr {$spacing / double($unit)}] [expr {$depth / double($unit)}]]
+      }
+      puts [format "abstract: %s nearest wide shape %.3f um from the outline (spacing %.3f um, notches %.3f um deep)" \
+        $layer_name [expr {$distance / double($unit)}] [expr {$spacing / double($unit)}] [expr {$depth / double($unit)}]]
+    } else {
+      puts "abstract: $layer_name no shape wider than the minimum"
+    }
+  }
   set source [open $handoff_dir/$design.lef]
   set text   [read $source]
   close $source
@@ -303,7 +413,7 @@ if {$view eq "abstract"} {
   }
   set head [string range $text 0 $obstruction_start-1]
   set tail [string range $text $obstruction_start end]
-  foreach layer_name $reserved_layers {
+  foreach layer_name $rule_width_layers {
     set rule_width [format %g [expr {[[$tech findLayer $layer_name] getWidth] / double([$tech getDbUnitsPerMicron])}]]
     set marked [regsub -all "LAYER $layer_name ;" $tail "LAYER $layer_name DESIGNRULEWIDTH $rule_width ;" tail]
     if {!$marked} {
