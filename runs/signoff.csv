@@ -1,16 +1,16 @@
 name,figure,value
 temuco_dmm,bench_cycles_per_triangle,4.94
 temuco_dmm,bench_parent_hit_latency_cycles,18
-temuco_dmm,cell_area_um2,14360.8
-temuco_dmm,core_area_um2,34783.8
+temuco_dmm,cell_area_um2,14412.8
+temuco_dmm,core_area_um2,34701.6
 temuco_dmm,die_area_um2,34783.8
 temuco_dmm,excepted_endpoints,3650
 temuco_dmm,exceptions,16
-temuco_dmm,hold_slack_ns,0.009922
+temuco_dmm,hold_slack_ns,0.00915
 temuco_dmm,max_delays_ns,10.943
 temuco_dmm,period_ns,0.943
-temuco_dmm,power_mw,74.6455
-temuco_dmm,setup_slack_ns,0.024732
+temuco_dmm,power_mw,74.7867
+temuco_dmm,setup_slack_ns,0.038574
 temuco_dmm,synth_cells,88177
 temuco_dmm,timed_endpoints,59540
-temuco_dmm,wire_length_um,633582
+temuco_dmm,wire_length_um,634711
