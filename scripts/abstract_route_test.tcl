@@ -366,8 +366,8 @@ if {$global_ok && $detailed_ok} {
 # ------------------------------------------------------------------------------
 # Wires
 # ------------------------------------------------------------------------------
-# Metal shapes of a net's wire, {layer x1 y1 x2 y2 group}: the boxes of one
-# via share a group
+# Metal shapes of a net's wire, {layer x1 y1 x2 y2 group}: the metal boxes
+# of one via share a group, and its cut is left out
 proc wire_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -387,7 +387,7 @@ proc wire_shapes {net} {
         incr vias
         foreach box [$via getBoxes] {
           set layer [$box getTechLayer]
-          if {$layer ne "NULL"} {
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
             lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
                                                   [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via$vias]
           }
