@@ -94,3 +94,78 @@ S6    Flush has no rule for pinned or filling      serious  A flush stops every 
       fill of the old data.                                 is acknowledged once that holds and probes
                                                             miss.
 ===== ============================================ ======== ============================================ ==================================
+
+4 Hand-off of release 1.0
+=========================
+
+Release 1.0 was read as the chip team that places 128 instances of the block
+would read it, and the plan for release 1.1 was then read against the kit's
+rules. The cases are listed in the following table. H1 to H4 are findings on
+the 1.0 hand-off, H5 to H7 findings on the plan for 1.1, and H8 to H13 cases
+that the 1.1 work itself ran into, H10 and H12 of them faults of the 1.0
+hand-off as well. "Covered by" names the check and the run that shows the
+case (runs, records 13 to 15).
+
+===== ============================================ ======== ============================================ ==================================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==================================
+H1    A GPU wire of 32 nm on the reserved track    serious  Each M6/M7 strap is a bundle of three 32 nm  Conformance report, tightened
+      beside a 0.160 um M6 or M7 strap stands               wires on the free tracks between two         third rule: 214 closed on 03 G
+      32 nm from it, where the kit asks 72 nm: 94           reserved tracks; the conformance rule        (1.0), 0 on 03 I; bad case
+      of 893 M6 and 120 of 595 M7 reserved tracks           counts a track closed by any shape within    ``near`` (make reports-bad)
+      are lost over each of the 128 blocks, while           the kit's spacing of a GPU wire on it.
+      the report counted shapes on the track only.
+H2    The top's global router finds no room over   serious  The abstract cannot change how the router    make abstract-route (record 15):
+      the abstract: it widens every obstruction             reads a BLOCK; the integration notes have    global routing ends with
+      of a BLOCK by 72 nm and lowers the layer              the top read the block as a COVER for        congestion on the 1.0 and the
+      above a blocked layer, leaving 16,067 M6              global routing and as a BLOCK for detailed   1.1 abstract read as a BLOCK,
+      resources against 257,001 as a COVER.                 routing.                                     passes as a COVER
+H3    Rows fill the die, so cell layouts (gate     serious  The core leaves the first and last row of    check-outline on the merged GDS:
+      cut 22 nm, M1 9 nm), the edge rails, their            the die empty; rails and straps stay in the  17 layers past the edges on 03 G,
+      via stacks and the M5/M9 strap ends reach             core; the hand-off stops on a shape past     none on 03 I; check-outline-bad
+      past the north and south edges, into the              the outline.
+      abutted neighbour.
+H4    The timing models carry one clock-tree       serious  One model with ideal and one with            make model-check on every port of
+      latency and no clock-to-output derate: on             propagated clocks per corner and mode,       the SS and FF models (record 13):
+      03 G 7,080 port checks read more slack                derates applied to clock-to-output, reset    0 optimistic; model-check-bad
+      than flat timing, up to 72 ps on outputs              arcs without latency, 1 ps (ideal) and 3 ps
+      and 249 ps on the reset arcs.                         (propagated) of margin.
+H5    Bundles crossing on M6 and M7, joined at     serious  V6 cuts on alternate squares of the nine     Sign-off drc on 03 H (no V6
+      every crossing by the grid generator, put             crossings (45.3 nm diagonal); V5 and V7      spacing marker), 03 I in the
+      V6 cuts 32 nm apart (34 nm in the LEF, 45             cuts on the outer wires only, 78 nm apart.   release run
+      nm in the deck); V5 and V7 likewise.
+H6    Moving only the grid in leaves the cells of  serious  The rows move in by one row, with the grid   check-outline (record 14)
+      the first and last rows past the outline.             and rails.
+H7    One model cannot bound both checks: sinks    serious  Two models (H4), each compared in its own    make model-check (record 13)
+      from about 282 to 313 ps at SS, so a setup            clock mode.
+      arc to a late sink and a hold arc to an
+      early one err in opposite directions under
+      one latency.
+H8    Five V6 cuts of nine join the outer wires    serious  The crossings alternate between the five-    The grid stage's connectivity
+      only to each other and the middle wires only          cut and the four-cut square, which joins     check; sign-off grid (record 14)
+      to each other; with V5 and V7 on the outer            each middle wire to the outer ones.
+      wires only, every middle wire is cut off
+      (45 M6 and 30 M7 pieces of VDD).
+H9    With the new core the pin placer moved 656   serious  The 1.0 places are read back from a table    Pin comparison with 1.0 (record
+      of the 753 edge pins it places, which the             generated from the 1.0 floorplan.            14)
+      chip floorplan relies on.
+H10   The router reaches no signal pin of the      critical The M4 and M5 obstructions carry             make abstract-route, 32 nets to
+      abstract (no access point for ``clk_core``,           DESIGNRULEWIDTH 0.024; the hand-off stops    the pins joined (record 15);
+      nor for ``hit_valid``): the notches leave             if a wide M4/M5 shape of the block lies      abstract-route-bad (the 1.0
+      the minimum spacing, but the obstructions'            within its spacing of the notches.           reading) fails on pin access
+      drawn width asks 72 nm. 1.0 had the same.
+H11   With one wide obstruction between two        serious  The block's own tracks are drawn as lines    make abstract-route: 128 of 128
+      reserved tracks, the detailed router costs            with DESIGNRULEWIDTH 0.032; V6 is            GPU nets straight across on the
+      paths by its drawn width: 41,056 faults in            obstructed over the block, so GPU nets keep  track of their pins (record 15)
+      the first pass, 23 minutes, GPU nets moved            one track across it.
+      between tracks through V6 over the block.
+H12   No mirrored placement keeps both the         serious  The integration notes allow R0 only, at an   The router test finds no origin
+      reserved tracks and the M4/M5 pins on the             origin on multiples of 0.768 um; 1.0's       for MX, MY and R180 (record 15)
+      GPU's grid (outline 152.280 x 228.420 um);            notes allowed all four.
+      off-grid pins have no access point.
+H13   Drawn at full width, every other own-track   moderate The lines are 2 nm wide, so the global       Global routes of the router test:
+      wire crosses a 0.570 um cell edge of the              router counts the reserved tracks alone.     86 of 128 nets left their cell
+      global router, which then takes a track                                                            row with full-width wires, 0
+      off both cells; nets are moved to other                                                            with lines (record 15)
+      tracks or around the block.
+===== ============================================ ======== ============================================ ==================================

@@ -15,23 +15,29 @@ with ten SRAM macros inside, clk_core at 943 ps and clk_reg at 4 ns. Its
 function, ports and protocols are given in the Temuco-DMM specification and
 the Temuco-DMM interface description.
 
-The figures below are from layout run 03 G, the final layout (flow of
-commit b041cf8, unchanged to release 1.0), and from the whole sign-off run of
-that layout. The release builds, from clean checkouts at the same thread
-count, reproduced layout 03 G byte for byte (routed DEF, netlist and
-parasitics), and the sign-off ran on such a build. Each figure names its source, with the keys of the following table.
+The figures below are from layout run 03 I, the layout of release 1.1 (its
+RTL and layout stages are those of commit d0d3c9b, which release 1.1 leaves
+unchanged), and from the release's sign-off run of that layout. A clean
+checkout built it again, at the same thread count, with the same sign-off
+figures. Where a figure was not measured again on layout 03 I, it names
+layout 03 G, the layout of release 1.0, whose RTL, outline, macro places and
+pin places are the same. Each figure names its source, with the keys of the
+following table.
 
 =============== ==============================================================
 Source          Meaning
 =============== ==============================================================
-Layout 03 G     Routed database, netlist, parasitics, stage logs and hand-off
-                views of layout run 03 G
-Sign-off 03 G   Whole sign-off run of layout 03 G (``make signoff``)
-Own 03 G        The project's report scripts (conformance, clock skew,
-                utilization, Vt mix, scan chains, scan flush) on layout 03 G
-Query 03 G      Read-only timing query of layout 03 G (OpenROAD, the kit's
-                libraries of each corner, the flow's parasitics), made for
-                this document
+Layout 03 I     Routed database, netlist, parasitics, stage logs and hand-off
+                views of layout run 03 I (release 1.1)
+Sign-off 03 I   Whole sign-off run of layout 03 I with the release bars
+                (``make signoff RELEASE=1``, runs, record 15)
+Own 03 I        The project's scripts (conformance, clock skew, utilization,
+                Vt mix, scan chains, scan flush, outline, model check, router
+                test on the abstract) on layout 03 I
+Layout 03 G,    The same for layout run 03 G (release 1.0); Query 03 G is a
+Sign-off 03 G,  read-only timing query of that layout (OpenROAD, the kit's
+Own 03 G,       libraries of each corner, the flow's parasitics)
+Query 03 G
 =============== ==============================================================
 
 The hand-off views are built by ``make handoff`` from one routed database,
@@ -42,8 +48,8 @@ View                             Contents
 ================================ =============================================
 ``temuco_dmm.lef``               Abstract: outline, signal pins, the M8 and M9
                                  straps as supply pins, obstructions on M1 to
-                                 M7 with lanes open along the reserved tracks
-                                 (section 3)
+                                 M5, lines on the block's own M6 and M7
+                                 tracks, V6 over the whole block (section 3)
 ``temuco_dmm.gds``               Layout; the SRAM macros are abstracts only in
                                  the kit, so their cells are empty
 ``temuco_dmm.def``               Routed layout, the copy for other tools
@@ -75,30 +81,37 @@ View                             Contents
 2.1 Outline
 -----------
 
-The outline is fixed since RTL freeze. Core and die coincide, and the origin
-of the kit's track grid is the die origin. The figures are given in the
+The outline is fixed since RTL freeze, and the origin of the kit's track
+grid is the die origin. The core (the rows) leaves one row of 0.270 um empty
+at the north and south edges, so that no cell layout, rail or strap end
+reaches past the outline: every shape of the merged GDS, on every layer,
+lies inside it (``make check-outline``, Own 03 I; release 1.0 drew shapes up
+to 22 nm past the north and south edges). The figures are given in the
 following table.
 
 =============================== ======================== ===============
 Item                            Value                    Source
 =============================== ======================== ===============
-Outline                         152.280 x 228.420 um     Layout 03 G
-Area                            34,783.8 um2             Layout 03 G
-Utilization at the floorplan    56.01% (12,061.7 um2 of  Own 03 G
-                                cells, 7,421.4 um2 of
-                                macros)
-Placed cells                    103,193                  Sign-off 03 G
-Placed cell area                14,360.8 um2             Sign-off 03 G
-SLVT share of cells             21.3%                    Own 03 G
-Signal routing layers           M2 to M7, none above M7  Sign-off 03 G
-Supply layers                   M1, M2, M5 to M9         Layout 03 G
+Outline                         152.280 x 228.420 um     Layout 03 I
+Area                            34,783.8 um2             Layout 03 I
+Core                            152.280 x 227.880 um,    Layout 03 I
+                                y from 0.270 to 228.150
+                                um (34,701.6 um2)
+Utilization at the floorplan    56.14% of the core       Own 03 I
+                                (12,061.7 um2 of cells,
+                                7,421.4 um2 of macros)
+Placed cells                    103,816                  Sign-off 03 I
+Placed cell area                14,412.8 um2             Sign-off 03 I
+SLVT share of cells             24.2%                    Own 03 I
+Signal routing layers           M2 to M7, none above M7  Sign-off 03 I
+Supply layers                   M1, M2, M5 to M9         Layout 03 I
 =============================== ======================== ===============
 
 The macro rows stand 5.4 um in from the north and south edges, so no macro
 shape lies on an edge. The block cannot be rotated by 90 degrees, because M6
-and M7 would then run against the kit's directions. Unrotated or mirrored, it
-keeps the reserved tracks of section 3 on the GPU's grid when its origin is
-placed as given there.
+and M7 would then run against the kit's directions, and it cannot be
+mirrored either: only unrotated (R0) does it keep both the reserved tracks
+of section 3 and its signal pins on the GPU's track grid (section 3.3).
 
 2.2 Signal pins
 ---------------
@@ -107,9 +120,13 @@ All 1,299 signal pins lie at the die edge, on M4 at the west and east edges
 and on M5 at the north and south edges, 0.024 um wide. Each reaches from the
 die edge inward, 0.096 um on the west edge and 0.084 um on the others, and no
 pin extends beyond the outline. Neighbouring pins stand at least 0.192 um
-apart on the west edge and 0.096 um apart on the others. The exact positions
-are in the abstract. The pin map is given in the following table (source:
-layout 03 G), with the span measured from the die origin along the edge.
+apart on the west edge and 0.096 um apart on the others. Each pin's centre
+lies on a track of its layer (M4 y = 0.012 + 0.048 k, M5 x = 0.012 + 0.048
+k). The exact positions are in the abstract. The pins of layout 03 I are
+those of layout 03 G, read back from a table of the 1.0 floorplan and placed
+fixed. The pin map is given in the following table (source: layout 03 G,
+the same in 03 I), with the span measured from the die origin along the
+edge.
 
 ========================== ====== ===== ===== =================================
 Group                      Edge   Layer Count Span along the edge (um)
@@ -140,7 +157,8 @@ Register port (``reg_*``)  south  M5    83    0.732 to 3.420 (29 of
 The hit and output pins lie between the macro rows, where M4 is free of
 macro blockages. Every port meets a buffer first inside the block (Sign-off
 03 G). Behind the buffers every data port meets a flip-flop or the enable of
-a clock gate, and no macro (Query 03 G).
+a clock gate, and no macro (Query 03 G; not read again on layout 03 I,
+which has the same RTL and pins).
 
 3 Reserved tracks
 =================
@@ -152,107 +170,214 @@ vertical, both at a 0.064 um pitch from 0.016 um, so the reserved tracks have
 a period of 0.256 um. The floorplan covers each with a routing blockage as
 wide as the layer's wire (0.032 um) across the whole die, so the block's
 router leaves them empty. The tracks are given in the following table
-(sources: Layout 03 G for the tracks and the lanes of its abstract, Own 03 G
-for the shapes).
+(sources: Layout 03 I for the tracks and the abstract, Own 03 I for the
+closed tracks).
 
-===== =========== =============================== ===== ========= ===========
-Layer Direction   Reserved track centres (um)     Count Shapes of Open lanes
-                                                        the block in the
-                                                        on them   abstract
-===== =========== =============================== ===== ========= ===========
-M6    horizontal  y = 0.016 + 0.256 k, k = 0..892 893   0         799
-M7    vertical    x = 0.016 + 0.256 k, k = 0..594 595   0         475
-===== =========== =============================== ===== ========= ===========
+===== =========== =============================== ===== ====== ===========
+Layer Direction   Reserved track centres (um)     Count Closed Open in the
+                                                               abstract
+===== =========== =============================== ===== ====== ===========
+M6    horizontal  y = 0.016 + 0.256 k, k = 0..892 893   0      893
+M7    vertical    x = 0.016 + 0.256 k, k = 0..594 595   0      595
+===== =========== =============================== ===== ====== ===========
 
-The count of the block's shapes on reserved tracks is the project's
-conformance report on the routed database (wires, vias, straps and pins, each
-0), which is also a hand-off view.
+A reserved track is closed where any shape of the block on its layer (wire,
+strap, via landing or pin) lies nearer to a wire of minimum width (0.032 um)
+on the track than the kit's rules allow: 0.032 um from metal of minimum
+width, 0.072 um from metal wider than 0.033 um, and the end-of-line rules
+where they ask more. The count is the third rule of the project's
+conformance report on the routed database, which is also a hand-off view.
+Release 1.0 closed 94 M6 and 120 M7 reserved tracks, each beside one of its
+0.160 um power straps; this release closes none.
 
-The abstract obstructs M1 to M7 over the whole block, apart from notches at
-the signal pins and a lane 0.096 um wide that it leaves open along each
-usable reserved track. A GPU wire
-of minimum width (0.032 um) on the track then keeps the minimum spacing of
-0.032 um to the lane's edges, where the block's nearest own tracks lie. The
-M6 and M7 obstructions carry ``DESIGNRULEWIDTH 0.032``, so that the GPU's
-router keeps the minimum spacing from them and not the larger spacing that
-their drawn width would ask. The kit asks 0.072 um of spacing from metal
-wider than 0.033 um, however, and the block's M6 and M7 power straps are
-0.160 um wide. A GPU wire on the reserved track beside a strap would stand
-only 0.032 um from it, so the abstract closes the two lanes beside every
-strap: 94 on M6 and 120 on M7 at layout 03 G. Layout 03 E closed 94 and 60,
-and the M7 count doubled when the M7 strap pitch was halved. No signal wire
-or via of the block closes a lane. The closed tracks are still free of the
-block's shapes, which the conformance report counts, but the GPU must not
-route on them.
+3.1 The block's shapes on M6 and M7
+-----------------------------------
 
-Wires drawn along one open M6 lane and one open M7 lane of the abstract of
-layout 03 E, in a top of the block's size, passed the detailed router's own
-check, and drew four spacing faults when the obstructions were read at their
-drawn width (run record 12, hand-off views). That the GPU's router finds the
-lanes by itself was not shown (section 9).
+The block puts two kinds of shape on M6 and M7, both on its own tracks (the
+three between two reserved tracks) and both 0.032 um wide. Its power straps
+are bundles of three such wires, one on each of the three own tracks between
+two reserved tracks, joined to each other by V6 cuts on alternate squares
+of the crossings and to M5 and M8 by V5 and V7 cuts on their outer wires
+(the specification, power grid). Its signal routes use the free own tracks,
+clock trunks included (clock trunks route on M5 and M6). The figures are
+given in the following table.
 
-The tracks line up with the GPU's own every-fourth tracks only where the
-block's origin sits on the GPU's grid with the right phase. The condition for
-each orientation is given in the following table, for a GPU grid that also
-starts its M6 and M7 tracks at 0.016 um with track 0 at the GPU origin.
+================================= ================================ ===============
+Item                              Value                            Source
+================================= ================================ ===============
+M6 VDD bundles, y of the wires    1.360, 1.424, 1.488 + 5.12 k,    Layout 03 I
+(um)                              k = 0..44 (45 bundles)
+M6 VSS bundles, y (um)            3.920, 3.984, 4.048 + 5.12 k,    Layout 03 I
+                                  k = 0..43 (44 bundles)
+M7 VDD bundles, x (um)            1.360, 1.424, 1.488 + 5.12 k,    Layout 03 I
+                                  k = 0..29 (30 bundles)
+M7 VSS bundles, x (um)            3.920, 3.984, 4.048 + 5.12 k,    Layout 03 I
+                                  k = 0..28 (29 bundles)
+Length of the bundles             M6 the full width, M7 the core   Layout 03 I
+                                  (y 0.270 to 228.150 um)
+Signal wire on M6                 51,964 um                        Layout 03 I
+Signal wire on M7                 51,152 um                        Layout 03 I
+Clock trunk wire off M5 and M6    0 um (277 trunk nets)            Own 03 I
+Signal pins on M6 and M7          none                             Layout 03 I
+================================= ================================ ===============
 
-=========== ===================================================
-Orientation Block origin (X, Y) in the GPU, modulo 0.256 um
-=========== ===================================================
-R0 (N)      X = 0, Y = 0
-MY (FN)     X = 0.072, Y = 0
-MX (FS)     X = 0, Y = 0.220
-R180 (S)    X = 0.072, Y = 0.220
-=========== ===================================================
+The GPU's nets on the reserved tracks run beside the block's wires at the
+minimum M6 and M7 spacing. No crosstalk analysis was made (section 9).
 
-The block itself puts two kinds of shape on M6 and M7. Its power straps,
-0.160 um wide, run midway between two reserved tracks, 0.128 um from each.
-M6 carries one VDD and one VSS strap every 10.24 um (40 periods of the
-reserved tracks), and M7 one of each every 5.12 um (20 periods), so that
-every SRAM macro has straps of both supplies above it. Its signal routes use
-the free tracks, clock trunks included (clock trunks route on M5 and M6).
-The figures are given in the following table.
+3.2 Abstract
+------------
 
-================================= ============================ ===============
-Item                              Value                        Source
-================================= ============================ ===============
-M6 VSS straps, y (um)             0.144 + 10.24 k, 23 straps   Layout 03 G
-M6 VDD straps, y (um)             5.264 + 10.24 k, and 1.680,  Layout 03 G
-                                  226.704; 24 straps
-M7 VSS straps, x (um)             0.144 + 5.12 k, 30 straps    Layout 03 G
-M7 VDD straps, x (um)             2.704 + 5.12 k, 30 straps    Layout 03 G
-Signal wire on M6                 54,183 um                    Layout 03 G
-Signal wire on M7                 51,577 um                    Layout 03 G
-Clock trunk wire off M5 and M6    0 um (279 trunk nets)        Own 03 G
-Signal pins on M6 and M7          none                         Layout 03 G
-================================= ============================ ===============
+The abstract (``temuco_dmm.lef``) obstructs M1 to M5 over the whole block,
+apart from notches about the signal pins on M4 and M5, and the cut layer V6
+between the two reserved layers over the whole block. On M6 and M7 it draws
+a line 2 nm wide at the centre of each of the block's own tracks, along the
+whole block, and nothing on the reserved tracks. Beyond the outermost M6
+track it obstructs the last 4 nm below the north edge, so that no wire of
+the GPU on the next track of its grid overlaps the outline. The
+obstructions on M4 to M7 carry ``DESIGNRULEWIDTH`` of the layer's minimum
+width (0.024 um on M4 and M5, 0.032 um on M6 and M7), so the GPU's router
+keeps the minimum spacing from them, not the larger spacing that their
+drawn width would ask.
 
-The GPU's nets in the open lanes can run beside the block's signal wires at
-the minimum M6 and M7 spacing. No crosstalk analysis was made (section 9).
+The lines stand for the block's own wires. The kit allows right-way M6 and
+M7 wires only on the track grid, and V6 is obstructed, so a router that
+keeps the kit's rules can put a wire over the block on a reserved track
+only, at 0.032 um from the block's wires on either side; a wrong-way piece
+of wire could reach 15 nm nearer an own track than the full-width wires
+would allow. The GPU's nets therefore change layer outside the block. The
+minimum-spacing rule on the pin layers holds because no block shape on M4
+or M5 that is wider than the minimum lies within its wider spacing of the
+notches: the nearest lies 0.258 um from the outline on M5 and 0.836 um on
+M4, against notches 0.108 and 0.120 um deep and 0.072 um of spacing (Layout
+03 I; the hand-off step stops otherwise).
+
+Each of these choices answers a fault of the release 1.0 abstract found with
+the router test of section 3.4 (runs, record 15):
+
+- 1.0 drew the M4 and M5 obstructions at their full width around notches
+  0.024 um wider than the pins. The router then asks 0.072 um of spacing in
+  the notch and finds no access to any signal pin (``No access point`` for
+  ``clk_core`` and for ``hit_valid``).
+- 1.0 obstructed each space between two reserved tracks with one wide
+  shape. The detailed router costs its paths by that drawn width: with the
+  1.0 abstract it found 41,056 faults in its first pass and took 23 minutes
+  to converge, and a GPU net whose track 1.0 had closed crossed the block on
+  other reserved tracks, joined through V6 over the block. The same kind of
+  obstruction with every track open (layout 03 I) gave 39,444 faults and 29
+  minutes. (These runs came from an earlier form of the test, with the
+  block at 1.024 um and no nets to its pins.)
+- Drawn as full-width wires, every other own-track wire crosses an edge of
+  the global router's cells (0.570 um), which then takes a track off both
+  cells: 86 of 128 GPU nets left the cell row of their pins in global
+  routing (same earlier form). With the 2 nm lines, none did.
+
+3.3 Placing the block
+---------------------
+
+The reserved tracks line up with the GPU's own every-fourth tracks only
+where the block's origin sits on the GPU's grid with the right phase, and
+the router reaches a pin only from a track of the GPU's grid. For a GPU grid
+that also starts its M6 and M7 tracks at 0.016 um and its M4 and M5 tracks
+at 0.012 um (pitch 0.048 um) from the GPU origin, the conditions are given
+in the following table (Own 03 I: the router test computes them from the
+abstract and finds no origin for the mirrored placements).
+
+=========== ========================== ============================ ===============
+Orientation Reserved tracks on the     Pins on the GPU's M4 and M5  Allowed
+            GPU's grid (mod 0.256 um)  tracks (mod 0.048 um)
+=========== ========================== ============================ ===============
+R0 (N)      X = 0, Y = 0               X = 0, Y = 0                 yes, at X and Y
+                                                                    = 0 mod 0.768
+                                                                    um
+MY (FN)     X = 0.072, Y = 0           X = 0, Y = 0                 no (X)
+MX (FS)     X = 0, Y = 0.220           X = 0, Y = 0.036             no (Y)
+R180 (S)    X = 0.072, Y = 0.220       X = 0, Y = 0.036             no (X and Y)
+=========== ========================== ============================ ===============
+
+The block must therefore be placed unrotated and unmirrored, with its
+origin on multiples of 0.768 um in X and Y. Release 1.0's notes allowed the
+mirrored placements, which would put either the reserved tracks or the pins
+off the GPU's grid. A GPU that needs mirrored copies needs a mirrored layout
+of the block, which this release does not provide.
+
+3.4 Routing over the block
+--------------------------
+
+OpenROAD's global router finds no room over the abstract when it reads it
+as a BLOCK: it widens each obstruction of a BLOCK by the layer's widest
+spacing (0.072 um on M6 and M7) and takes capacity off the layer above a
+blocked layer, which leaves 16,067 M6 resources in the router test's top
+against 257,001 when it reads the abstract as a COVER, whose obstructions it
+counts as drawn; it then ends with congestion (GRT-0116). The abstract
+cannot change that, so the top needs one setting: read the block as a
+COVER for global routing and as a BLOCK again for detailed routing, as in
+these lines of the router test.
+
+.. code-block:: tcl
+
+   set master [[ord::get_db] findMaster temuco_dmm]
+   $master setType COVER
+   global_route -guide_file route.guide
+   $master setType BLOCK
+   detailed_route
+
+``make abstract-route`` (``scripts/abstract_route_test.tcl``) builds a top
+0.768 um larger than the block on each side (die 154.840 x 230.980 um),
+places the abstract at (1.536, 1.536) um, and routes 64 GPU nets on M6 and
+64 on M7 from pins on one die edge to pins on the opposite one, spread
+evenly over the reserved tracks from the first to the last, and 32 nets from
+top pins to the block's own signal pins, eight on each edge, with OpenROAD's
+global and detailed routers as above. It passes only with every net joined,
+every GPU net straight across the block on one reserved track, no shape of
+a GPU net over the block off a reserved track, and no fault in the detailed
+router's report or in its design-rule check. The results are given in the
+following table (runs, record 15).
+
+============================ ============= ============================================
+Abstract                     Global        Result
+                             routing reads
+============================ ============= ============================================
+Release 1.0                  BLOCK         FAIL: global routing ends with congestion
+Release 1.0                  COVER         FAIL: no access point for ``clk_core``
+Release 1.1 (layout 03 I)    BLOCK         FAIL: global routing ends with congestion
+Release 1.1 (layout 03 I)    COVER         PASS: 128 of 128 GPU nets straight across
+                                           on the reserved track of their pins, 32 of
+                                           32 pin nets joined, 0 router faults, 0
+                                           check faults, 0 shapes off track (217 s,
+                                           4 threads)
+============================ ============= ============================================
+
+``make abstract-route-bad`` runs the same test on a copy of the abstract
+whose M4 and M5 obstructions lose their design-rule width, and must fail on
+pin access. The test covers one block and one orientation; the GPU's own
+nets beside the block, more nets than the test's, and other routers were
+not tried (section 9).
 
 4 Supply
 ========
 
 The block has one supply, VDD, and its ground VSS, and no power switch. It
-is fed only through its M9 straps, which run over the whole height of the
-block. The abstract gives each net's M9 straps and the M8 straps under them
-as its supply pins, at their full length. The M8 straps were not used as
-feeds in any analysis and need no connection. The routed DEF keeps the grid's
-own pin shapes as well (rail and strap ends at the west and east edges on
-M1, M2, M6 and M8), which the abstract leaves out. The supply pins are given
-in the following table (source: layout 03 G).
+is fed only through its M9 straps, which run over the core's height. The
+abstract gives each net's M9 straps and the M8 straps under them as its
+supply pins, at their full length. The M8 straps were not used as feeds in
+any analysis and need no connection. The routed DEF keeps the grid
+generator's own pin shapes as well (the M9 straps, rail ends on M1 and M2
+and strap ends on M8), which the abstract leaves out. The supply pins are
+given in the following table (source: layout 03 I).
 
-===== ===== ============ ============================= ======= ==========
+===== ===== ============ ============================= ======= =====================
 Net   Layer Width (um)   Centres (um)                  Count   Length
-===== ===== ============ ============================= ======= ==========
-VSS   M9    1.600        x = 5.4 + 10.8 k, k = 0..13   14      full height
-VDD   M9    1.600        x = 10.8 + 10.8 k, k = 0..13  14      full height
-VSS   M8    1.600        y = 5.4 + 10.8 k, k = 0..20   21      full width
-VDD   M8    1.600        y = 10.8 + 10.8 k, k = 0..20  21      full width
-===== ===== ============ ============================= ======= ==========
+===== ===== ============ ============================= ======= =====================
+VSS   M9    1.600        x = 5.4 + 10.8 k, k = 0..13   14      y 0.261 to 228.159 um
+VDD   M9    1.600        x = 10.8 + 10.8 k, k = 0..13  14      y 0.261 to 228.159 um
+VSS   M8    1.600        y = 5.67 + 10.8 k, k = 0..20  21      full width
+VDD   M8    1.600        y = 11.07 + 10.8 k, k = 0..20 21      full width
+===== ===== ============ ============================= ======= =====================
 
-Under the M8 straps lie the M7, M6 and M5 straps and the M1 and M2 rails.
-The macros join the grid through M5 straps over their M4 supply pins.
+Under the M8 straps lie the M7 and M6 bundles of section 3.1, the M5 straps
+and the M1 and M2 rails. The macros join the grid through M5 straps over
+their M4 supply pins. Every shape of the grid lies inside the outline
+(section 2.1).
 
 The power and current in the testbench's throughput workload (20.0 us at
 943 ps, activity of the routed netlist) are given in the following table. The
@@ -263,25 +388,25 @@ and returns in VSS alike. The figure for 128 blocks is that current times
 =================================== =============== ===============
 Item                                Value           Source
 =================================== =============== ===============
-Total power, TT, workload           74.6 mW         Sign-off 03 G
-Of which in the ten macros          48.5 mW         Sign-off 03 G
-Of which in the clock network       4.9 mW          Sign-off 03 G
-Of which leakage                    1.6 mW          Sign-off 03 G
-Current in each rail, 0.7 V         106.6 mA        Sign-off 03 G
-Current in each rail, 128 blocks    13.6 A          Sign-off 03 G
-Static drop, VDD                    1.82% (12.7 mV) Sign-off 03 G
-Static drop, VSS                    2.01% (14.1 mV) Sign-off 03 G
+Total power, TT, workload           74.8 mW         Sign-off 03 I
+Of which in the ten macros          48.5 mW         Sign-off 03 I
+Of which in the clock network       4.9 mW          Sign-off 03 I
+Of which leakage                    1.6 mW          Sign-off 03 I
+Current in each rail, 0.7 V         106.8 mA        Sign-off 03 I
+Current in each rail, 128 blocks    13.7 A          Sign-off 03 I
+Static drop, VDD                    1.44% (10.0 mV) Sign-off 03 I
+Static drop, VSS                    1.53% (10.7 mV) Sign-off 03 I
 Limit of each rail                  3%              Specification
 =================================== =============== ===============
 
 The macro power is 31.7 mW from the Liberty views' internal power and the
 16.8 mW that the specification assumes (2.0 mW for each 256x64 and 64x256
-macro, 1.2 mW for each 256x34 macro). Both rails are within their limit. The
-worst VDD drop lies at the root buffer of the clk_core tree (x 54.3, y
-54.3 um), and the worst VSS drop at the north-east ancestor-cache data macro
-(x 147.7, y 201.7 um). The M7 straps at half the M6 pitch brought the VSS
-drop from 4.05% at layout 03 E to 2.01% (run record 06, static drop over
-the edge SRAMs).
+macro, 1.2 mW for each 256x34 macro). Both rails are within their limit,
+and below release 1.0's 1.82% and 2.01%. The worst drop of both rails lies at
+the north-east ancestor-cache data macro (x 147.7, y 202.1 um for VDD and
+201.7 um for VSS). The M6 bundles stand at half the pitch of release 1.0's
+M6 straps, which kept the drop down with 32 nm wires (the specification,
+power grid).
 
 The static drop assumes ideal supplies on all 14 M9 straps of each net,
 along their whole length. The GPU's grid must therefore feed every M9 strap,
@@ -297,63 +422,57 @@ share from the bumps to the M9 straps must be budgeted separately.
 
 clk_core and clk_reg enter on the south edge and are asynchronous. Each has
 its own tree inside the block. The sign-off timing drives both clock pins,
-like every input, with a BUFx4_ASAP7_75t_L. The insertion delay from the
-clock pin to the registers (clock gates and macros left out) is given in the
-following table, as the midpoint of the early and late arrivals with the
-constraints' 5% derates. The figures come from the timing sessions of
-Sign-off 03 G, and its clocks check gives the same means. The mean is the
-figure that the port budgets of section 5.2 count from.
+like every input, with a BUFx4_ASAP7_75t_L. The mean insertion delay from
+the clock pin to the registers (clock gates and macros left out), the
+midpoint of the early and late arrivals with the constraints' 5% derates,
+is given in the following table (source: the clocks check of Sign-off 03 I).
+The mean is the figure that the port budgets of section 5.2 count from.
+Release 1.0's means (Sign-off 03 G) are given beside it.
 
-========= ====== ======== ======== ======== ======== ===============
-Clock     Corner Minimum  Mean     Maximum  Spread   Source
-========= ====== ======== ======== ======== ======== ===============
-clk_core  SS     258.4 ps 270.3 ps 284.6 ps 26.2 ps  Sign-off 03 G
-clk_core  TT     194.9 ps 204.5 ps 216.8 ps 21.8 ps  Sign-off 03 G
-clk_core  FF     159.5 ps 167.9 ps 179.6 ps 20.1 ps  Sign-off 03 G
-clk_reg   SS     78.6 ps  82.0 ps  84.8 ps  6.2 ps   Sign-off 03 G
-clk_reg   TT     57.9 ps  61.2 ps  63.2 ps  5.3 ps   Sign-off 03 G
-clk_reg   FF     45.8 ps  49.3 ps  51.4 ps  5.5 ps   Sign-off 03 G
-========= ====== ======== ======== ======== ======== ===============
+========= ====== ============ ============ =====================================
+Clock     Corner Mean, 03 I   Mean, 03 G   Port registers, most off the mean
+                                           (03 I; limit 47 ps and 200 ps)
+========= ====== ============ ============ =====================================
+clk_core  SS     250.2 ps     270.3 ps     28.9 ps (1,201 registers)
+clk_core  TT     190.7 ps     204.5 ps     22.1 ps
+clk_core  FF     157.2 ps     167.9 ps     18.4 ps
+clk_reg   SS     94.6 ps      82.0 ps      1.6 ps (54 registers)
+clk_reg   TT     71.2 ps      61.2 ps      1.1 ps
+clk_reg   FF     58.0 ps      49.3 ps      1.7 ps
+========= ====== ============ ============ =====================================
 
-The project's skew report gives the same tree with late arrivals at SS:
-282.3 to 312.5 ps at 13,978 registers, 30.2 ps of skew against the
-specification's 80 ps, and 311.7 to 357.9 ps at the ten SRAM clock pins (Own
-03 G). The propagated timing models state the insertion delay as clock tree
+The register furthest from the mean at every corner is
+``u_reg_cdc.access_addr[5]$_DFFE_PP_`` of clk_core (279.1 ps at SS). The
+project's skew report gives the clk_core tree with late arrivals at SS:
+260.0 to 328.2 ps at 13,978 registers, 68.1 ps of skew against the
+specification's 80 ps (release 1.0: 30.2 ps), and 288.4 to 350.6 ps at the
+ten SRAM clock pins (Own 03 I). The tree stage of layout 03 I reported
+268.5 to 292.2 ps (23.7 ps) before routing, with ideal wires; the spread
+came with the routed and extracted tree, and its nets were not traced.
+
+The propagated timing models state the insertion delay as clock tree
 paths, the same in both modes, and the ideal models give it as zero. The
 propagated models' figures for a rising clock at zero input slew, and the
-clock pins' capacitance, which in both models includes the wire from the pin
-to the first buffer, are given in the following table (source: Layout 03 G).
+clock pins' capacitance, which in both models includes the wire from the
+pin to the first buffer (0.44 fF on clk_core and 0.38 fF on clk_reg in
+layout 03 I), are given in the following table (source: Layout 03 I).
 
 ========= ====== ==================== ===========
 Clock     Corner Clock tree path      Capacitance
 ========= ====== ==================== ===========
-clk_core  SS     233.9 to 319.9 ps    9.05 fF
-clk_core  TT     178.5 to 242.8 ps    9.24 fF
-clk_core  FF     147.7 to 199.1 ps    9.51 fF
-clk_reg   SS     59.6 to 68.9 ps      7.05 fF
-clk_reg   TT     45.8 to 53.2 ps      7.23 fF
-clk_reg   FF     37.4 to 44.7 ps      7.51 fF
+clk_core  SS     224.4 to 325.0 ps    2.69 fF
+clk_core  TT     171.6 to 250.8 ps    2.87 fF
+clk_core  FF     141.4 to 208.3 ps    3.15 fF
+clk_reg   SS     85.1 to 91.7 ps      2.63 fF
+clk_reg   TT     64.6 to 69.1 ps      2.81 fF
+clk_reg   FF     52.1 to 56.7 ps      3.09 fF
 ========= ====== ==================== ===========
 
-The registers behind the ports are given in the following table, as their
-offset from the mean of all registers of their clock, in ps (source: Query
-03 G). The query takes the flow's parasitics, which put the means 0.2 to
-3.4 ps later than the sign-off's, so the offsets are taken against the
-query's own means. The sign-off allows 5% of the period (47 ps for clk_core,
-200 ps for clk_reg) at every corner, and Sign-off 03 G read 14.3 ps at most
-over its 1,202 clk_core and 55 clk_reg port registers.
-
-======================== ======== ========= ============== ============== ==============
-Ports                    Clock    Registers SS             TT             FF
-======================== ======== ========= ============== ============== ==============
-Hit request              clk_core 547       -6.9 to +2.3   -6.8 to +1.0   -6.9 to +0.5
-Micro-triangle output    clk_core 307       -7.6 to +8.5   -6.0 to +9.3   -4.6 to +9.6
-L1                       clk_core 321       -6.0 to +13.5  -4.3 to +10.1  -3.4 to +8.1
-Scan, chains 0 to 15     clk_core 32        -7.7 to +14.0  -4.9 to +12.4  -5.0 to +11.8
-All of clk_core          clk_core 1,202     -7.7 to +14.0  -6.8 to +12.4  -6.9 to +11.8
-Register port            clk_reg  54        -3.9 to +2.9   -3.4 to +2.2   -3.6 to +2.2
-Scan, chain 16           clk_reg  2         +2.8           +1.6           +1.0
-======================== ======== ========= ============== ============== ==============
+The offsets of the port registers from the mean, interface by interface,
+were read for layout 03 G only (these notes as of release 1.0); the
+sign-off allows 5% of the period (47 ps for clk_core, 200 ps for clk_reg) at
+every corner, and the worst offsets of layout 03 I are those of the table
+above.
 
 5.2 Port budgets
 ----------------
@@ -383,13 +502,18 @@ Ports                                       Clock    Budget
 =========================================== ======== ================
 
 The reference pins follow the layout and the session that reads the
-constraints. In the SS session of Sign-off 03 G they are
-``u_block_fetch.g_retry[3].entry_address[11]$_DFF_P_/CLK`` for clk_core and
-``u_reg_cdc.reg_rdata[28]$_DFF_P_/CLK`` for clk_reg, and the TT and FF
-sessions take registers of their own. The SDC views of layout 03 G name
-``u_block_fetch.g_retry[43].entry_address[19]$_DFF_P_/CLK`` and
-``u_reg_cdc.reg_rdata[28]$_DFF_P_/CLK``, which also lie within 2 ps of the
-mean at SS (Query 03 G).
+constraints. In the sessions of Sign-off 03 I they are the clock pins of the
+registers given in the following table, and the SDC views of layout 03 I
+name ``u_block_fetch.g_slot[29].slot_address[19]$_DFF_P_`` and
+``u_reg_cdc.core_reset_copy.stage_first$_DFF_P_``.
+
+====== ============================================================ ===================================
+Corner clk_core                                                     clk_reg
+====== ============================================================ ===================================
+SS     ``u_block_fetch.slot_filling[27]$_DFFE_PP_``                 ``u_reg_cdc.reg_rdata[13]$_DFF_P_``
+TT     ``g_lane[0].u_decode_lane.g_word[14].word_data[24]$_DFF_P_`` ``u_reg_cdc.held_wdata[0]$_DFFE_PP_``
+FF     ``g_lane[0].u_interpolator.stage2_scale_product[5]$_DFF_P_`` ``u_reg_cdc.held_addr[12]$_DFFE_PP_``
+====== ============================================================ ===================================
 
 The budgets rest on the following assumptions, which the GPU must hold.
 
@@ -420,45 +544,49 @@ The budgets rest on the following assumptions, which the GPU must hold.
 ------------------------
 
 The worst slack of the paths that start or end at each interface is given in
-the following table for the functional mode, in ps (source: Sign-off 03 G).
+the following table for the functional mode, in ps: setup at SS and hold at
+FF, from the flat runs of ``make model-check`` (Own 03 I: OpenSTA, the
+routed netlist with the flow's extraction, the block's SDC view in a top
+with propagated clocks, a BUFx4 on every input and 6 fF on every output).
 A setup slack is time that the GPU could use beyond the budget. A hold slack
 is, for an input, how far before the reference edge it may change, and for an
 output, how much hold its receiver may need after that edge. The scan rows
-cover the chains of both clocks.
+cover the chains of both clocks. The TT corner and the other checks of each
+corner were read for layout 03 G only (these notes as of release 1.0).
 
-========= ========= ============== ========= ========= =========
-Interface Direction Check          SS        TT        FF
-========= ========= ============== ========= ========= =========
-Hit       in        setup          +227.7    +313.8    +355.5
-Hit       in        hold           +57.0     +33.0     +18.5
-Hit       out       setup          +279.0    +351.5    +393.4
-Hit       out       hold           +172.3    +115.4    +82.6
-Output    in        setup          +174.6    +273.2    +325.7
-Output    in        hold           +39.6     +25.8     +17.7
-Output    out       setup          +263.7    +347.6    +397.7
-Output    out       hold           +100.0    +65.0     +45.5
-L1        in        setup          +43.4     +145.2    +198.1
-L1        in        hold           +58.2     +29.1     +12.6
-L1        out       setup          +199.6    +273.3    +315.3
-L1        out       hold           +130.2    +87.2     +62.7
-Register  in        setup          +2,115.8  +2,186.8  +2,223.3
-Register  in        hold           +30.9     +16.0     +10.3
-Register  out       setup          +2,099.4  +2,186.5  +2,237.4
-Register  out       hold           +146.6    +100.5    +72.5
-Scan      in        setup          +227.5    +312.9    +358.3
-Scan      in        hold           +64.9     +40.9     +22.2
-Scan      out       setup          +176.4    +261.5    +311.4
-Scan      out       hold           +193.0    +142.6    +102.4
-========= ========= ============== ========= ========= =========
+================== ========= ============= =========== ========================
+Interface          Direction Setup, SS     Hold, FF    Tightest port
+================== ========= ============= =========== ========================
+Hit                in        +237.8        +12.2       ``hit_valid``,
+                                                       ``hit_data[25]``
+Hit                out       +268.0        +90.0       ``hit_ready``
+Output             in        +166.8        +17.0       ``tri_ready``
+Output             out       +256.2        +45.8       ``tri_data[0]``,
+                                                       ``tri_data[119]``
+L1 request         in        +67.6         +20.5       ``l1_req_ready``
+L1 request         out       +178.6        +63.6       ``l1_req_valid``,
+                                                       ``l1_req_data[1]``
+L1 response        in        +64.6         +12.2       ``l1_rsp_valid``,
+                                                       ``l1_rsp_data[127]``
+L1 response        out       +223.4        +75.3       ``l1_rsp_ready``
+Register           in        +2,186.6      +11.6       ``reg_req``,
+                                                       ``reg_addr[0]``
+Register           out       +2,075.1      +73.4       ``reg_ack``,
+                                                       ``reg_rdata[17]``
+Scan               in        +205.2        +16.6       ``scan_in[6]``,
+                                                       ``scan_in[15]``
+Scan               out       +161.3        +113.7      ``scan_out[3]``,
+                                                       ``scan_out[11]``
+================== ========= ============= =========== ========================
 
 Skew of the GPU's clock against the block's mean arrival adds to the GPU's
 side of each path. For setup, the GPU's path delay plus the lateness of its
 clock must stay within the budget plus the setup margin. For hold at an
 input, the earliness of the launching clock must stay within the GPU's
-shortest path delay plus the hold margin, which at FF is 10.3 ps for the
-register port and 12.6 ps for the L1 inputs. For hold at an output, the
-lateness of the receiving clock plus the receiver's hold time must stay
-within the output hold margin.
+shortest path delay plus the hold margin, which at FF is 11.6 ps for the
+register port and 12.2 ps for the hit and L1 response inputs. For hold at
+an output, the lateness of the receiving clock plus the receiver's hold time
+must stay within the output hold margin.
 
 6 Resets
 ========
@@ -531,7 +659,8 @@ Because ``test_mode`` passes the reset pins straight through, both resets
 must be held high (inactive) while chains are shifted.
 
 The chains of the routed netlist are given in the following table (source:
-Own 03 G, the project's chain tracer on the final netlist). A chain with an
+Own 03 I, the project's chain tracer on the final netlist; layout 03 G had
+the same chains). A chain with an
 odd number of inversions gives the complement of its input at its output.
 
 ========================== ======== ========== ==========
@@ -546,7 +675,7 @@ Chains                     Clock    Flip-flops Polarity
 All 14,033 scan flip-flops are on a chain, and the chains of each clock
 differ by at most one flip-flop in length. The project's scan flush
 simulation shifted a pattern through all 17 chains of the routed netlist
-(1,034 shifts) and found no mismatch (Own 03 G).
+(1,034 shifts) and found no mismatch (Own 03 I).
 
 Shift mode is constrained by ``shift.sdc``. Both clocks run at 10 ns, still
 as asynchronous clocks, with ``scan_en`` and ``test_mode`` set to 1 by case
@@ -555,13 +684,13 @@ keep 420 ps (clk_core chains) and 1.6 ns (clk_reg chain) against the mean
 clock arrival, and everything else of the 10 ns is margin. The crossings and
 resets are bounded by one shift period. Hold is the same as in functional
 mode because the clock tree is the same. The slacks are given in the
-following table (source: Sign-off 03 G).
+following table (source: Sign-off 03 I).
 
 ============== ============ ============ ============
 Mode           SS           TT           FF
 ============== ============ ============ ============
-Shift, setup   +8,099.4 ps  +8,186.5 ps  +8,223.3 ps
-Shift, hold    +30.7 ps     +16.0 ps     +9.9 ps
+Shift, setup   +7,979.0 ps  +8,107.9 ps  +8,183.4 ps
+Shift, hold    +31.7 ps     +17.6 ps     +9.2 ps
 ============== ============ ============ ============
 
 No capture mode is constrained. In both signed-off modes ``scan_en`` and
@@ -569,9 +698,9 @@ No capture mode is constrained. In both signed-off modes ``scan_en`` and
 flow times them as free inputs at 943 ps with the functional budgets. Its ECO
 stage left one group of such paths short, from ``test_mode`` through the
 reset bypass into the register port's clk_reg registers, which the crossing
-bound of 943 ps limits (worst -6.4 ps at SS, Layout 03 G; path from Query 03
-G). Neither signed-off mode has these paths, because ``test_mode`` is a
-constant in both.
+bound of 943 ps limits (worst -2.2 ps at SS, to ``u_reg_cdc.held_addr[2]``,
+Layout 03 I; -6.4 ps in layout 03 G). Neither signed-off mode has these
+paths, because ``test_mode`` is a constant in both.
 
 8 Timing models and estimates
 =============================
@@ -599,9 +728,9 @@ without their driving cells, so that the GPU's own drivers count instead. Its
 generator leaves out path exceptions with ``-through`` or ``-to``, which here
 are the bounds and hold exclusions between clk_core and clk_reg inside the
 block, so the model can be tighter than the block. The SS propagated models
-give clk_core a minimum period of 928.7 ps, and clk_reg one of 532.5 ps in
-the functional mode and 425.9 ps in shift mode, and the SS ideal models
-927.5 ps, 522.9 ps and 415.7 ps (Layout 03 G). The shift models differ from
+give clk_core a minimum period of 911.0 ps and clk_reg one of 491.2 ps, in
+both modes, and the SS ideal models 906.9 ps and 482.5 ps (Layout 03 I). The
+shift models differ from
 the functional ones mainly in the reset arcs and the minimum periods.
 
 The two models of a corner and mode serve the tops given in the following
@@ -638,9 +767,9 @@ Hold requirement                    plus 1 ps                    plus 3 ps
 Arcs of ``rst_core_n``,             as written                   those of the ideal model
 ``rst_reg_n``
 Clock pin capacitance               plus the wire of the clock   as written, wire included
-                                    port's net (6.80 fF on
-                                    clk_core, 4.80 fF on
-                                    clk_reg)
+                                    port's net (0.44 fF on
+                                    clk_core, 0.38 fF on
+                                    clk_reg in layout 03 I)
 =================================== ============================ ============================
 
 The derate is exact on the clock-to-output arcs, because every cell and net
@@ -687,22 +816,32 @@ times. ``make model-check-bad`` shows it failing on a model with one hold
 arc 100 ps too small.
 
 The worst difference over the ports, model slack less flat slack, is given
-in the following table for the models of release 1.0 and of this release
-on layout 03 G (Own 03 G). A negative difference is pessimistic. Each row
-covers 1,244 timed ports for setup and 1,242 for hold, and the shift mode
-gave the same worst differences as the functional mode except at the resets.
+in the following table for the models of release 1.0 on layout 03 G, for
+this release's generator on layout 03 G (Own 03 G), and for the models of
+this release on layout 03 I (Own 03 I, ``make model-check``). A negative
+difference is pessimistic. Each row covers 1,244 timed ports for setup and
+1,242 for hold, and the shift mode gave the same worst differences as the
+functional mode except at the resets.
 
-=================== ===== ====================== ==================== ===================
-Top's clocks        Check Release 1.0 model,     Release 1.0 model,   This release's
-                          worst port             optimistic ports     model, worst port
-=================== ===== ====================== ==================== ===================
-Ideal               Setup +245.5 ps (resets),    659                  -0.82 ps
-                          +75.3 ps (others)
-Ideal               Hold  +33.5 ps               1,237                -0.79 ps
-Propagated          Setup +249.0 ps (resets),    1,243                -0.93 ps
-                          +27.6 ps (others)
-Propagated          Hold  +17.6 ps               401                  -1.34 ps
-=================== ===== ====================== ==================== ===================
+=========== ===== ===================== ============ ============ ============
+Top's       Check Release 1.0 model,    Release 1.0  This         This
+clocks            worst port (03 G)     model,       generator,   release,
+                                        optimistic   03 G         03 I
+                                        ports
+=========== ===== ===================== ============ ============ ============
+Ideal       Setup +245.5 ps (resets),   659          -0.82 ps     -0.83 ps
+                  +75.3 ps (others)
+Ideal       Hold  +33.5 ps              1,237        -0.79 ps     -0.70 ps
+Propagated  Setup +249.0 ps (resets),   1,243        -0.93 ps     -2.42 ps
+                  +27.6 ps (others)
+Propagated  Hold  +17.6 ps              401          -1.34 ps     -2.73 ps
+=========== ===== ===================== ============ ============ ============
+
+On layout 03 I the clock port nets hold little wire (0.44 fF on clk_core),
+so the 2 ps of the propagated models' margin meant for the clock pin's wire
+(section 8.2) are mostly left over, which makes the propagated models about
+2 ps more pessimistic than on layout 03 G. The resets' arcs read 4.8 to
+11.9 ps pessimistic on layout 03 I.
 
 Within these conditions, no model gives a port more slack than flat timing,
 so the GPU can time setup and hold at its interfaces with the models. Two
@@ -724,12 +863,13 @@ The kit's SRAM macros have one timing view only, at the typical corner
 derate the macros by 10% early and late, twice the 5% of the cells. Figures
 that rest on the macros' views are estimates, as follows.
 
-- Setup and hold of every path to or from a macro, at every corner. The
-  worst slacks at a macro pin are +37.8 ps of setup at SS (a block-buffer
-  address pin) and +11.9 ps of hold at FF (a request-context write data pin).
-  The block's worst setup path (+24.7 ps at SS, interpolator) and worst hold
-  path (+9.9 ps at FF, a scan link in the retry queue) touch no macro
-  (Sign-off 03 G).
+- Setup and hold of every path to or from a macro, at every corner. On
+  layout 03 G the worst slacks at a macro pin were +37.8 ps of setup at SS
+  (a block-buffer address pin) and +11.9 ps of hold at FF (a
+  request-context write data pin). On layout 03 I the block's worst hold
+  path, +9.2 ps at FF, ends at a request-context macro's write data pin
+  (``u_intake.u_context_low``), so it is an estimate; its worst setup path
+  (+38.6 ps at SS, interpolator) touches no macro (Sign-off 03 I).
 - The minimum-period checks at the macros' clock pins, and the model's
   minimum period, which includes the macro paths.
 - The SRAM clock pin arrivals of section 5.1, which rest on the views' pin
@@ -743,11 +883,12 @@ port margins and the model's port arcs rest on the standard cells alone.
 9 What was not checked
 ======================
 
-The whole sign-off run of layout 03 G, the release run of commit 854d8bf
-from a clean checkout, ended SIGNOFF PASS: 28 checks passed, and six had
-nothing to judge (frozen, antenna, rebuilt, levels, faults, and record,
-which wrote its figures). The project's own scripts passed on the same
-layout. The following were not checked, or not on layout 03 G.
+The whole sign-off run of layout 03 I with the release bars, from a clean
+checkout with an empty build folder, ended SIGNOFF PASS: 29 checks passed,
+five had nothing to judge (frozen, antenna, rebuilt, levels, faults), and
+every recorded figure agreed with the record (runs, record 15). The
+project's own scripts passed on the same layout. The following were not
+checked, or not on layout 03 I.
 
 - Dynamic drop, electromigration limits, and the drop during scan shift,
   when every flip-flop toggles, were not analysed. The power figure covers
@@ -756,32 +897,33 @@ layout. The following were not checked, or not on layout 03 G.
 - No crosstalk analysis was made, so the coupling between the GPU's nets on
   the reserved tracks and the block's wires beside them is unknown.
 - The views were not used in a GPU-level placement, route or timing run,
-  since the GPU's design is not part of this project. In a top of the
-  block's size around the abstract of layout 03 E, routing across the block
-  by the router itself did not succeed: the global router found no room
-  over the block, and the detailed router still had faults when it was
-  stopped. Only straight wires drawn along one open M6 lane and one open M7
-  lane were shown legal (run record 12, hand-off views). The abstract of
-  layout 03 G was not placed in such a top.
+  since the GPU's design is not part of this project. The router test of
+  section 3.4 places one abstract, unrotated, in a top a little larger than
+  the block, with 128 GPU nets and 32 nets to the block's pins; denser GPU
+  routing beside and over the block, abutted neighbours, mirrored
+  placements and other routers were not tried.
 - The timing models were compared with flat timing at every port, for
   setup at SS and hold at FF in both modes, with a BUFx4 on every input and
   clock pin and 6 fF on every output (section 8.3). The TT models, hold at
   SS, setup at FF, other drivers, slews and loads, and the models' minimum
   periods, pulse widths and clock tree paths were not compared. The
   flat reference is OpenSTA's, not the sign-off command's.
+- The clk_core skew of layout 03 I (68.1 ps at SS against 30.2 ps in
+  release 1.0, within the specification's 80 ps) grew between the tree
+  stage and the routed, extracted tree; which nets add it was not traced.
 - No capture mode, at-speed test or test pattern generation was checked. The
   scan check is the flush simulation of section 7.
 - The reset sequences were simulated with both clocks running and pulses of
   at least 12 clk_core or 5 clk_reg cycles only.
-- The DRC deck of the kit ran on 74 of the die's 368 windows, and its 35,149
-  markers in 15 rules that stock blocks break too were not judged. The kit
+- The DRC deck of the kit ran on 74 of the die's 368 windows, and its 33,997
+  markers in 14 rules that stock blocks break too were not judged. The kit
   has no antenna rules and no LVS deck, so LVS traced the metal to the
   cells' pins without extracting devices. The SRAM macros are black boxes in
   both.
 - Continuous integration proves the placed netlist equal to the RTL in the
   functional mode, with unknown values of the RTL taken as either value
   (run record 07, equivalence of the placed netlist). The sign-off
-  equivalence of layout 03 G proved the routed netlist against the
+  equivalence of layout 03 I proved the routed netlist against the
   synthesized one, and its comparison with the RTL rests on random
-  simulation for 588 of 43,556 compare points. All of these compare with
+  simulation for 590 of 43,556 compare points. All of these compare with
   ``scan_en`` and ``test_mode`` at 0 and leave the scan outputs out.

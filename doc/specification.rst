@@ -535,7 +535,8 @@ spread over 30 M7 and 45 M6 bundles of a net, that is on average about
 3.6 mA for each M7 bundle and 2.4 mA for each M6 bundle, and the kit gives no
 current limits for these layers. The static drop is held to about 2.7% per rail with
 2.0 mW for each 256x64 and 64x256 macro and 1.2 mW for each 256x34 macro,
-16.8 mW of macros in all.
+16.8 mW of macros in all; release 1.1 measured 1.44% on VDD and 1.53% on VSS
+(runs, record 15).
 
 12.5 Clock tree
 ---------------
