@@ -60,3 +60,6 @@ same holds for the -2.2 ps of run 03 I (``test_mode`` to
 ``u_reg_cdc.held_addr[2]``); its sign-off timing, run alone (``--only
 slack,electrical,clocks``), gave setup +38.6 ps at SS and hold +9.2 ps at FF.
 Runs 03 H and 03 I are the ECO stage's figures after the last round.
+Run 03 I is the layout of release 1.1. The clean builds of the release
+runs (record 15) gave the same routed DEF and netlist, byte for byte, at
+four and at eight threads.
