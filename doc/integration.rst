@@ -447,8 +447,15 @@ project's skew report gives the clk_core tree with late arrivals at SS:
 260.0 to 328.2 ps at 13,978 registers, 68.1 ps of skew against the
 specification's 80 ps (release 1.0: 30.2 ps), and 288.4 to 350.6 ps at the
 ten SRAM clock pins (Own 03 I). The tree stage of layout 03 I reported
-268.5 to 292.2 ps (23.7 ps) before routing, with ideal wires; the spread
-came with the routed and extracted tree, and its nets were not traced.
+268.5 to 292.2 ps (23.7 ps) from its own wire estimate; the spread came
+with the routed and extracted tree. The 29 registers that arrive at 300 ps
+or later (up to 328.2 ps, against 260 to 300 ps for all others) hang on the
+three leaf buffers ``clkbuf_leaf_186`` to ``188`` of one branch, whose
+buffers stand far apart: ``clkbuf_leaf_2`` at (16.6, 61.8) um drives
+``clkbuf_4_0_0`` at (38.7, 24.3) um, and ``clkbuf_6_0__f`` at (36.2, 22.4)
+um drives ``clkbuf_leaf_188`` at (36.2, 52.9) um, which adds 51.6 ps at SS
+(a query of layout 03 I made for this document, OpenROAD with the slow
+libraries and the flow's SS parasitics).
 
 The propagated timing models state the insertion delay as clock tree
 paths, the same in both modes, and the ideal models give it as zero. The
@@ -909,8 +916,9 @@ checked, or not on layout 03 I.
   periods, pulse widths and clock tree paths were not compared. The
   flat reference is OpenSTA's, not the sign-off command's.
 - The clk_core skew of layout 03 I (68.1 ps at SS against 30.2 ps in
-  release 1.0, within the specification's 80 ps) grew between the tree
-  stage and the routed, extracted tree; which nets add it was not traced.
+  release 1.0, within the specification's 80 ps) comes from one branch of
+  the tree with long wires (section 5.1); the tree was not rebuilt, and
+  the port registers stay within 28.9 ps of the mean.
 - No capture mode, at-speed test or test pattern generation was checked. The
   scan check is the flush simulation of section 7.
 - The reset sequences were simulated with both clocks running and pulses of
