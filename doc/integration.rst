@@ -793,12 +793,14 @@ Each margin moves its arc to the pessimistic side. The 1 ps covers table
 interpolation, which left the derated ideal models within 0.21 ps of flat
 timing at every port (Own 03 G). The further 2 ps of the propagated model
 cover its clock pin. The model sees the GPU's driver load the pin with a
-lumped 9.05 fF and then a ramp of that slew, where flat timing sees the
-driver load the 6.8 fF wire to the block's root buffer. With a BUFx4 on the
-pin (about 33 ps of slew at SS), that puts the block's registers about 2 ps
-later in the model than in flat timing, which gave at most 2.07 ps of
-optimism on a setup arc and 1.66 ps on an early clock-to-output arc before
-the margin (Own 03 G). The error grows with the slew at the pin, so a GPU
+lumped capacitance and then a ramp of that slew, where flat timing sees the
+driver load the wire to the block's root buffer. On layout 03 G (9.05 fF
+at the pin, of it 6.8 fF of wire), with a BUFx4 on the pin (about 33 ps of
+slew at SS), that put the block's registers about 2 ps later in the model
+than in flat timing, which gave at most 2.07 ps of optimism on a setup arc
+and 1.66 ps on an early clock-to-output arc before the margin (Own 03 G).
+Layout 03 I has 0.44 fF of wire there, and its propagated models read at
+least 2.4 ps pessimistic (section 8.3). The error grows with the slew at the pin, so a GPU
 tree that drives the pin more weakly than a BUFx4 must repeat the comparison
 of section 8.3 with its own driver.
 
