@@ -7,6 +7,12 @@ THREADS     ?= 8
 DESIGN_JSON ?= design.json
 BUILD       ?= build/$(TOP)
 
+# The stage that ends a layout, and the floorplan the utilization is read
+# from: an ECO's layout starts from another build's routed database
+LAYOUT_DONE    ?= finish
+FLOORPLAN_DONE ?= floorplan
+FLOORPLAN_DEF  ?= $(BUILD)/floorplan.def
+
 RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 SETTINGS     = flow/settings.tcl
 SDC          = constraints/func.sdc constraints/shift.sdc
@@ -89,13 +95,14 @@ MERGE_GDS = mkdir -p $(BUILD)/klayout && \
 # routing. The script needs the GUI, run without a display; the time limit
 # ends a session that stops at a prompt, and the GUI's exit status is always
 # zero, so the log must show the picture written.
-picture: finish
+picture: $(LAYOUT_DONE)
 	$(call stage,picture,$(BUILD)/final.def flow/picture.tcl,rm -f $(BUILD)/picture.png && \
 	  BUILD_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_splash -threads $(THREADS) \
 	    -log $(BUILD)/picture.log flow/picture.tcl > /dev/null 2>&1 && \
 	  grep -q '^picture: [0-9]* macros' $(BUILD)/picture.log && test -s $(BUILD)/picture.png)
 
-# Every hand-off view in one folder, with its manifest. One session a view:
+# Every hand-off view in one folder, with its manifest and the scan chain
+# table (length and polarity). One session a view:
 # LEF abstract, SDC of each mode, netlists, and two timing models of each
 # corner and mode, one for a top with ideal clocks and one for a top with
 # propagated clocks (the ideal one first, since the other takes its reset
@@ -105,10 +112,10 @@ HANDOFF_MODELS = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(foreach c
 HANDOFF_VIEWS  = abstract func shift netlist $(HANDOFF_MODELS)
 HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/$(TOP).gds $(BUILD)/final_ss.spef \
                  $(BUILD)/final_ff.spef flow/views.tcl $(SETTINGS) $(SDC) scripts/conformance.tcl scripts/manifest.py \
-                 scripts/check_outline.py scripts/model_margin.py
+                 scripts/check_outline.py scripts/model_margin.py scripts/scan_chains.py
 HANDOFF_FILES  = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v \
                  $(foreach corner,ss tt ff,$(TOP)_$(corner).spef) $(TOP)_func.sdc $(TOP)_shift.sdc \
-                 $(foreach model,$(HANDOFF_MODELS),$(TOP)_$(model).lib) $(TOP)_conformance.rpt
+                 $(foreach model,$(HANDOFF_MODELS),$(TOP)_$(model).lib) $(TOP)_conformance.rpt $(TOP)_chains.rpt
 
 # The kit has one set of extraction rules, so the typical SPEF is the same
 # extraction as the slow and fast ones
@@ -133,9 +140,10 @@ HANDOFF_OUTLINE = { $(OUTLINE) --gds $(BUILD)/$(TOP).gds --def $(BUILD)/final.de
                     grep -E '^outline: (PASS|FAIL)' $(BUILD)/handoff_outline.log; \
                     grep -qE '^outline: PASS' $(BUILD)/handoff_outline.log; }
 
-handoff: finish
+handoff: $(LAYOUT_DONE)
 	$(call stage,handoff,$(HANDOFF_INPUTS),( $(HANDOFF_COPY) && \
 	  $(foreach view,$(HANDOFF_VIEWS),$(call LAYOUT_VIEW,$(view)) &&) $(HANDOFF_CONFORMANCE) && $(HANDOFF_OUTLINE) && \
+	  python3 scripts/scan_chains.py $(BUILD)/final.v > $(HANDOFF_DIR)/$(TOP)_chains.rpt && \
 	  python3 scripts/manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_FILES) ))
 
 views: handoff
@@ -181,17 +189,17 @@ SKEW        = $(OPENROAD) scripts/clock_skew.tcl
 
 reports: check-conformance check-utilization check-skew check-vt
 
-check-conformance: finish
+check-conformance: $(LAYOUT_DONE)
 	$(call report,conformance,CONFORMANCE_DEF=$(BUILD)/final.def $(CONFORMANCE))
 
 # The specification's utilization is the starting one, at the floorplan
-check-utilization: floorplan
-	$(call report,utilization,python3 scripts/utilization.py --def $(BUILD)/floorplan.def)
+check-utilization: $(FLOORPLAN_DONE)
+	$(call report,utilization,python3 scripts/utilization.py --def $(FLOORPLAN_DEF))
 
-check-skew: finish
+check-skew: $(LAYOUT_DONE)
 	$(call report,skew,SKEW_DEF=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final_ss.spef $(SKEW))
 
-check-vt: finish
+check-vt: $(LAYOUT_DONE)
 	$(call report,vt_mix,python3 scripts/vt_mix.py --def $(BUILD)/final.def)
 
 # Each report must fail on a bad input: $(call expect_failure,name,command)
@@ -200,7 +208,7 @@ define expect_failure
 	else grep -E 'FAIL' $(BUILD)/$(1).log | head -1; echo "$(1): failed as expected"; fi
 endef
 
-reports-bad: finish
+reports-bad: $(LAYOUT_DONE)
 	python3 tests/cases/damage_routed_def.py trunk    $(BUILD)/final.def $(BUILD)/bad_trunk.def
 	python3 tests/cases/damage_routed_def.py padding  $(BUILD)/final.def $(BUILD)/bad_padding.def
 	python3 tests/cases/damage_routed_def.py reserved $(BUILD)/final.def $(BUILD)/bad_reserved.def
@@ -259,19 +267,19 @@ equiv-bad: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off: the command's checks, then the own scripts, each run
-# whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
+# The whole sign-off: the command's checks on release 1.1 and on ECO 1, then
+# the own scripts on the ECO layout, each run whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
 # RELEASE=1 applies the release bars, under which an open item fails.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-outline scan-flush reset-x \
-                abstract-route model-check
+                reset-x-netlist abstract-route model-check check-lef-pins
 
-signoff-run: finish
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
+signoff-run: $(LAYOUT_DONE)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(if $(BASE_BUILD),-D base=$(BASE_BUILD)) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
 
-signoff: finish
+signoff: finish eco1
 	@passed=0; failed=0; \
-	for step in signoff-run $(OWN_CHECKS); do \
+	for step in signoff-run eco1-signoff-run $(addprefix eco1-,$(OWN_CHECKS)); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
@@ -285,7 +293,8 @@ signoff: finish
 CI_DIR         = build/ci
 CI_JOBS       ?= 4
 CI_FLOW        = ci-flow check-floorplan-bad early equiv equiv-bad
-CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad
+CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad \
+                 eco1-cases-check eco1-bench eco1-mutants eco1-coverage
 CI_STEPS       = $(CI_FLOW) $(CI_INDEPENDENT)
 
 ci-step-%:
@@ -315,12 +324,13 @@ clean:
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
-.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad
+.PHONY: scan-flush scan-flush-bad reset-x reset-x-bad reset-x-netlist
 
 SCAN_FLUSH_DIR = build/scan_flush/$(notdir $(BUILD))
-RESET_X_DIR    = build/reset_x
+RESET_X_DIR   ?= build/reset_x
 RESET_X_NAME  ?= good
-RESET_X_FILES  = $(RTL_FILES) $(wildcard rtl/models/*.sv) $(RESET_X_DIR)/cells_L.v tb/dmm_reset_x_tb.sv
+RESET_X_TB    ?= tb/dmm_reset_x_tb.sv
+RESET_X_FILES  = $(RTL_FILES) $(wildcard rtl/models/*.sv) $(RESET_X_DIR)/cells_L.v $(RESET_X_TB)
 SCAN_FLUSH     = python3 scripts/scan_flush.py
 
 # Scan shift through every chain of the routed netlist
@@ -361,6 +371,19 @@ endef
 
 reset-x:
 	$(call reset_x,$(RESET_X_NAME),$(RESET_X_FILES))
+
+# The same bench on the routed netlist, with fill and taps left out. Its copy
+# in the ECO's sources leaves the scan outputs out under GATE_NETLIST, since
+# each is a chain's last flip-flop, which no reset reaches.
+RESET_X_NETLIST = $(RESET_X_DIR)/netlist/final.v
+
+reset-x-netlist: $(LAYOUT_DONE)
+	@mkdir -p $(RESET_X_DIR)/netlist
+	@python3 scripts/cell_models.py $(RESET_X_DIR)/netlist > /dev/null
+	@python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_flush; scan_flush.strip_netlist(*sys.argv[1:])' \
+	  $(BUILD)/final.v $(RESET_X_NETLIST)
+	$(call reset_x,netlist,-DGATE_NETLIST $(RESET_X_NETLIST) $(foreach vt,R L SL,$(RESET_X_DIR)/netlist/cells_$(vt).v) \
+	  $(wildcard rtl/models/*.sv) $(RESET_X_TB))
 
 # The check must fail when tri_valid loses its reset, in a copy of the RTL
 reset-x-bad:
@@ -425,10 +448,10 @@ OUTLINE = python3 scripts/check_outline.py --layer-names $(PLATFORM)/KLayout/asa
 
 .PHONY: check-outline check-outline-bad
 
-check-outline: finish
+check-outline: $(LAYOUT_DONE)
 	$(call report,outline,$(OUTLINE) --gds $(BUILD)/$(TOP).gds --def $(BUILD)/final.def)
 
-check-outline-bad: finish
+check-outline-bad: $(LAYOUT_DONE)
 	python3 tests/cases/outside_shape.py $(BUILD)/$(TOP).gds $(BUILD)/final.def $(BUILD)/bad_outline.gds
 	$(call expect_failure,bad_outline,$(OUTLINE) --gds $(BUILD)/bad_outline.gds --def $(BUILD)/final.def)
 
@@ -485,3 +508,101 @@ model-check-bad: handoff
 	  echo "model-check-bad: failed for another reason"; exit 1; }
 	@grep -E '^model vs flat: FAIL' $(MODEL_CHECK_DIR)/bad.log
 	@echo "model-check-bad: failed as expected"
+
+# ------------------------------------------------------------------------------
+# Functional ECO 1 on the routed 1.1 database
+# ------------------------------------------------------------------------------
+# The RTL, bench, model and vectors of 1.1 stay as they are. The patch goes
+# into a copy, which synthesis reads with the unchanged script; the ECO stage
+# then copies the changed registers' cones into the routed 1.1 database. A
+# target eco1-NAME runs NAME of this Makefile on the ECO's build.
+.PHONY: eco1 eco1-src eco1-synth eco1-bench eco1-mutants eco1-coverage eco1-cases-check eco-patch eco-layout
+
+ECO_BUILD   = $(BUILD)_eco1
+ECO_SRC     = $(ECO_BUILD)/src
+ECO_PATCH   = eco/probe_disable.patch
+ECO_COPIED  = rtl tb model tests/cases design.json doc/interface.rst doc/specification.rst
+ECO_SOURCES = $(shell find rtl tb model tests/cases -type f | sort) design.json doc/interface.rst doc/specification.rst
+ECO_MAKE    = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) \
+                DESIGN_JSON=$(ECO_BUILD)/design.json SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml \
+                SIGNOFF_OUT=build/signoff/eco1 LAYOUT_DONE=eco-layout RESET_X_DIR=build/reset_x_eco1 \
+                RESET_X_TB=$(ECO_SRC)/tb/dmm_reset_x_tb.sv \
+                FLOORPLAN_DONE= FLOORPLAN_DEF=$(BUILD)/floorplan.def
+
+eco1-src:
+	$(call stage,eco1_src,$(ECO_PATCH) scripts/eco_design.py $(ECO_SOURCES),\
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r --parents $(ECO_COPIED) $(ECO_SRC)/ && \
+	  patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) && \
+	  python3 scripts/eco_design.py $(ECO_SRC) $(ECO_BUILD)/design.json > $(BUILD)/eco1_src.log 2>&1)
+
+eco1-synth: eco1-src
+	@$(ECO_MAKE) synth
+
+eco1: finish eco1-synth
+	@$(ECO_MAKE) eco-layout
+
+# Steps that need only the patched sources
+eco1-bench eco1-mutants eco1-coverage: eco1-src
+	@$(ECO_MAKE) $(subst eco1-,,$@)
+
+# The copy's generator writes the vectors that the patch holds
+eco1-cases-check: eco1-src
+	rm -rf $(ECO_BUILD)/cases && cp -r $(ECO_SRC)/tests/cases $(ECO_BUILD)/cases
+	python3 $(ECO_SRC)/model/gen_cases.py
+	diff -r $(ECO_BUILD)/cases $(ECO_SRC)/tests/cases
+
+eco1-%: finish eco1-synth
+	@$(ECO_MAKE) $*
+
+# The ECO's abstract has the pins of the 1.1 abstract, shape for shape
+.PHONY: check-lef-pins eco1-check-lef-pins
+check-lef-pins:
+	$(if $(BASE_BUILD),,$(error check-lef-pins compares an ECO's abstract, through make eco1-check-lef-pins))
+	$(call report,lef_pins,python3 scripts/compare_lef_pins.py $(BASE_BUILD)/handoff/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef)
+
+eco1-check-lef-pins: handoff eco1-synth
+	@$(ECO_MAKE) handoff check-lef-pins
+
+# The ECO's own checks must fail on bad inputs: the patch script when the
+# registers it finds are not the listed ones, the wiring comparison on a
+# clock trunk with one more wire, the pin comparison on a pin moved by 1 nm
+.PHONY: eco-checks-bad
+eco-checks-bad: handoff
+	$(if $(BASE_BUILD),,$(error eco-checks-bad runs in the ECO's build, through make eco1-eco-checks-bad))
+	$(call expect_failure,bad_eco_patch,python3 scripts/eco_patch.py --reuse --old $(BASE_BUILD)/final.v \
+	  --new $(BUILD)/synth.v --settings $(SETTINGS) --liberty $(ECO_LIBS) \
+	  --expect $(filter-out 'u_regs.probe_disable$$_DFFE_PP_',$(ECO_REGISTERS)) --tcl $(BUILD)/bad_patch.tcl)
+	python3 tests/cases/damage_routed_def.py trunk $(BUILD)/final.def $(BUILD)/bad_wiring.def
+	$(call expect_failure,bad_wiring,python3 scripts/compare_wiring.py --start $(BASE_BUILD)/final.def \
+	  --eco $(BUILD)/bad_wiring.def --changed $(BUILD)/eco1_nets.txt)
+	python3 tests/cases/move_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef 'hit_data[0]' $(BUILD)/bad_pins.lef
+	$(call expect_failure,bad_lef_pins,python3 scripts/compare_lef_pins.py $(BASE_BUILD)/handoff/$(TOP).lef $(BUILD)/bad_pins.lef)
+
+eco1-eco-checks-bad: handoff eco1-synth
+	@$(ECO_MAKE) eco-checks-bad
+
+# Stages of the ECO's own build, run through eco1 and eco1-NAME
+ECO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+           $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT,\
+             $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+
+# The registers whose logic the RTL change reaches, by reading the patch;
+# the script stops if the netlists show others
+ECO_REGISTERS = 'u_ancestor_cache.compare_read$$_DFF_P_' 'u_regs.access_rdata[2]$$_DFFE_PP_' \
+                'u_regs.access_rdata[8]$$_DFFE_PP_' 'u_regs.access_rdata[9]$$_DFFE_PP_' \
+                'u_regs.probe_disable$$_DFFE_PP_' 'u_reg_cdc.held_wdata[2]$$_DFFE_PP_' \
+                'u_reg_cdc.access_wdata[2]$$_DFFE_PP_'
+
+eco-patch:
+	$(if $(BASE_BUILD),,$(error eco-patch runs in the ECO's build, through make eco1))
+	$(call stage,eco_patch,$(BASE_BUILD)/final.v $(BUILD)/synth.v scripts/eco_patch.py scripts/scan_chains.py $(SETTINGS),\
+	  python3 scripts/eco_patch.py --reuse --old $(BASE_BUILD)/final.v --new $(BUILD)/synth.v --settings $(SETTINGS) \
+	    --liberty $(ECO_LIBS) --expect $(ECO_REGISTERS) --tcl $(BUILD)/patch.tcl > $(BUILD)/eco_patch.log 2>&1)
+
+# The supply grid and every clock net but the joined leaves keep their wiring
+COMPARE_WIRING = python3 scripts/compare_wiring.py --start $(BASE_BUILD)/final.def --eco $(BUILD)/final.def \
+                   --changed $(BUILD)/eco1_nets.txt > $(BUILD)/wiring.log 2>&1 && grep -E '^wiring: ' $(BUILD)/wiring.log
+
+eco-layout: eco-patch
+	$(call stage,eco1,$(BUILD)/patch.tcl $(BASE_BUILD)/final.odb $(BASE_BUILD)/final.def flow/eco1.tcl $(SETTINGS) $(SDC) \
+	  scripts/compare_wiring.py flow/merge_gds.py,BASE_DIR=$(BASE_BUILD) $(call LAYOUT,eco1) && $(COMPARE_WIRING) && $(MERGE_GDS))
