@@ -20,17 +20,18 @@ SDC          = constraints/func.sdc constraints/shift.sdc
 include tools/tools.mk
 include tools/equiv.mk
 
-# A stage runs again only when the md5 sums of its inputs change:
-# $(call stage,name,inputs,command)
+# A stage runs again only when the md5 sums of its inputs change. The sums
+# go to a file of the shell's own, so that makes side by side that only
+# check a stage cannot make each other run it: $(call stage,name,inputs,command)
 define stage
 	@mkdir -p $(BUILD)
-	@md5sum $(2) > $(BUILD)/$(1).inputs.new
-	@if [ -f $(BUILD)/$(1).done ] && cmp -s $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs; then \
-	  echo "$(1): inputs unchanged"; rm $(BUILD)/$(1).inputs.new; \
+	@sums=$(BUILD)/$(1).inputs.$$$$; md5sum $(2) > $$sums; \
+	if [ -f $(BUILD)/$(1).done ] && cmp -s $$sums $(BUILD)/$(1).inputs; then \
+	  echo "$(1): inputs unchanged"; rm $$sums; \
 	else \
 	  rm -f $(BUILD)/$(1).done; echo "$(1): running"; start=$$(date +%s); \
-	  $(3) || { echo "$(1): failed, see $(BUILD)/$(1).log"; exit 1; }; \
-	  mv $(BUILD)/$(1).inputs.new $(BUILD)/$(1).inputs; touch $(BUILD)/$(1).done; \
+	  $(3) || { rm -f $$sums; echo "$(1): failed, see $(BUILD)/$(1).log"; exit 1; }; \
+	  mv $$sums $(BUILD)/$(1).inputs; touch $(BUILD)/$(1).done; \
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
 	fi
 endef
@@ -295,7 +296,7 @@ CI_JOBS       ?= 4
 CI_FLOW        = ci-flow check-floorplan-bad early equiv equiv-bad
 CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad \
                  eco1-cases-check eco1-bench eco1-mutants eco1-coverage
-CI_STEPS       = $(CI_FLOW) $(CI_INDEPENDENT)
+CI_STEPS       = eco1-src $(CI_FLOW) $(CI_INDEPENDENT)
 
 ci-step-%:
 	@echo "=== $* started"
@@ -305,8 +306,10 @@ ci-step-%:
 ci-lane-flow:
 	@for step in $(CI_FLOW); do $(MAKE) --no-print-directory ci-step-$$step; done
 
+# The ECO's copy is made once, ahead of the lanes that read it
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-step-eco1-src
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-lane-flow $(addprefix ci-step-,$(CI_INDEPENDENT))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -545,11 +548,16 @@ eco1: finish eco1-synth
 eco1-bench eco1-mutants eco1-coverage: eco1-src
 	@$(ECO_MAKE) $(subst eco1-,,$@)
 
-# The copy's generator writes the vectors that the patch holds
+# The copy's generator, run in a folder of its own, writes the vectors that
+# the patch holds
+ECO_CASES = $(ECO_BUILD)/cases_check
+
 eco1-cases-check: eco1-src
-	rm -rf $(ECO_BUILD)/cases && cp -r $(ECO_SRC)/tests/cases $(ECO_BUILD)/cases
-	python3 $(ECO_SRC)/model/gen_cases.py
-	diff -r $(ECO_BUILD)/cases $(ECO_SRC)/tests/cases
+	rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)/tests/cases && cp -r $(ECO_SRC)/model $(ECO_CASES)/
+	python3 $(ECO_CASES)/model/gen_cases.py
+	@written=0; for file in $(ECO_CASES)/tests/cases/*; do \
+	  cmp $$file $(ECO_SRC)/tests/cases/$$(basename $$file) || exit 1; written=$$((written + 1)); done; \
+	  test $$written -gt 0 && echo "eco1-cases-check: $$written files as the patch has them"
 
 eco1-%: finish eco1-synth
 	@$(ECO_MAKE) $*
