@@ -43,6 +43,10 @@ Run   Change                         Stage  WNS (ps)  TNS (ns)  Hold (ps) Overfl
 03 I  H with the 1.0 edge pins read  GDS    -2.2      0         +10.3     69        0     21,996      14
       back, ECO in rounds
       (build/dev2)
+E1 A  03 I with functional ECO 1,    GDS    -50.7               +7.4                0     21,998      16
+      nets reused on patterns
+E1    03 I with functional ECO 1,    GDS    -35.9               +9.0                0     21,998      16
+      every reused net proved
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
@@ -63,3 +67,10 @@ Runs 03 H and 03 I are the ECO stage's figures after the last round.
 Run 03 I is the layout of release 1.1. The clean builds of the release
 runs (record 15) gave the same routed DEF and netlist, byte for byte, at
 four and at eight threads.
+
+Runs E1 A and E1 are the ECO stage's figures after its last routing round,
+in the flow's view (both corners loaded, test controls free); their setup
+figures are paths from ``test_mode`` through the reset bypass, which
+neither sign-off mode has. Run E1 A failed the sign-off equivalence check
+(record 16). Run E1 is the layout of release 1.2; a clean build gave the
+same routed DEF, byte for byte, at eight threads.
