@@ -169,3 +169,57 @@ H13   Drawn at full width, every other own-track   moderate The lines are 2 nm w
       off both cells; nets are moved to other                                                            with lines (record 15)
       tracks or around the block.
 ===== ============================================ ======== ============================================ ==================================
+
+5 Functional ECO 1 (release 1.2)
+================================
+
+The plan for release 1.2, which adds ``CONTROL.probe_disable`` as an ECO on
+the routed database of release 1.1, was read against the requirements, the
+1.1 RTL, the specification, the integration notes, the sign-off
+configuration and run record 15, by reading only. The plan was then
+changed as the "Fix" column says. E1 to E4 are the findings of that
+reading; E5 to E7 are cases that the ECO work itself ran into. "Covered by"
+names the check and the run that shows the case (runs, record 16).
+
+===== ============================================ ======== ============================================ ==================================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==================================
+E1    The miss forced by clearing                  critical The miss is forced at ``compare_read`` (its  Bench run ``probe_disable``
+      ``compare_valid``: a head dispatched with             D is ``probe_read & ~probe_disable``), so    (workload with the bit set,
+      its probe unknown waits for a result that             every probe still returns a result, which    PROBE_HITS 0, PROBE_MISS equal to
+      never comes, the lane never idles, the 64             the dispatch and the lane latch alike, and   the model's probes); the fault
+      contexts run out and ``hit_ready`` stays              counts as a miss.                            patch that clears ``compare_valid``
+      low; PROBE_MISS would not count either.                                                            hangs the bench (sign-off faults)
+E2    The two new clk_core flip-flops put on the   serious  Each new flip-flop goes on a shortest chain  The ECO stage's chain choice
+      nearest chain (likely one chain for both)             of its clock that has none yet; the clk_reg  (chains 4 and 5 to 874, chain 16
+      give 875 against 873, and the own scan                one on chain 16; the chain table with        to 60); scan-flush on the ECO
+      checks fail beyond a difference of one. Each          lengths and polarity goes with the views.    netlist; the hand-off's chain
+      scan flip-flop inverts, so chain polarity                                                          table
+      changes.
+E3    Removing the dead old cones fails            serious  Removed cells and new flip-flops listed      Sign-off frozen on the ECO
+      ``[frozen]`` placement, which counts a                under ``except``; every unchanged cell       configuration: 0 cells moved,
+      removed cell; the timing rounds run                   locked around each detailed placement; a     13 removed, all listed
+      detailed placement with no cell locked, so            goal of zero moved cells.
+      existing cells move.
+E4    A new flip-flop changes a leaf clock net,    serious  The supply grid and every clock net but the  The ECO stage's wiring comparison
+      and the router also moves neighbouring                joined leaves are compared with 1.1 after    (0 of 1,374 held clock nets
+      wires and the trunks, under the propagated-           routing, and the stage stops on any          rerouted); own skew before and
+      clock model and a skew of 68.1 of 80 ps.              difference; skew and insertion are recorded  after; model check on the ECO
+                                                            before and after.                            views
+E5    A net of the routed database taken for a     critical A net is reused only where exhaustive        Sign-off equiv on the ECO layout
+      cone net because the two agree on 4,096               evaluation over its sources, scan and test   (0 registers differ, record 16)
+      random patterns: the first ECO layout                 inputs free, proves them equal; up to 20
+      failed equivalence at two registers                   sources, more are copied.
+      (``u_regs.access_rdata[2]``,
+      ``u_regs.probe_disable``).
+E6    Random patterns with every source bit at     serious  Each bus takes one density a block of 64     The patch script's list of
+      one density never met the address decode              patterns (1/64 to 63/64); the registers the  changed registers equals the
+      of ``ID`` and ``CONTROL``: read data bits 2,          RTL change reaches are listed in the         listed seven; eco-checks-bad
+      8 and 9 were not found to change.                     Makefile, and the script stops on any        (a shorter list fails)
+                                                            other set.
+E7    The new write-data bit has no input buffer   moderate Hold repair on the ECO's own nets only,      The ECO stage's hold rounds (6
+      and the new scan links none of the delay              with every other cell and net held (-11.3 ps buffers, +9.0 ps in the flow's
+      that 1.1's repair gave their neighbours:              to +9.0 ps in the flow's view).              view); sign-off slack at FF
+      -11.3 ps of hold at ``held_wdata[2]`` from
+      ``reg_wdata[2]``.
+===== ============================================ ======== ============================================ ==================================

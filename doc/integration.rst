@@ -21,8 +21,10 @@ unchanged), and from the release's sign-off run of that layout. A clean
 checkout built it again, at the same thread count, with the same sign-off
 figures. Where a figure was not measured again on layout 03 I, it names
 layout 03 G, the layout of release 1.0, whose RTL, outline, macro places and
-pin places are the same. Each figure names its source, with the keys of the
-following table.
+pin places are the same. Release 1.2 adds one setting as an ECO on layout 03
+I; section 9 gives what it changed and its own figures (layout E1), and
+the rest of these notes holds for it. Each figure names its source, with
+the keys of the following table.
 
 =============== ==============================================================
 Source          Meaning
@@ -72,6 +74,8 @@ View                             Contents
 ``temuco_dmm_shift.sdc``         pins of section 5.2 resolved
 ``temuco_dmm_conformance.rpt``   Conformance report on the routed layout
                                  (section 3)
+``temuco_dmm_chains.rpt``        Scan chain table: clock, length, inversions
+                                 and polarity of each chain (section 7)
 ``MANIFEST.tsv``                 Size and SHA-256 checksum of every file above
 ================================ =============================================
 
@@ -222,7 +226,7 @@ Signal pins on M6 and M7          none                             Layout 03 I
 ================================= ================================ ===============
 
 The GPU's nets on the reserved tracks run beside the block's wires at the
-minimum M6 and M7 spacing. No crosstalk analysis was made (section 9).
+minimum M6 and M7 spacing. No crosstalk analysis was made (section 10).
 
 3.2 Abstract
 ------------
@@ -351,7 +355,7 @@ Release 1.1 (layout 03 I)    COVER         PASS: 128 of 128 GPU nets straight ac
 whose M4 and M5 obstructions lose their design-rule width, and must fail on
 pin access. The test covers one block and one orientation; the GPU's own
 nets beside the block, more nets than the test's, and other routers were
-not tried (section 9).
+not tried (section 10).
 
 4 Supply
 ========
@@ -889,8 +893,105 @@ that rest on the macros' views are estimates, as follows.
 No port path passes through a macro (section 2.2), so the port budgets, the
 port margins and the model's port arcs rest on the standard cells alone.
 
-9 What was not checked
-======================
+9 Release 1.2: functional ECO 1
+===============================
+
+9.1 What changed
+----------------
+
+Release 1.2 adds one setting, made as an ECO on the routed database of
+release 1.1 (layout 03 I). Its layout is called layout E1. Nothing changed at
+the pins: every pin shape, the pin order, the outline, the macros, the
+supply grid, the clock tree and the place of every cell of layout 03 I are
+as they were. What the chip team sees is given in the following table; the
+interface description and the specification of the ECO's sources give the
+full rules (``build/temuco_dmm_eco1/src/doc``, written by ``make eco1``).
+
+========================= ===================================================
+Item                      Release 1.2
+========================= ===================================================
+``CONTROL`` bit 2         ``probe_disable``, read and write, reset 0: every
+                          ancestor-cache probe returns a miss, so each hit
+                          walks its whole path; the micro-triangles are the
+                          same bit for bit. Fills go on, so clearing the bit
+                          resumes hits at once
+``PROBE_HITS``,           With the bit set, PROBE_HITS does not count and
+``PROBE_MISS``            PROBE_MISS counts every probe
+``ID`` bits 15:8          Version 2 (1.1: 1)
+Resets                    A core reset clears the bit; ``rst_reg_n`` alone
+                          leaves it
+Targets                   Throughput and the 18-cycle parent-hit latency hold
+                          with the bit clear; with it set, a hit takes the
+                          latency of a probe miss
+Scan                      Three more flip-flops: chains 4 and 5 and chain 16
+                          are one longer, and their polarity changes
+                          (section 9.3)
+========================= ===================================================
+
+Register write data bit 2 is now read, so ``reg_wdata[2]`` is no longer an
+unread input. It crosses into clk_core under the register port's existing
+crossing, held with the other write-data bits until the request toggle has
+crossed.
+
+9.2 Views
+---------
+
+``make eco1-handoff`` builds every view of section 1 from the ECO's
+database into ``build/temuco_dmm_eco1/handoff``, the chain table
+``temuco_dmm_chains.rpt`` included, and each replaces the view of the same
+name of release 1.1. ``make eco1-check-lef-pins`` compares the abstract with
+release 1.1's: every pin, shape and the order are the same, so a top placed
+with the 1.1 abstract needs no change of floorplan or pin route. The GDS,
+DEF, netlists, parasitics and timing models change where the ECO's cells and
+nets lie. The router test on the abstract and the comparison of the timing
+models with flat timing were run again on the ECO's views (runs, record 16).
+
+9.3 Scan chains
+---------------
+
+Each new flip-flop went on a shortest chain of its clock, so the chains of
+each clock still differ by at most one flip-flop. The chains of layout E1
+are given in the following table (source: the chain table of the ECO's
+views).
+
+========================== ======== ========== ==========
+Chains                     Clock    Flip-flops Polarity
+========================== ======== ========== ==========
+0, 2, 7, 8, 10, 12, 13, 15 clk_core 873        inverted
+1, 3, 4, 5, 6, 9, 11, 14   clk_core 874        true
+16                         clk_reg  60         true
+========================== ======== ========== ==========
+
+9.4 Timing and clocks
+---------------------
+
+The ECO added 38 cells (29 copied gates, three flip-flops, six hold
+buffers) and removed 13, and moved none. The figures before and after it
+are given in the following table (sources: Sign-off 03 I, and the whole
+sign-off run of layout E1 in record 16).
+
+=============================== ============== ==============
+Figure                          03 I (1.1)     E1 (1.2)
+=============================== ============== ==============
+Setup, SS                       +38.6 ps       +38.6 ps
+Hold, FF                        +9.2 ps        +8.6 ps
+clk_core mean insertion, SS     250.2 ps       250.2 ps
+clk_reg mean insertion, SS      94.6 ps        95.4 ps
+Port registers off the mean     28.9 ps        29.0 ps
+clk_core skew, SS               68.1 ps        68.2 ps
+Static drop, VSS / VDD          1.53 / 1.44 %  1.53 / 1.44 %
+Power, TT                       74.79 mW       74.80 mW
+Closed reserved tracks          0              0
+=============================== ============== ==============
+
+The worst hold path of layout E1 runs from ``reg_wdata[1]`` to
+``u_reg_cdc.held_wdata[1]``, whose leaf clock net ``held_wdata[2]`` joined.
+Every clock net that no new flip-flop joined kept its wiring, and the three
+joined leaves are ``clknet_leaf_78_clk_core``, ``clknet_leaf_86_clk_core``
+and ``clknet_leaf_2_clk_reg``.
+
+10 What was not checked
+=======================
 
 The whole sign-off run of layout 03 I with the release bars, from a clean
 checkout with an empty build folder, ended SIGNOFF PASS: 29 checks passed,
