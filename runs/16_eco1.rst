@@ -212,7 +212,51 @@ default  74 of 368    0                34,009 (14)
 
 No marker appeared, so nothing was fixed in the ECO or in the 1.1 base.
 
-6 Not checked
+6 Release run
+=============
+
+The release run was ``make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=8`` in
+a clean checkout of commit aa3a710 with an empty build folder. It rebuilt
+layout 03 I (its routed DEF equal, byte for byte, to that of the 1.1
+release run), made the ECO's copy, synthesized it, ran the ECO stage (DEF
+equal to layout E1's above), and then ran the sign-off command with its
+release bars on both configurations, and every own script on layout E1.
+What it printed is compared with the README in the following table.
+
+=================================== ============================= ==========================
+Printed                             Release run                   README
+=================================== ============================= ==========================
+``temuco_dmm`` (layout 03 I)        SIGNOFF PASS, 29 passed;      Release 1.1 signed off,
+                                    setup 0.038574 ns, hold       +38.6 / +9.2 ps
+                                    0.00915 ns
+``temuco_dmm_eco1`` (layout E1)     SIGNOFF PASS, 31 passed,      +38.6 ps setup, +8.6 ps
+                                    record 17 of 17; setup        hold, 74.8 mW, 103,841
+                                    0.038574 ns, hold 0.008608    placed cells
+                                    ns, power 74.796 mW
+Own conformance                     PASS, 0 / 0 / 0               0 closed tracks
+Own utilization                     PASS, 56.14%                  56.14%
+Own skew                            PASS, 68.2 ps, 273.8 ps mean  68.2 ps, 273.8 ps mean
+Own Vt mix                          PASS, SLVT 24.2%              24.2%
+Own outline                         PASS, 38 layers               38 of 38 layers inside
+Own scan chains and flush           PASS, 17 chains, 14,036       17 chains, 14,036 scan
+                                    flip-flops, 1,034 shifts      flip-flops
+Own reset simulation, RTL and       PASS, PASS                    Section 3
+routed netlist
+Own router test on the ECO's        PASS, 128 of 128 GPU nets,    128 of 128, 32 of 32, no
+abstract                            32 of 32 pin nets, 0 faults   fault
+Own model check, ECO's views        PASS, 8 models, no port with  0 optimistic ports
+                                    more slack than the netlist
+Own pin comparison with 1.1         PASS, 1,301 pins, 1,369       Pins and shapes as in 1.1
+                                    shapes
+``make signoff``                    13 passed, 0 failed, 4,113 s  Release 1.2 signed off
+=================================== ============================= ==========================
+
+The hand-off views of layout E1 (26 files with the manifest, the chain
+table among them) were built within the run, for the router test, the
+model check and the pin comparison. Every figure printed agrees with the
+README.
+
+7 Not checked
 =============
 
 - The ECO was not run on a database other than layout 03 I, and the patch

@@ -58,7 +58,7 @@ reason = "ECO 1 adds CONTROL bit 2: the changed registers' old cones are removed
 figure = "cells_moved"
 max    = 0
 
-# The patch copies 23 gates and 3 flip-flops; hold repair of the new links
+# The patch copies 29 gates and 3 flip-flops; hold repair of the new links
 # and inputs may add about as many again
 [[goal]]
 figure = "cells_added"
