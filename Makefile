@@ -8,7 +8,7 @@ DESIGN_JSON ?= design.json
 BUILD       ?= build/$(TOP)
 
 # The stage that ends a layout, and the floorplan the utilization is read
-# from: an ECO's layout starts from another build's routed database
+# from: a later ECO's layout may start from another build's routed database
 LAYOUT_DONE    ?= finish
 FLOORPLAN_DONE ?= floorplan
 FLOORPLAN_DEF  ?= $(BUILD)/floorplan.def
@@ -246,13 +246,26 @@ cases-check:
 # Cores for each simulation step
 SIM_JOBS ?= 4
 
-bench:
+# The bench of release 1.2 reads its vectors from the folder in which that
+# release's ECO build held its patched copy, so the vectors are copied there
+# before any run of the bench. A file is replaced, by renaming, only where it
+# differs, so that makes side by side leave each other's runs alone.
+BENCH_VECTORS = build/temuco_dmm_eco1/src/tests/cases
+
+.PHONY: vectors
+vectors:
+	@mkdir -p $(BENCH_VECTORS) && for file in tests/cases/*.hex; do \
+	  copy=$(BENCH_VECTORS)/$$(basename $$file); cmp -s $$file $$copy && continue; \
+	  cp $$file $$copy.$$$$ && mv $$copy.$$$$ $$copy || exit 1; done
+	@echo "vectors: $$(ls tests/cases/*.hex | wc -l) files as tests/cases has them in $(BENCH_VECTORS)"
+
+bench: vectors
 	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants:
+mutants: vectors
 	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage:
+coverage: vectors
 	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # The placed netlist against the RTL
@@ -268,19 +281,19 @@ equiv-bad: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out $(SIGNOFF_OUT)/early
 
-# The whole sign-off: the command's checks on release 1.1 and on ECO 1, then
-# the own scripts on the ECO layout, each run whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
+# The whole sign-off: the command's checks, then the own scripts, each run
+# whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
 # RELEASE=1 applies the release bars, under which an open item fails.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-outline scan-flush reset-x \
                 reset-x-netlist abstract-route model-check check-lef-pins
 
-signoff-run: $(LAYOUT_DONE)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(if $(BASE_BUILD),-D base=$(BASE_BUILD)) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
+signoff-run: $(LAYOUT_DONE) vectors
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
 
-signoff: finish eco1
+signoff: finish vectors
 	@passed=0; failed=0; \
-	for step in signoff-run eco1-signoff-run $(addprefix eco1-,$(OWN_CHECKS)); do \
+	for step in signoff-run $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
@@ -294,9 +307,8 @@ signoff: finish eco1
 CI_DIR         = build/ci
 CI_JOBS       ?= 4
 CI_FLOW        = ci-flow check-floorplan-bad early equiv equiv-bad
-CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad \
-                 eco1-cases-check eco1-bench eco1-mutants eco1-coverage
-CI_STEPS       = eco1-src $(CI_FLOW) $(CI_INDEPENDENT)
+CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad
+CI_STEPS       = vectors $(CI_FLOW) $(CI_INDEPENDENT)
 
 ci-step-%:
 	@echo "=== $* started"
@@ -306,10 +318,10 @@ ci-step-%:
 ci-lane-flow:
 	@for step in $(CI_FLOW); do $(MAKE) --no-print-directory ci-step-$$step; done
 
-# The ECO's copy is made once, ahead of the lanes that read it
+# The bench's vectors are copied once, ahead of the lanes that read them
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-step-eco1-src
+	@$(MAKE) --no-print-directory ci-step-vectors
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-lane-flow $(addprefix ci-step-,$(CI_INDEPENDENT))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -375,9 +387,9 @@ endef
 reset-x:
 	$(call reset_x,$(RESET_X_NAME),$(RESET_X_FILES))
 
-# The same bench on the routed netlist, with fill and taps left out. Its copy
-# in the ECO's sources leaves the scan outputs out under GATE_NETLIST, since
-# each is a chain's last flip-flop, which no reset reaches.
+# The same bench on the routed netlist, with fill and taps left out. The
+# bench leaves the scan outputs out under GATE_NETLIST, since each is a
+# chain's last flip-flop, which no reset reaches.
 RESET_X_NETLIST = $(RESET_X_DIR)/netlist/final.v
 
 reset-x-netlist: $(LAYOUT_DONE)
@@ -423,7 +435,7 @@ define bench_wrap
 	done
 endef
 
-bench-wrap:
+bench-wrap: vectors
 	$(call bench_wrap,good,$(RTL_FILES))
 
 # The bench must fail when no wrap reaches the cache or the lanes
@@ -439,7 +451,7 @@ bench-wrap-bad:
 	@echo "bench-wrap-bad: failed as expected"
 
 .PHONY: bench-wrap-variant
-bench-wrap-variant:
+bench-wrap-variant: vectors
 	$(call bench_wrap,$(BENCH_WRAP_NAME),$(BENCH_WRAP_FILES))
 
 # ------------------------------------------------------------------------------
@@ -513,104 +525,20 @@ model-check-bad: handoff
 	@echo "model-check-bad: failed as expected"
 
 # ------------------------------------------------------------------------------
-# Functional ECO 1 on the routed 1.1 database
+# Pins of the abstract against release 1.2's
 # ------------------------------------------------------------------------------
-# The RTL, bench, model and vectors of 1.1 stay as they are. The patch goes
-# into a copy, which synthesis reads with the unchanged script; the ECO stage
-# then copies the changed registers' cones into the routed 1.1 database. A
-# target eco1-NAME runs NAME of this Makefile on the ECO's build.
-.PHONY: eco1 eco1-src eco1-synth eco1-bench eco1-mutants eco1-coverage eco1-cases-check eco-patch eco-layout
+# The views of this release drop in where release 1.2's sit: the abstract's
+# size, pins, pin shapes and pin order equal those of the 1.2 abstract, whose
+# pins tests/fixtures/release_1.2_pins.lef holds (written from the 1.2
+# release run's abstract by scripts/compare_lef_pins.py --extract).
+.PHONY: check-lef-pins check-lef-pins-bad
 
-ECO_BUILD   = $(BUILD)_eco1
-ECO_SRC     = $(ECO_BUILD)/src
-ECO_PATCH   = eco/probe_disable.patch
-ECO_COPIED  = rtl tb model tests/cases design.json doc/interface.rst doc/specification.rst
-ECO_SOURCES = $(shell find rtl tb model tests/cases -type f | sort) design.json doc/interface.rst doc/specification.rst
-ECO_MAKE    = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD) \
-                DESIGN_JSON=$(ECO_BUILD)/design.json SIGNOFF_CONFIG=signoff/$(TOP)_eco1.toml \
-                SIGNOFF_OUT=build/signoff/eco1 LAYOUT_DONE=eco-layout RESET_X_DIR=build/reset_x_eco1 \
-                RESET_X_TB=$(ECO_SRC)/tb/dmm_reset_x_tb.sv \
-                FLOORPLAN_DONE= FLOORPLAN_DEF=$(BUILD)/floorplan.def
+LEF_PINS_START = tests/fixtures/release_1.2_pins.lef
 
-eco1-src:
-	$(call stage,eco1_src,$(ECO_PATCH) scripts/eco_design.py $(ECO_SOURCES),\
-	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r --parents $(ECO_COPIED) $(ECO_SRC)/ && \
-	  patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) && \
-	  python3 scripts/eco_design.py $(ECO_SRC) $(ECO_BUILD)/design.json > $(BUILD)/eco1_src.log 2>&1)
+check-lef-pins: handoff
+	$(call report,lef_pins,python3 scripts/compare_lef_pins.py $(LEF_PINS_START) $(HANDOFF_DIR)/$(TOP).lef)
 
-eco1-synth: eco1-src
-	@$(ECO_MAKE) synth
-
-eco1: finish eco1-synth
-	@$(ECO_MAKE) eco-layout
-
-# Steps that need only the patched sources
-eco1-bench eco1-mutants eco1-coverage: eco1-src
-	@$(ECO_MAKE) $(subst eco1-,,$@)
-
-# The copy's generator, run in a folder of its own, writes the vectors that
-# the patch holds
-ECO_CASES = $(ECO_BUILD)/cases_check
-
-eco1-cases-check: eco1-src
-	rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)/tests/cases && cp -r $(ECO_SRC)/model $(ECO_CASES)/
-	python3 $(ECO_CASES)/model/gen_cases.py
-	@written=0; for file in $(ECO_CASES)/tests/cases/*; do \
-	  cmp $$file $(ECO_SRC)/tests/cases/$$(basename $$file) || exit 1; written=$$((written + 1)); done; \
-	  test $$written -gt 0 && echo "eco1-cases-check: $$written files as the patch has them"
-
-eco1-%: finish eco1-synth
-	@$(ECO_MAKE) $*
-
-# The ECO's abstract has the pins of the 1.1 abstract, shape for shape
-.PHONY: check-lef-pins eco1-check-lef-pins
-check-lef-pins:
-	$(if $(BASE_BUILD),,$(error check-lef-pins compares an ECO's abstract, through make eco1-check-lef-pins))
-	$(call report,lef_pins,python3 scripts/compare_lef_pins.py $(BASE_BUILD)/handoff/$(TOP).lef $(HANDOFF_DIR)/$(TOP).lef)
-
-eco1-check-lef-pins: handoff eco1-synth
-	@$(ECO_MAKE) handoff check-lef-pins
-
-# The ECO's own checks must fail on bad inputs: the patch script when the
-# registers it finds are not the listed ones, the wiring comparison on a
-# clock trunk with one more wire, the pin comparison on a pin moved by 1 nm
-.PHONY: eco-checks-bad
-eco-checks-bad: handoff
-	$(if $(BASE_BUILD),,$(error eco-checks-bad runs in the ECO's build, through make eco1-eco-checks-bad))
-	$(call expect_failure,bad_eco_patch,python3 scripts/eco_patch.py --reuse --old $(BASE_BUILD)/final.v \
-	  --new $(BUILD)/synth.v --settings $(SETTINGS) --liberty $(ECO_LIBS) \
-	  --expect $(filter-out 'u_regs.probe_disable$$_DFFE_PP_',$(ECO_REGISTERS)) --tcl $(BUILD)/bad_patch.tcl)
-	python3 tests/cases/damage_routed_def.py trunk $(BUILD)/final.def $(BUILD)/bad_wiring.def
-	$(call expect_failure,bad_wiring,python3 scripts/compare_wiring.py --start $(BASE_BUILD)/final.def \
-	  --eco $(BUILD)/bad_wiring.def --changed $(BUILD)/eco1_nets.txt)
+# The check must fail on an abstract with one pin moved by 1 nm
+check-lef-pins-bad: handoff
 	python3 tests/cases/move_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef 'hit_data[0]' $(BUILD)/bad_pins.lef
-	$(call expect_failure,bad_lef_pins,python3 scripts/compare_lef_pins.py $(BASE_BUILD)/handoff/$(TOP).lef $(BUILD)/bad_pins.lef)
-
-eco1-eco-checks-bad: handoff eco1-synth
-	@$(ECO_MAKE) eco-checks-bad
-
-# Stages of the ECO's own build, run through eco1 and eco1-NAME
-ECO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-           $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT,\
-             $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
-
-# The registers whose logic the RTL change reaches, by reading the patch;
-# the script stops if the netlists show others
-ECO_REGISTERS = 'u_ancestor_cache.compare_read$$_DFF_P_' 'u_regs.access_rdata[2]$$_DFFE_PP_' \
-                'u_regs.access_rdata[8]$$_DFFE_PP_' 'u_regs.access_rdata[9]$$_DFFE_PP_' \
-                'u_regs.probe_disable$$_DFFE_PP_' 'u_reg_cdc.held_wdata[2]$$_DFFE_PP_' \
-                'u_reg_cdc.access_wdata[2]$$_DFFE_PP_'
-
-eco-patch:
-	$(if $(BASE_BUILD),,$(error eco-patch runs in the ECO's build, through make eco1))
-	$(call stage,eco_patch,$(BASE_BUILD)/final.v $(BUILD)/synth.v scripts/eco_patch.py scripts/scan_chains.py $(SETTINGS),\
-	  python3 scripts/eco_patch.py --reuse --old $(BASE_BUILD)/final.v --new $(BUILD)/synth.v --settings $(SETTINGS) \
-	    --liberty $(ECO_LIBS) --expect $(ECO_REGISTERS) --tcl $(BUILD)/patch.tcl > $(BUILD)/eco_patch.log 2>&1)
-
-# The supply grid and every clock net but the joined leaves keep their wiring
-COMPARE_WIRING = python3 scripts/compare_wiring.py --start $(BASE_BUILD)/final.def --eco $(BUILD)/final.def \
-                   --changed $(BUILD)/eco1_nets.txt > $(BUILD)/wiring.log 2>&1 && grep -E '^wiring: ' $(BUILD)/wiring.log
-
-eco-layout: eco-patch
-	$(call stage,eco1,$(BUILD)/patch.tcl $(BASE_BUILD)/final.odb $(BASE_BUILD)/final.def flow/eco1.tcl $(SETTINGS) $(SDC) \
-	  scripts/compare_wiring.py flow/merge_gds.py,BASE_DIR=$(BASE_BUILD) $(call LAYOUT,eco1) && $(COMPARE_WIRING) && $(MERGE_GDS))
+	$(call expect_failure,bad_lef_pins,python3 scripts/compare_lef_pins.py $(LEF_PINS_START) $(BUILD)/bad_pins.lef)

@@ -77,7 +77,8 @@
       "+test=miss_storm",
       "+test=flush",
       "+test=cache_race",
-      "+test=refill"
+      "+test=refill",
+      "+test=probe_disable"
     ]
   },
   "spec": "doc/specification.rst",

@@ -143,19 +143,30 @@ on clk_core, and a read fetches the core's value through the crossing.
 ======= ========== ====== =========================================================
 Address Name       Access Fields
 ======= ========== ====== =========================================================
-0x0000  ID         RO     31:16 0x444D, 15:8 version 1, 7:0 ``NUM_LANES``
-0x0004  CONTROL    RW     0 enable (reset 1), 1 flush (write 1, reads 0)
+0x0000  ID         RO     31:16 0x444D, 15:8 version 2, 7:0 ``NUM_LANES``
+0x0004  CONTROL    RW     0 enable (reset 1), 1 flush (write 1, reads 0),
+                          2 probe_disable (reset 0)
 0x0008  STATUS     RO     0 busy, 1 scrub active, 14:8 contexts in use
 0x000C  ERROR      W1C    0 stray_beat, 1 malformed
 0x0010  HITS       RO     Hits accepted
 0x0014  TRIANGLES  RO     Micro-triangles sent
 0x0018  MISSES     RO     Block misses (L1 requests sent)
-0x001C  PROBE_HITS RO     Ancestor-cache probe hits
-0x0020  PROBE_MISS RO     Ancestor-cache probe misses
+0x001C  PROBE_HITS RO     Ancestor-cache probe hits, none while probe_disable is 1
+0x0020  PROBE_MISS RO     Ancestor-cache probe misses, every probe while
+                          probe_disable is 1
 ======= ========== ====== =========================================================
 
 Event counters are 32 bits wide, wrap, and are cleared by a core reset. ERROR
-bits are cleared by writing 1 to them and by a core reset.
+bits are cleared by writing 1 to them and by a core reset. Hits of format 1
+make no probe and are counted in neither probe counter.
+
+Every write to CONTROL sets enable and probe_disable from its bits 0 and 2,
+also when it starts a flush. While probe_disable is 1, every ancestor-cache
+probe returns a miss and the hit is decoded from the block's anchors. The
+outputs are the same bit for bit as with the bit clear, and only the latency
+changes. The cache is still filled, so it hits again as soon as the bit is
+cleared. Version 1 of the block has no probe_disable, and its CONTROL bit 2
+reads 0 and ignores writes.
 
 7 Resets
 ========
@@ -166,14 +177,14 @@ The two resets act as given in the following table.
 Event                           Core side                                    Register port
 =============================== ============================================ ============================================
 rst_core_n asserted             Requests in flight dropped, settings and     ``reg_ack`` held low from at most three
-                                counters to reset values, block and cache    clk_reg cycles after the assertion (the
-                                tags invalid, ``hit_ready`` and              synchronizer delay); a waiting access is
-                                ``l1_rsp_ready`` low                         performed once after the reset and
+                                counters to reset values (probe_disable to   clk_reg cycles after the assertion (the
+                                0), block and cache tags invalid,            synchronizer delay); a waiting access is
+                                ``hit_ready`` and ``l1_rsp_ready`` low       performed once after the reset and
                                                                              acknowledged then
 rst_core_n released             256-cycle tag scrub, then ``hit_ready`` and  As above until the reset copy in clk_reg
                                 ``l1_rsp_ready`` may rise                    is released
-rst_reg_n alone                 Settings and traffic unchanged               Port and crossing reset; no access is
-                                                                             acknowledged during it
+rst_reg_n alone                 Settings and traffic unchanged,              Port and crossing reset; no access is
+                                probe_disable included                       acknowledged during it
 =============================== ============================================ ============================================
 
 8 Requests that meet
@@ -205,4 +216,13 @@ reset
 A flush while a flush is pending               Not possible: the first write is not yet acknowledged.
 An L1 beat after a core reset for a request    Not sent by a conforming L1 (the reset clears it); if sent,
 from before it                                 dropped and counted as a stray beat.
+A write of probe_disable while probes are in   A probe in flight when the bit changes may return a hit or a
+flight                                         miss and is counted as the result it returns. The output is
+                                               the same either way. Every probe issued after the write is
+                                               acknowledged follows the new value.
+A flush while probe_disable is 1               The flush write itself sets probe_disable from its bit 2. With
+                                               bit 2 at 1 the cache is scrubbed as with the bit clear and
+                                               every probe still misses. Fills made after the scrub are
+                                               kept, and once the bit is cleared the cache hits only on
+                                               them. The outputs are the same as without the setting.
 ============================================== ===============================================================

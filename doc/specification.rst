@@ -26,7 +26,11 @@ chosen from the first synthesis.
 The block sustains one micro-triangle every 3 cycles with two or three lanes
 and one every 5 cycles with one lane. A hit whose block is resident and whose
 parent sub-triangle is in the ancestor cache, and which finds a lane free at
-dispatch, leaves the block at most 18 cycles after it was accepted.
+dispatch, leaves the block at most 18 cycles after it was accepted. Both
+figures hold with the ancestor cache enabled (``CONTROL.probe_disable`` clear).
+
+This specification describes version 2 of the block (ID bits 15:8), which
+differs from version 1 only in the ``probe_disable`` setting of section 5.
 
 2 Interfaces
 ============
@@ -165,6 +169,32 @@ section 3 and keeps the corners of the child on the path. A midpoint's value
 depends only on its two parents, so every path gives the same value for a
 shared vertex.
 
+The ancestor cache is probed with the parent sub-triangle of every hit of
+formats 2 and 3. A hit starts from the cached corners when the probe hits and
+from the anchors when it misses, and the lane fills the cache with the parent
+when its walk reaches it. Format 1 makes no probe.
+
+Setting ``CONTROL.probe_disable`` (bit 2) turns every probe into a miss, so
+every walk starts from the anchors and the cache's data takes no part in any
+result. It is meant for bring-up and debug. The outputs are the same bit for
+bit, because a cached parent holds exactly the corners that the walk
+computes. Fills go on while the bit is set, so the cache hits again as soon
+as it is cleared. ``PROBE_HITS`` does not count while the bit is set, and
+``PROBE_MISS`` counts every probe. A probe in flight when the bit changes may
+return either result and is counted as the one it returns, with the same
+output.
+
+The miss is forced at the probe compare. The register that marks a compare
+as reading the macros (``compare_read``) is loaded with the probe's read
+enable only while ``probe_disable`` is 0. A cleared ``compare_read`` empties
+the four-way match, so the hit flag and the corners of the result are 0. The
+result's valid (``compare_valid``, ``probe_result_valid``) is left as it is,
+so every probe still returns its result in the same cycle, and the dispatch
+and the lane take it as a miss. Clearing the valid instead would leave the
+lane waiting for a result that never comes, and the block would stop taking
+hits once its contexts ran out. The tag and data macros are still read for
+the probe.
+
 6 Interpolation
 ===============
 
@@ -274,6 +304,11 @@ shifts lie in the worst places leaves at cycle 18. The intake takes at most
 one hit every two cycles. A context read wins the context macros over an
 intake write, and the intake then holds its write and lowers ``hit_ready``.
 
+The 18-cycle bound applies with ``CONTROL.probe_disable`` clear. While it is
+set, every hit of formats 2 and 3 has the latency of a probe miss, which
+walks from the anchors one level a cycle and reads the block words that each
+level needs.
+
 7.3 Interpolator interface
 --------------------------
 
@@ -313,7 +348,11 @@ Request context      2         fakeram7_64x256  33.25 x 46.8      Context n at a
 
 The register map is given in the Temuco-DMM interface description, section
 6. Every setting is held on clk_core, and the clk_reg side holds no copy: a
-read fetches the core's value through the crossing. A flush stops every block
+read fetches the core's value through the crossing. The settings are
+``enable`` and ``probe_disable`` in ``dmm_regs``, both loaded by every
+CONTROL write from its bits 0 and 2. A core reset returns them to their
+reset values (``enable`` 1, ``probe_disable`` 0), and a clk_reg reset alone
+leaves them. A flush stops every block
 tag from matching, pinned and filling slots included, which then serve only
 the requests already attached to them, and starts a scrub of the ancestor
 cache. The flush write is acknowledged once no tag can match and probes miss.
@@ -326,7 +365,11 @@ cache. The flush write is acknowledged once no tag can match and probes miss.
 
 clk_core (943 ps) and clk_reg (4 ns) are asynchronous. The register port
 crosses by a toggle handshake through ``sync_2ff`` in both directions, with
-the data held stable while the toggle crosses.
+the data held stable while the toggle crosses. The write data is held in
+``held_wdata`` on clk_reg and taken into ``access_wdata`` on clk_core on the
+synchronized toggle, all 32 bits under the same rule. The ``probe_disable``
+write crosses as ``held_wdata[2]`` and ``access_wdata[2]``, with no crossing
+of its own.
 
 10.2 Resets
 -----------
@@ -616,6 +659,10 @@ cache_race      Misses on sibling parents sharing a cache set
 refill          A block in every slot with its parent hit, no scrub without a
                 reset, flush or wrap; then every slot refilled with a block
                 whose hit has the old block's cached parent, exact probe counts
+probe_disable   ``CONTROL.probe_disable`` set: workload equal to the model,
+                ``PROBE_HITS`` 0 and ``PROBE_MISS`` equal to the probes, fills
+                go on; the bit set and cleared in mid-traffic; register reset
+                and core reset alone with the bit set; flush with the bit set
 =============== ==============================================================
 
 The Murphi models of section 11 check the block-fetch protocol and the

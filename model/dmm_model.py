@@ -395,6 +395,46 @@ def hit_output(hit_value, memory):
 
 
 # =============================================================================
+# Registers
+# =============================================================================
+
+IDENTIFICATION_CODE = 0x444D
+VERSION = 2
+
+CONTROL_ENABLE = 1 << 0
+CONTROL_FLUSH = 1 << 1
+CONTROL_PROBE_DISABLE = 1 << 2
+CONTROL_RESET = CONTROL_ENABLE
+
+
+def identification(lanes):
+    return (IDENTIFICATION_CODE << 16) | (VERSION << 8) | (lanes & 0xFF)
+
+
+def control_read(written):
+    # Flush is a strobe and reads 0
+    return written & (CONTROL_ENABLE | CONTROL_PROBE_DISABLE)
+
+
+def probes(hit_value):
+    # Formats 2 and 3 start the walk from the parent's corners when it is cached;
+    # format 1 reads its corners directly and a malformed request decodes nothing
+    fields = unpack_hit(hit_value)
+    return not is_malformed(fields) and fields["format"] in (2, 3)
+
+
+def probe_count(hit_values):
+    # With the cache enabled the split into hits and misses depends on its
+    # contents, and only this sum of the two counters is given
+    return sum(1 for value in hit_values if probes(value))
+
+
+def probe_counters_disabled(hit_values):
+    # PROBE_HITS and PROBE_MISS added by the hits while probe_disable is set
+    return 0, probe_count(hit_values)
+
+
+# =============================================================================
 # Self-test
 # =============================================================================
 
@@ -578,6 +618,21 @@ def self_test():
     expected_a = fadd(float_bits(1.0), fmul(0x3F800000, fmul(float_bits(2047.0), RECIPROCAL_2047)))
     check((output >> 16) & 0xFFFFFFFF == expected_a, "flat vertex a")
     check(abs(bits_float(expected_a) - 2.0) < 1e-6, "flat vertex value")
+
+    # Registers
+    check(identification(1) == 0x444D0201, "ID with one lane")
+    check(identification(3) >> 8 == 0x444D02, "ID version")
+    check(control_read(CONTROL_RESET) == 0x1, "CONTROL reset value")
+    check(control_read(0x7) == 0x5, "CONTROL flush reads 0, probe_disable kept")
+    check(control_read(0x3) == 0x1, "CONTROL flush with probe_disable clear")
+    check(control_read(0xFFFFFFFF) == 0x5, "CONTROL unused bits read 0")
+    format1 = pack_hit(1, 5, 1, 0x10, attributes)
+    format2 = pack_hit(2, 5, 2, 0x10, attributes)
+    format3 = pack_hit(3, 5, 3, 0x10, attributes)
+    broken = pack_hit(4, 5, 3, 0x11, attributes)
+    check(not probes(format1) and probes(format2) and probes(format3) and not probes(broken), "hits that probe")
+    check(probe_count([format1, format2, format3, broken, format3]) == 3, "probe count")
+    check(probe_counters_disabled([format1, format2, format3, broken]) == (0, 2), "counters with probe_disable")
 
     for message in failures[:20]:
         print("FAIL " + message)

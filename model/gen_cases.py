@@ -31,6 +31,7 @@ LISTS = [
     "fair_prime", "fair_hit", "fair_malformed",
     "refill_load", "refill_sibling", "refill_filler", "refill_filler_last", "refill_pin", "refill_new",
     "wrap_first", "wrap_walk", "wrap_fill", "wrap_sibling", "wrap_lane", "wrap_parent", "wrap_parent_sibling",
+    "probe_workload", "probe_toggle", "probe_parent", "probe_sibling", "probe_flush_sibling",
 ]
 
 # File group of each list
@@ -46,6 +47,7 @@ GROUPS = {
     "race": ["race", "set_fill", "set_probe"],
     "refill": [name for name in LISTS if name.startswith("refill")],
     "wrap": [name for name in LISTS if name.startswith("wrap")],
+    "probe": [name for name in LISTS if name.startswith("probe")],
 }
 
 GENERATION_ANY = 1
@@ -426,6 +428,20 @@ def build(generator):
     lists["wrap_parent"] = [parent]
     lists["wrap_parent_sibling"] = [hit(wrap_b, sibling(parent.index, (parent.index + 1 + generator.randrange(3)) & 3))]
 
+    # Probe disable. Drawn last, so that every earlier list keeps its values.
+    lists["probe_workload"] = runs_of_hits(generator, workload_blocks, 512)
+    lists["probe_toggle"] = runs_of_hits(generator, workload_blocks, 384, special_percent=5)
+
+    # Four parents of one block, which stays resident while they are probed
+    fresh = [b for b in extra_blocks if b.format == 3][-1]
+    fresh_parents = [hit(fresh, (parent << 2) | generator.randrange(4))
+                     for parent in generator.sample(range(fresh.index_count() // 4), 4)]
+    lists["probe_parent"] = fresh_parents
+    lists["probe_sibling"] = [hit(c.block, sibling(c.index, (c.index + 1 + generator.randrange(3)) & 3))
+                              for c in fresh_parents]
+    lists["probe_flush_sibling"] = [hit(c.block, sibling(c.index, (c.index + 1 + generator.randrange(3)) & 3),
+                                        generation=GENERATION_NEW) for c in lists["flush_new"]]
+
     return image, lists
 
 
@@ -488,6 +504,20 @@ def main():
     table.append("%08x  // image lines" % len(image.lines))
     write_file("lists.hex", "list table, base tag and count a line in the testbench's list order, then the image size",
                table)
+
+    # Ancestor-cache probes of each list, in the same order. With probe_disable
+    # each is a miss, and otherwise the two counters add up to it.
+    probe_lines = []
+    for name in LISTS:
+        values = [hit_value(bases[name] + offset, case) for offset, case in enumerate(lists[name])]
+        probe_lines.append("%04x  // %s" % (model.probe_count(values), name))
+    write_file("probes.hex", "ancestor-cache probes of each list, in the testbench's list order", probe_lines)
+
+    # Register values: ID bits 31:8, then CONTROL read after a write of 0 to 7
+    register_lines = ["%06x  // ID bits 31:8" % (model.identification(0) >> 8)]
+    for written in range(8):
+        register_lines.append("%06x  // CONTROL after a write of %d" % (model.control_read(written), written))
+    write_file("registers.hex", "register values from the reference model", register_lines)
 
     # Image: generation (4 bits), line address (44 bits), 64 bytes
     image_lines = []

@@ -14,6 +14,7 @@ module dmm_ancestor_cache
   input  logic                         wrap_valid,
   input  logic [SLOTS*EPOCH_WIDTH-1:0] slot_epochs,
 
+  input  logic                         probe_disable,
   input  logic                         probe_valid,
   output logic                         probe_ready,
   input  logic [4:0]                   probe_slot,
@@ -263,7 +264,7 @@ module dmm_ancestor_cache
       compare_read  <= 1'b0;
     end else begin
       compare_valid <= probe_fire;
-      compare_read  <= probe_read;
+      compare_read  <= probe_read & ~probe_disable;
     end
   end
 

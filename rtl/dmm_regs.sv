@@ -16,6 +16,7 @@ module dmm_regs #(
   output logic [31:0] access_rdata,
 
   output logic        enable,
+  output logic        probe_disable,
   output logic        flush_request,
   input  logic        flush_done,
 
@@ -48,7 +49,7 @@ module dmm_regs #(
   localparam logic [15:0] ADDRESS_PROBE_MISS = 16'h0020;
 
   localparam logic [15:0] ID_MAGIC   = 16'h444D;
-  localparam logic [7:0]  ID_VERSION = 8'd1;
+  localparam logic [7:0]  ID_VERSION = 8'd2;
 
   // ===========================================================================
   // Decode
@@ -93,11 +94,13 @@ module dmm_regs #(
   always_ff @(posedge clk) begin
     if (reset) begin
       enable        <= 1'b1;
+      probe_disable <= 1'b0;
       flush_request <= 1'b0;
       flush_waiting <= 1'b0;
     end else begin
       if (write_control) begin
-        enable <= access_wdata[0];
+        enable        <= access_wdata[0];
+        probe_disable <= access_wdata[2];
       end
 
       flush_request <= start_flush;
@@ -171,7 +174,7 @@ module dmm_regs #(
   logic [31:0] read_value;
 
   assign read_value = ({32{select_id}}         & {ID_MAGIC, ID_VERSION, 8'(NUM_LANES)})
-                    | ({32{select_control}}    & {31'd0, enable})
+                    | ({32{select_control}}    & {29'd0, probe_disable, 1'b0, enable})
                     | ({32{select_status}}     & {17'd0, contexts_in_use, 6'd0, scrub_active, busy})
                     | ({32{select_error}}      & {30'd0, error_malformed_flag, error_stray_flag})
                     | ({32{select_hits}}       & count_hits)

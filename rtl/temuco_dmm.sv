@@ -82,6 +82,7 @@ module temuco_dmm
   logic        access_done;
   logic [31:0] access_rdata;
   logic        enable;
+  logic        probe_disable;
   logic        flush_request;
   logic        flush_done;
   logic        busy;
@@ -129,6 +130,7 @@ module temuco_dmm
     .access_done      (access_done),
     .access_rdata     (access_rdata),
     .enable           (enable),
+    .probe_disable    (probe_disable),
     .flush_request    (flush_request),
     .flush_done       (flush_done),
     .busy             (busy),
@@ -403,6 +405,7 @@ module temuco_dmm
     .flush              (flush_request),
     .wrap_valid         (wrap_valid),
     .slot_epochs        (slot_epochs),
+    .probe_disable      (probe_disable),
     .probe_valid        (probe_valid),
     .probe_ready        (probe_ready),
     .probe_slot         (probe_slot),

@@ -55,7 +55,12 @@ module temuco_dmm_tb;
     localparam int LIST_REFILL_FILLER_LAST     = 42;
     localparam int LIST_REFILL_PIN             = 43;
     localparam int LIST_REFILL_NEW             = 44;
-    localparam int LIST_COUNT                  = 52;
+    localparam int LIST_PROBE_WORKLOAD         = 52;
+    localparam int LIST_PROBE_TOGGLE           = 53;
+    localparam int LIST_PROBE_PARENT           = 54;
+    localparam int LIST_PROBE_SIBLING          = 55;
+    localparam int LIST_PROBE_FLUSH_SIBLING    = 56;
+    localparam int LIST_COUNT                  = 57;
 
     // Register addresses
     localparam logic [15:0] REG_ID         = 16'h0000;
@@ -67,6 +72,11 @@ module temuco_dmm_tb;
     localparam logic [15:0] REG_MISSES     = 16'h0018;
     localparam logic [15:0] REG_PROBE_HITS = 16'h001C;
     localparam logic [15:0] REG_PROBE_MISS = 16'h0020;
+
+    // CONTROL fields
+    localparam logic [31:0] CONTROL_ENABLE        = 32'h0000_0001;
+    localparam logic [31:0] CONTROL_FLUSH         = 32'h0000_0002;
+    localparam logic [31:0] CONTROL_PROBE_DISABLE = 32'h0000_0004;
 
     localparam logic [1:0] STATE_ISSUED = 2'd1;
     localparam logic [1:0] STATE_DONE   = 2'd2;
@@ -87,6 +97,8 @@ module temuco_dmm_tb;
 
     logic [31:0]  list_table [64];
     logic [543:0] hits [65536];
+    logic [15:0]  probe_table [64];
+    logic [23:0]  register_values [9];
 
     // -------------------------------------------------------------------------
     // Clocks and resets
@@ -356,6 +368,15 @@ module temuco_dmm_tb;
 
     function automatic int list_tag(input int list, input int position);
         return list_base(list) + position;
+    endfunction
+
+    function automatic int list_probes(input int list);
+        return int'(probe_table[list]);
+    endfunction
+
+    // CONTROL read after a write of its three low bits
+    function automatic logic [31:0] control_after(input logic [31:0] written);
+        return {8'h00, register_values[1 + int'(written[2:0])]};
     endfunction
 
     task automatic wait_cycles(input int count);
@@ -911,7 +932,7 @@ module temuco_dmm_tb;
         // Identification and reset values
         u_reg.read(REG_ID, data);
         $display("ID %08h, NUM_LANES %0d", data, data[7:0]);
-        if (data[31:16] != 16'h444D || data[15:8] != 8'd1 || data[7:0] < 1 || data[7:0] > 3)
+        if (data[31:8] != register_values[0] || data[7:0] < 1 || data[7:0] > 3)
             fail($sformatf("ID reads %08h", data));
         u_reg.expect_read(REG_CONTROL,    32'h0000_0001);
         u_reg.expect_read(REG_STATUS,     32'h0000_0000);
@@ -1291,6 +1312,229 @@ module temuco_dmm_tb;
         check_counters();
     endtask
 
+    // Probe counters against a count taken before
+    task automatic read_probe_counters(output int probe_hits, output int probe_misses);
+        logic [31:0] data;
+        u_reg.read(REG_PROBE_HITS, data);
+        probe_hits = int'(data);
+        u_reg.read(REG_PROBE_MISS, data);
+        probe_misses = int'(data);
+    endtask
+
+    task automatic expect_probes(input int hits_before, input int misses_before, input int hits_added,
+                                 input int misses_added, input string step);
+        int probe_hits;
+        int probe_misses;
+        read_probe_counters(probe_hits, probe_misses);
+        $display("%s: %0d probe hits, %0d probe misses", step, probe_hits - hits_before, probe_misses - misses_before);
+        if (probe_hits - hits_before != hits_added || probe_misses - misses_before != misses_added)
+            fail($sformatf("%s: %0d probe hits and %0d probe misses, expected %0d and %0d", step,
+                           probe_hits - hits_before, probe_misses - misses_before, hits_added, misses_added));
+    endtask
+
+    task automatic write_control(input logic [31:0] value);
+        u_reg.write(REG_CONTROL, value);
+        u_reg.expect_read(REG_CONTROL, control_after(value));
+    endtask
+
+    task automatic isolated_list(input int list);
+        int latency;
+        for (int position = 0; position < list_count(list); position++)
+            isolated_hit(list_tag(list, position), latency);
+    endtask
+
+    task automatic run_probe_disable();
+        int          hits_before;
+        int          misses_before;
+        int          probe_hits;
+        int          probe_misses;
+        int          hits_set;
+        int          hits_cleared;
+        int          accepted;
+        int          since;
+        int          first_tag;
+        int          ack_before;
+        int          pairs;
+        logic [31:0] status;
+        logic [41:0] flushed_address;
+
+        l1_settings(20, 20, 100, 0);
+        traffic_settings(0, 100);
+        start();
+        pairs = list_count(LIST_PROBE_PARENT);
+
+        // Workload with every probe a miss
+        write_control(CONTROL_ENABLE | CONTROL_PROBE_DISABLE);
+        send_list(LIST_WARMUP);
+        wait_drained(20000);
+        accepted = u_board.accepted_count;
+        send_list(LIST_PROBE_WORKLOAD);
+        wait_drained(40000);
+        $display("workload with probe_disable: %0d hits in %0d cycles", u_board.accepted_count - accepted,
+                 u_board.done_cycle[list_tag(LIST_PROBE_WORKLOAD, list_count(LIST_PROBE_WORKLOAD) - 1)]
+                 - u_board.accept_cycle[list_base(LIST_PROBE_WORKLOAD)]);
+        expect_probes(0, 0, 0, list_probes(LIST_WARMUP) + list_probes(LIST_PROBE_WORKLOAD), "workload with probe_disable");
+        check_counters();
+
+        // Fills go on, so siblings hit as soon as the bit is cleared
+        read_probe_counters(hits_before, misses_before);
+        isolated_list(LIST_PROBE_PARENT);
+        expect_probes(hits_before, misses_before, 0, pairs, "new parents with probe_disable");
+        write_control(CONTROL_ENABLE);
+        isolated_list(LIST_PROBE_SIBLING);
+        expect_probes(hits_before, misses_before, pairs, pairs, "their siblings after clearing probe_disable");
+
+        // A stray beat after a CONTROL write stays in ERROR until it is
+        // written 1. No read follows the write, so the crossing still holds
+        // its data when the beat arrives.
+        u_reg.write(REG_CONTROL, CONTROL_ENABLE);
+        stray_beat();
+        u_reg.expect_read(REG_ERROR, 32'h0000_0001, 32'h0000_0001);
+        u_reg.write(REG_ERROR, 32'h0000_0001);
+        u_reg.expect_read(REG_ERROR, 32'h0000_0000, 32'h0000_0001);
+
+        // Set and cleared in mid-traffic. No hit is counted while the bit is
+        // set, and every probe is counted once either way.
+        l1_settings(10, 40, 80, 20);
+        traffic_settings(10, 80);
+        read_probe_counters(hits_before, misses_before);
+        accepted = u_board.accepted_count;
+        hits_cleared = hits_before;
+        send_list(LIST_PROBE_TOGGLE);
+        for (int toggle = 0; toggle < 3; toggle++) begin
+            wait_accepted(accepted + 20 + 100 * toggle, 5000);
+            u_reg.write(REG_CONTROL, CONTROL_ENABLE | CONTROL_PROBE_DISABLE);
+            read_probe_counters(hits_set, probe_misses);
+            if (toggle > 0 && hits_set <= hits_cleared)
+                fail($sformatf("no probe hit while probe_disable was clear, toggle %0d", toggle));
+            wait_accepted(accepted + 70 + 100 * toggle, 5000);
+            u_reg.expect_read(REG_PROBE_HITS, hits_set);
+            u_reg.write(REG_CONTROL, CONTROL_ENABLE);
+            read_probe_counters(hits_cleared, probe_misses);
+        end
+
+        // Back-to-back writes with probes in flight
+        for (int toggle = 0; toggle < 6; toggle++)
+            u_reg.write(REG_CONTROL, (toggle % 2 == 0) ? (CONTROL_ENABLE | CONTROL_PROBE_DISABLE) : CONTROL_ENABLE);
+        wait_drained(20000);
+        read_probe_counters(probe_hits, probe_misses);
+        $display("toggled traffic: %0d probe hits, %0d probe misses", probe_hits - hits_before, probe_misses - misses_before);
+        if (probe_hits <= hits_cleared)
+            fail("no probe hit after probe_disable was cleared in mid-traffic");
+        if ((probe_hits - hits_before) + (probe_misses - misses_before) != list_probes(LIST_PROBE_TOGGLE))
+            fail($sformatf("toggled traffic counted %0d probes, the model %0d",
+                           (probe_hits - hits_before) + (probe_misses - misses_before), list_probes(LIST_PROBE_TOGGLE)));
+        u_reg.expect_read(REG_CONTROL, control_after(CONTROL_ENABLE));
+
+        // Register reset alone in mid-traffic keeps the bit. The parents of
+        // this traffic are cached, so a lost bit would count hits.
+        write_control(CONTROL_ENABLE | CONTROL_PROBE_DISABLE);
+        read_probe_counters(hits_before, misses_before);
+        accepted = u_board.accepted_count;
+        send_list(LIST_PROBE_TOGGLE);
+        wait_accepted(accepted + 60, 5000);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b0;
+        repeat (5) @(posedge clk_reg);
+        @(negedge clk_reg);
+        rst_reg_n = 1'b1;
+        u_reg.expect_read(REG_CONTROL, control_after(CONTROL_ENABLE | CONTROL_PROBE_DISABLE));
+        wait_drained(20000);
+        expect_probes(hits_before, misses_before, 0, list_probes(LIST_PROBE_TOGGLE), "traffic across a register reset with probe_disable");
+        check_counters();
+
+        // Flush with the bit set, new data after it
+        l1_settings(20, 20, 100, 0);
+        traffic_settings(0, 100);
+        l1_generation = GENERATION_OLD;
+        duplicate_check = 1'b0;
+        flushed_address = block_address(list_base(LIST_FLUSH_WARM));
+        read_probe_counters(hits_before, misses_before);
+        send_list(LIST_FLUSH_WARM);
+        wait_drained(3000);
+        write_control(CONTROL_ENABLE | CONTROL_FLUSH | CONTROL_PROBE_DISABLE);
+        l1_generation = GENERATION_NEW;
+        wait_cycles(SCRUB_CYCLES + 50);
+        u_reg.read(REG_STATUS, status);
+        if (status[1])
+            fail("ancestor-cache scrub still active after a flush");
+        since = u_l1.request_count;
+        send_list(LIST_FLUSH_NEW);
+        wait_drained(5000);
+        if (requests_for(flushed_address, 1'b1, since) != 1)
+            fail($sformatf("block %h fetched %0d times after a flush with probe_disable, expected once",
+                           flushed_address, requests_for(flushed_address, 1'b1, since)));
+        expect_probes(hits_before, misses_before, 0, list_probes(LIST_FLUSH_WARM) + list_probes(LIST_FLUSH_NEW),
+                      "flush with probe_disable");
+        read_probe_counters(hits_before, misses_before);
+        write_control(CONTROL_ENABLE);
+        isolated_list(LIST_PROBE_FLUSH_SIBLING);
+        expect_probes(hits_before, misses_before, list_probes(LIST_PROBE_FLUSH_SIBLING), 0,
+                      "siblings of parents filled after the flush");
+
+        // A flush write carries bit 2 like any other write
+        write_control(CONTROL_ENABLE | CONTROL_FLUSH | CONTROL_PROBE_DISABLE);
+        write_control(CONTROL_ENABLE | CONTROL_FLUSH);
+        wait_cycles(SCRUB_CYCLES + 50);
+        duplicate_check = 1'b1;
+
+        // Core reset alone in mid-traffic clears the bit. A hit and a
+        // register read start in the first cycle after the release.
+        write_control(CONTROL_ENABLE | CONTROL_PROBE_DISABLE);
+        l1_settings(10, 80, 80, 20);
+        traffic_settings(10, 85);
+        accepted = u_board.accepted_count;
+        send_list(LIST_PROBE_TOGGLE);
+        wait_accepted(accepted + 100, 5000);
+        #(core_period_ns * 0.3);
+        rst_core_n = 1'b0;
+        wait_cycles(12);
+        @(negedge clk_reg);
+        rst_core_n = 1'b1;
+        first_tag = list_base(LIST_RESET_FIRST);
+        send(first_tag);
+        u_reg.expect_read(REG_CONTROL, control_after(CONTROL_ENABLE));
+        if (cycles_since_release >= SCRUB_CYCLES)
+            fail("CONTROL read after the core reset took longer than the scrub");
+        wait_drained(3000);
+        if (u_board.accept_cycle[first_tag] != first_ready_cycle)
+            fail($sformatf("first hit after the core reset accepted at cycle %0d, hit_ready first high at %0d",
+                           u_board.accept_cycle[first_tag], first_ready_cycle));
+        l1_settings(20, 20, 100, 0);
+        traffic_settings(0, 100);
+        read_probe_counters(hits_before, misses_before);
+        if (hits_before != 0 || misses_before != list_probes(LIST_RESET_FIRST))
+            fail($sformatf("after the core reset %0d probe hits and %0d probe misses, expected 0 and %0d",
+                           hits_before, misses_before, list_probes(LIST_RESET_FIRST)));
+        isolated_list(LIST_PROBE_PARENT);
+        isolated_list(LIST_PROBE_SIBLING);
+        expect_probes(hits_before, misses_before, pairs, pairs, "parents and siblings after the core reset");
+        check_counters();
+
+        // A write of the bit held across a core reset is performed after it
+        @(posedge clk_reg);
+        #(1.1);
+        rst_core_n = 1'b0;
+        repeat (4) @(posedge clk_reg);
+        ack_before = u_reg.ack_count;
+        background_write(REG_CONTROL, CONTROL_ENABLE | CONTROL_PROBE_DISABLE);
+        wait_cycles(40);
+        if (u_reg.ack_count != ack_before)
+            fail("CONTROL write acknowledged during the core reset");
+        #(core_period_ns * 0.4);
+        rst_core_n = 1'b1;
+        wait_background();
+        u_reg.expect_read(REG_CONTROL, control_after(CONTROL_ENABLE | CONTROL_PROBE_DISABLE));
+        wait_hit_ready(2000);
+        isolated_list(LIST_PROBE_PARENT);
+        isolated_list(LIST_PROBE_SIBLING);
+        expect_probes(0, 0, 0, 2 * pairs, "parents and siblings after a write held across the core reset");
+        write_control(CONTROL_ENABLE);
+        isolated_list(LIST_PROBE_SIBLING);
+        expect_probes(0, 0, pairs, 2 * pairs, "siblings again after clearing probe_disable");
+        check_counters();
+    endtask
+
     // -------------------------------------------------------------------------
     // Main
     // -------------------------------------------------------------------------
@@ -1317,19 +1561,26 @@ module temuco_dmm_tb;
             hits[tag] = '0;
             present_cycle[tag] = -1;
         end
-        for (int list = 0; list < 64; list++)
+        for (int list = 0; list < 64; list++) begin
             list_table[list] = '0;
-        $readmemh("tests/cases/lists.hex",          list_table);
-        $readmemh("tests/cases/hits_workload.hex",  hits);
-        $readmemh("tests/cases/hits_latency.hex",   hits);
-        $readmemh("tests/cases/hits_mixed.hex",     hits);
-        $readmemh("tests/cases/hits_reset.hex",     hits);
-        $readmemh("tests/cases/hits_registers.hex", hits);
-        $readmemh("tests/cases/hits_malformed.hex", hits);
-        $readmemh("tests/cases/hits_storm.hex",     hits);
-        $readmemh("tests/cases/hits_flush.hex",     hits);
-        $readmemh("tests/cases/hits_race.hex",      hits);
-        $readmemh("tests/cases/hits_refill.hex",    hits);
+            probe_table[list] = '0;
+        end
+        for (int position = 0; position < 9; position++)
+            register_values[position] = '0;
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/lists.hex",          list_table);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_workload.hex",  hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_latency.hex",   hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_mixed.hex",     hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_reset.hex",     hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_registers.hex", hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_malformed.hex", hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_storm.hex",     hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_flush.hex",     hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_race.hex",      hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_refill.hex",    hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_probe.hex",     hits);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/probes.hex",         probe_table);
+        $readmemh("build/temuco_dmm_eco1/src/tests/cases/registers.hex",      register_values);
 
         rst_core_n = 1'b0;
         rst_reg_n = 1'b0;
@@ -1357,24 +1608,27 @@ module temuco_dmm_tb;
         requests_at_reset = 0;
 
         if (list_table[LIST_COUNT] == '0 || list_count(LIST_WORKLOAD) != 4096)
-            fail("tests/cases/lists.hex missing or out of date");
+            fail("build/temuco_dmm_eco1/src/tests/cases/lists.hex missing or out of date");
+        if (probe_table[LIST_WORKLOAD] == '0 || register_values[0] == '0)
+            fail("build/temuco_dmm_eco1/src/tests/cases/probes.hex or registers.hex missing");
 
         if (!$value$plusargs("test=%s", test))
             test = "workload";
         $display("run %s, clk_core period %0.3f ns", test, core_period_ns);
         case (test)
-            "workload":     run_workload();
-            "latency":      run_latency();
-            "backpressure": run_backpressure();
-            "reset_core":   run_reset_core();
-            "reset_reg":    run_reset_reg();
-            "registers":    run_registers();
-            "malformed":    run_malformed();
-            "miss_storm":   run_miss_storm();
-            "flush":        run_flush();
-            "cache_race":   run_cache_race();
-            "refill":       run_refill();
-            default:        fail($sformatf("unknown run %s", test));
+            "workload":      run_workload();
+            "latency":       run_latency();
+            "backpressure":  run_backpressure();
+            "reset_core":    run_reset_core();
+            "reset_reg":     run_reset_reg();
+            "registers":     run_registers();
+            "malformed":     run_malformed();
+            "miss_storm":    run_miss_storm();
+            "flush":         run_flush();
+            "cache_race":    run_cache_race();
+            "refill":        run_refill();
+            "probe_disable": run_probe_disable();
+            default:         fail($sformatf("unknown run %s", test));
         endcase
         wait_cycles(20);
         if (u_board.in_flight != 0)
