@@ -63,7 +63,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/temuco_dmm_eco1/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -9,6 +9,7 @@ module dmm_ancestor_cache
 ) (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
 
   input  logic                         flush,
   input  logic                         wrap_valid,
@@ -173,35 +174,43 @@ module dmm_ancestor_cache
   end
 
   sram_256x64 u_tag_0 (
-    .clk        (clk),
-    .enable     (tag_enable),
-    .write      (tag_write_enable),
-    .address    (tag_address),
-    .write_data (scrub_active ? 64'd0 : tag_write[0]),
-    .read_data  (tag_read[0])
+    .clk          (clk),
+    .clock_enable (tag_enable),
+    .test_enable  (scan_en),
+    .enable       (tag_enable),
+    .write        (tag_write_enable),
+    .address      (tag_address),
+    .write_data   (scrub_active ? 64'd0 : tag_write[0]),
+    .read_data    (tag_read[0])
   );
 
   sram_256x64 u_tag_1 (
-    .clk        (clk),
-    .enable     (tag_enable),
-    .write      (tag_write_enable),
-    .address    (tag_address),
-    .write_data (scrub_active ? 64'd0 : tag_write[1]),
-    .read_data  (tag_read[1])
+    .clk          (clk),
+    .clock_enable (tag_enable),
+    .test_enable  (scan_en),
+    .enable       (tag_enable),
+    .write        (tag_write_enable),
+    .address      (tag_address),
+    .write_data   (scrub_active ? 64'd0 : tag_write[1]),
+    .read_data    (tag_read[1])
   );
 
   for (genvar way = 0; way < 4; way++) begin : g_data
     logic data_write;
+    logic data_enable;
 
-    assign data_write = data_pending & (data_way == 2'(way));
+    assign data_write  = data_pending & (data_way == 2'(way));
+    assign data_enable = probe_read | data_write;
 
     sram_256x34 u_data (
-      .clk        (clk),
-      .enable     (probe_read | data_write),
-      .write      (data_write),
-      .address    (data_pending ? write_set : probe_set),
-      .write_data (write_data),
-      .read_data  (data_read[way])
+      .clk          (clk),
+      .clock_enable (data_enable),
+      .test_enable  (scan_en),
+      .enable       (data_enable),
+      .write        (data_write),
+      .address      (data_pending ? write_set : probe_set),
+      .write_data   (write_data),
+      .read_data    (data_read[way])
     );
   end
 

@@ -871,22 +871,31 @@ module dmm_block_fetch
 
   assign fill_address = {fill_slot, beat_number, beat_phase};
 
+  // Each bank is enabled for a fill beat and for its own read port
+  logic [1:0] bank_enable;
+
+  assign bank_enable = {beat_valid | port_read[1], beat_valid | port_read[0]};
+
   sram_256x64 u_buffer_even (
-    .clk        (clk),
-    .enable     (beat_valid | port_read[0]),
-    .write      (beat_valid),
-    .address    (beat_valid ? fill_address : read_address[0]),
-    .write_data (beat_phase ? beat_data[191:128] : beat_data[63:0]),
-    .read_data  (buffer_data[63:0])
+    .clk          (clk),
+    .clock_enable (bank_enable[0]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[0]),
+    .write        (beat_valid),
+    .address      (beat_valid ? fill_address : read_address[0]),
+    .write_data   (beat_phase ? beat_data[191:128] : beat_data[63:0]),
+    .read_data    (buffer_data[63:0])
   );
 
   sram_256x64 u_buffer_odd (
-    .clk        (clk),
-    .enable     (beat_valid | port_read[1]),
-    .write      (beat_valid),
-    .address    (beat_valid ? fill_address : read_address[1]),
-    .write_data (beat_phase ? beat_data[255:192] : beat_data[127:64]),
-    .read_data  (buffer_data[127:64])
+    .clk          (clk),
+    .clock_enable (bank_enable[1]),
+    .test_enable  (scan_en),
+    .enable       (bank_enable[1]),
+    .write        (beat_valid),
+    .address      (beat_valid ? fill_address : read_address[1]),
+    .write_data   (beat_phase ? beat_data[255:192] : beat_data[127:64]),
+    .read_data    (buffer_data[127:64])
   );
 
   // ===========================================================================

@@ -186,21 +186,25 @@ module dmm_intake
   assign context_address    = context_read_valid ? context_read_address : allocate_index;
 
   sram_64x256 u_context_low (
-    .clk        (clk),
-    .enable     (context_enable),
-    .write      (~context_read_valid),
-    .address    (context_address),
-    .write_data (context_write_data[255:0]),
-    .read_data  (context_read_data[255:0])
+    .clk          (clk),
+    .clock_enable (context_enable),
+    .test_enable  (scan_en),
+    .enable       (context_enable),
+    .write        (~context_read_valid),
+    .address      (context_address),
+    .write_data   (context_write_data[255:0]),
+    .read_data    (context_read_data[255:0])
   );
 
   sram_64x256 u_context_high (
-    .clk        (clk),
-    .enable     (context_enable),
-    .write      (~context_read_valid),
-    .address    (context_address),
-    .write_data (context_write_data[511:256]),
-    .read_data  (context_read_data[511:256])
+    .clk          (clk),
+    .clock_enable (context_enable),
+    .test_enable  (scan_en),
+    .enable       (context_enable),
+    .write        (~context_read_valid),
+    .address      (context_address),
+    .write_data   (context_write_data[511:256]),
+    .read_data    (context_read_data[511:256])
   );
 
   // ===========================================================================

@@ -1,9 +1,11 @@
 // =============================================================================
-// sram_256x34.sv     Single-port SRAM, 256 words of 34 bits
+// sram_256x34.sv     Single-port SRAM, 256 words of 34 bits, gated clock
 // =============================================================================
 
 module sram_256x34 (
   input  logic        clk,
+  input  logic        clock_enable,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,8 +13,29 @@ module sram_256x34 (
   output logic [33:0] read_data
 );
 
+  // The macro draws its clock energy on every edge it receives, enabled or
+  // not, so its clock passes a gate that opens only on the cycles of an
+  // access, and in scan shift
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  // An access on an edge that the gate stops would be lost: the gate's
+  // enable must be high wherever CE is
+  always @(posedge clk) begin
+    if (enable === 1'b1 && test_enable !== 1'b1) begin
+      assert (clock_enable === 1'b1)
+        else $error("%m: CE high on a clock edge that the gate stops");
+    end
+  end
+
   fakeram7_256x34 macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

@@ -402,6 +402,7 @@ module temuco_dmm
   ) u_ancestor_cache (
     .clk                (clk_core),
     .reset              (reset),
+    .scan_en            (scan_en),
     .flush              (flush_request),
     .wrap_valid         (wrap_valid),
     .slot_epochs        (slot_epochs),

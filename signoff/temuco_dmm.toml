@@ -213,3 +213,14 @@ fails = "bench:run/test=probe_disable"
 [[fault]]
 patch = "tests/cases/probe_disable_fault_flush_keeps.patch"
 fails = "bench:run/test=probe_disable"
+
+# ------------------------------------------------------------------------------
+# Faults on the SRAM clock gates
+# ------------------------------------------------------------------------------
+# The gate of tag macro 0 stops the scrub's edges after a core reset; the
+# wrapper's assertion that CE implies the gate's enable must fail the run
+# that resets the core alone in mid-traffic.
+
+[[fault]]
+patch = "tests/cases/macro_gate_fault_scrub_lost.patch"
+fails = "bench:run/test=reset_core"
