@@ -215,12 +215,16 @@ reports-bad: $(LAYOUT_DONE)
 	python3 tests/cases/damage_routed_def.py reserved $(BUILD)/final.def $(BUILD)/bad_reserved.def
 	python3 tests/cases/damage_routed_def.py near     $(BUILD)/final.def $(BUILD)/bad_near.def
 	python3 tests/cases/raise_slvt.py $(BUILD)/final.def $(BUILD)/bad_slvt.def
+	python3 tests/cases/damage_routed_def.py macro_clock $(BUILD)/final.def $(BUILD)/bad_macro_clock.def
 	$(call expect_failure,bad_trunk,CONFORMANCE_DEF=$(BUILD)/bad_trunk.def $(CONFORMANCE))
 	$(call expect_failure,bad_padding,CONFORMANCE_DEF=$(BUILD)/bad_padding.def $(CONFORMANCE))
 	$(call expect_failure,bad_reserved,CONFORMANCE_DEF=$(BUILD)/bad_reserved.def $(CONFORMANCE))
 	$(call expect_failure,bad_near,CONFORMANCE_DEF=$(BUILD)/bad_near.def $(CONFORMANCE))
 	$(call expect_failure,bad_utilization,python3 scripts/utilization.py --def $(BUILD)/floorplan.def --target 50)
 	$(call expect_failure,bad_skew,SKEW_LIMIT=10 SKEW_DEF=$(BUILD)/final.def SKEW_SPEF=$(BUILD)/final_ss.spef $(SKEW))
+	$(call expect_failure,bad_skew_macro,SKEW_DEF=$(BUILD)/bad_macro_clock.def SKEW_SPEF=$(BUILD)/final_ss.spef $(SKEW))
+	@grep -q '^clock skew: FAIL, skew .* from SRAM clock pin' $(BUILD)/bad_skew_macro.log || \
+	  { echo "bad_skew_macro: failed for another reason"; exit 1; }
 	$(call expect_failure,bad_slvt,python3 scripts/vt_mix.py --def $(BUILD)/bad_slvt.def)
 
 # ------------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# damage_routed_def.py     Bad conformance inputs from a routed DEF
+# damage_routed_def.py     Bad report inputs from a routed DEF
 # ==============================================================================
 import re
 import sys
@@ -60,6 +60,23 @@ elif rule == "near":
     x = (die[0] + die[2]) // 2
     add_wire(r"^\s*-\s+VSS\s+\(\s*PIN\s+VSS\s*\)",
              f"M6 {160 * units // 1000} + SHAPE STRIPE ( {x} {y} ) ( {x + 10 * units} {y} )")
+
+elif rule == "macro_clock":
+    # The first SRAM's clock pin moves from its leaf net onto the clk_core
+    # port net, so that this macro is clocked at the root
+    macro = re.search(r"^\s*-\s+(\S+)\s+fakeram\S*\s+\+", text, re.M)
+    if not macro:
+        sys.exit("damage_routed_def: no SRAM macro")
+    nets = text.index("\nNETS ")
+    pin = re.compile(r"\s*\(\s*" + re.escape(macro.group(1)) + r"\s+clk\s*\)")
+    match = pin.search(text, nets)
+    if not match:
+        sys.exit(f"damage_routed_def: no net on {macro.group(1)} clk")
+    text = text[:match.start()] + text[match.end():]
+    port = re.compile(r"^\s*-\s+\S+\s+\(\s*PIN\s+clk_core\s*\)", re.M).search(text, nets)
+    if not port:
+        sys.exit("damage_routed_def: no net on the clk_core port")
+    text = text[:port.end()] + f" ( {macro.group(1)} clk )" + text[port.end():]
 
 else:
     sys.exit(f"damage_routed_def: unknown rule {rule}")
