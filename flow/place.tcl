@@ -16,6 +16,13 @@ set db    [ord::get_db]
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
 
+# Each SRAM clock gate drives one macro clock pin of 25 fF: the gate takes the
+# stronger cell and stands beside the pin, so that the gated net stays short
+foreach pair [macro_gates] {
+  [lindex $pair 0] swapMaster [$db findMaster $macro_gate_cell]
+}
+puts "place: [place_macro_gates] SRAM clock gates ($macro_gate_cell) beside their macros' clock pins"
+
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
@@ -238,6 +245,15 @@ check_placement -verbose
 report_design_area
 report_worst_slack -max
 report_tns
+
+# Enable paths of the SRAM clock gates, with the gates' early clocks of the
+# constraints, and the worst path into each macro's clock domain
+puts "place: SRAM clock gate enables, worst setup slack"
+foreach pair [macro_gates] {
+  set gate [lindex $pair 0]
+  set path [find_timing_paths -to [get_pins "[$gate getName]/ENA"] -path_delay max]
+  puts [format "  %-48s %8.1f ps" [$gate getName] [get_property $path slack]]
+}
 puts "scan_en fan-out: [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
 
 save_stage place

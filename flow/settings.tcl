@@ -140,6 +140,20 @@ set clock_max_skew    80
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 
+# SRAM clock gates: the cell that drives a macro's clock pin (25 fF), and the
+# planned offset of the macro clock pins from the registers' mean arrival, in
+# ps (specification, section on the clock tree). The constraints hold the
+# same figures for the stages before the tree.
+set macro_gate_cell     ICGx4_ASAP7_75t_L
+set macro_clock_offset  15
+set macro_clock_window  12
+set macro_gate_near     25
+set macro_gate_reach    100
+set macro_gate_delay    62
+set macro_branch_buffer BUFx8_ASAP7_75t_L
+set macro_branch_delay  22
+set macro_branch_ps_per_um 0.15
+
 # Repair margins in ps, for the step from estimated to extracted wires
 set setup_margin      10
 set hold_margin       10
@@ -191,6 +205,9 @@ proc read_constraints {} {
   # Test controls stay free so that shift paths are repaired too
   set ::test_controls_free 1
   read_sdc $::func_sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    clear_planned_latencies
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }
@@ -232,7 +249,7 @@ proc clock_network {port} {
   set block  [ord::get_db_block]
   set todo   [list [list [[$block findBTerm $port] getNet] 0]]
   set seen   [dict create]
-  set result [dict create trunk {} leaf {} free_leaf {} macro_pins {}]
+  set result [dict create trunk {} leaf {} free_leaf {} free_trunk {} macro_pins {}]
   while {[llength $todo]} {
     lassign [lindex $todo 0] net gated
     set todo [lrange $todo 1 end]
@@ -267,6 +284,9 @@ proc clock_network {port} {
       }
     } else {
       dict lappend result trunk $net
+      if {!$gated} {
+        dict lappend result free_trunk $net
+      }
     }
   }
   return $result
@@ -309,3 +329,55 @@ proc router_violations {report} {
   return $count
 }
 
+# SRAM clock gates: each clock gate whose gated net reaches a macro's clock
+# pin, as a list of {gate macro_clock_pin}
+proc macro_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set gclk [$inst findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} continue
+    foreach iterm [[$gclk getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isBlock]} {
+        lappend gates [list $inst $iterm]
+      }
+    }
+  }
+  return $gates
+}
+
+# Each SRAM clock gate beside its macro's clock pin, just outside the halo,
+# for the detailed placement to legalize
+proc place_macro_gates {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set count 0
+  foreach pair [macro_gates] {
+    lassign $pair gate pin
+    set macro [$pin getInst]
+    set box   [$macro getBBox]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set clearance [expr {round(($::macro_halo + 0.5) * $dbu)}]
+    set width [[$gate getMaster] getWidth]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+      set gate_x [expr {[$box xMin] - $clearance - $width}]
+    } else {
+      set gate_x [expr {[$box xMax] + $clearance}]
+    }
+    set core [$block getCoreArea]
+    set gate_x [expr {max([$core xMin], min($gate_x, [$core xMax] - $width))}]
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+# The constraints give the SRAM clock pins and their gates planned latencies
+# while the clock is ideal; once the tree is built they must go, since a
+# latency on a pin overrides the tree's arrival there
+proc clear_planned_latencies {} {
+  unset_clock_latency [get_pins *.macro/clk]
+  unset_clock_latency [get_pins *.u_gate.cell_gate/CLK]
+}

@@ -224,3 +224,13 @@ fails = "bench:run/test=probe_disable"
 [[fault]]
 patch = "tests/cases/macro_gate_fault_scrub_lost.patch"
 fails = "bench:run/test=reset_core"
+
+# ------------------------------------------------------------------------------
+# Power goal of the release
+# ------------------------------------------------------------------------------
+# The SRAM clock gates remove the macros' idle clock edges; the specification
+# derives the expected saving from each macro's enabled fraction in the
+# workload (section on power). Release 1.2 drew 74.8 mW.
+[[goal]]
+figure = "power_mw"
+max    = 65.0
