@@ -15,11 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
   # Before the tree, with ideal clocks: the SRAM clock pins at their planned
-  # offset of 15 ps after the registers, and each SRAM's clock gate a gate's
-  # delay (55 ps at SS) ahead of its macro, as the tree will deliver them, so
+  # offset of 10 ps after the registers, and each SRAM's clock gate a gate's
+  # delay (62 ps at SS) ahead of its macro, as the tree will deliver them, so
   # that the gates' enable paths are judged where the gate's delay exists
-  set_clock_latency  15 [get_pins -quiet *.macro/clk]
-  set_clock_latency -40 [get_pins -quiet *.u_gate.cell_gate/CLK]
+  set_clock_latency  10 [get_pins *.macro/clk]
+  set_clock_latency -52 [get_pins *.u_gate.cell_gate/CLK]
 }
 
 # ------------------------------------------------------------------------------

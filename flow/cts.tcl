@@ -107,102 +107,107 @@ set target [expr {$mean + $macro_clock_offset}]
 puts [format "cts: registers' mean arrival %.1f ps, SRAM clock pins planned at %.1f ps" $mean $target]
 
 # A join's predicted macro arrival: the driver's arrival, the branch buffer's
-# delay and wire where there is one, and the gate's delay; each gate's own
-# bias, measured after a round, corrects the next
-proc predicted {driver distance own_buffer bias} {
-  set arrival [expr {[late_arrival $driver] + $::macro_gate_delay + $bias}]
-  if {$own_buffer} {
-    set arrival [expr {$arrival + $::macro_branch_delay + $::macro_branch_ps_per_um * $distance}]
+# delay and wire where there is one, and the gate's delay for its cell
+proc predicted {driver distance buffer cell} {
+  set arrival [expr {[late_arrival $driver] + $::macro_gate_delay + [dict get $::macro_gate_cells $cell]}]
+  if {$buffer ne ""} {
+    lassign [dict get $::macro_branch_delays $buffer] base per_um
+    set arrival [expr {$arrival + $base + $per_um * $distance}]
   }
   return $arrival
 }
 
 # The gate's join: the net it hangs on, and its own branch buffer if any
-proc join_gate {clock_pin net own_buffer index driver} {
+proc join_gate {clock_pin net buffer index driver cell} {
   set block [ord::get_db_block]
+  [$clock_pin getInst] swapMaster [[ord::get_db] findMaster $cell]
   if {[$clock_pin getNet] ne "NULL"} {
     set old [$clock_pin getNet]
     $clock_pin disconnect
-    # A branch buffer of an earlier round goes with its net
+    # A branch buffer of an earlier try goes with its net
     foreach iterm [$old getITerms] {
       if {[$iterm getIoType] eq "OUTPUT" && [string match macro_clock_buffer_* [[$iterm getInst] getName]]} {
-        set buffer [$iterm getInst]
-        odb::dbInst_destroy $buffer
+        odb::dbInst_destroy [$iterm getInst]
         odb::dbNet_destroy $old
         break
       }
     }
   }
-  if {!$own_buffer} {
+  if {$buffer eq ""} {
     $clock_pin connect $net
     return
   }
-  set master [[ord::get_db] findMaster $::macro_branch_buffer]
-  set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]
+  set inst   [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "macro_clock_buffer_$index"]
   set branch [odb::dbNet_create $block "macro_clock_$index"]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $branch
   $clock_pin connect $branch
-  $buffer setLocation {*}[[$driver getInst] getLocation]
-  $buffer setPlacementStatus PLACED
+  $inst setLocation {*}[[$driver getInst] getLocation]
+  $inst setPlacementStatus PLACED
 }
 
-set bias   [dict create]
+# For each gate, the joins (net, branch buffer, gate cell) are ranked by
+# predicted miss plus 0.1 ps for each um of branch; the best few are tried in turn, each timed with placement
+# parasitics, until one puts the macro pin within the window
 set joined [dict create]
+set index 0
 foreach clock_pin $gate_clock_pins {
-  dict set bias $clock_pin 0.0
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set changed 0
-  set index 0
-  foreach clock_pin $gate_clock_pins {
-    incr index
-    set gate [$clock_pin getInst]
-    set macro_pin [lindex [lsearch -index 0 -inline [macro_gates] $gate] 1]
-    if {[dict exists $joined $clock_pin]} {
-      lassign [dict get $joined $clock_pin] net driver own_buffer distance expected
-      set measured [late_arrival $macro_pin]
-      if {abs($measured - $target) <= $macro_clock_window} continue
-      dict set bias $clock_pin [expr {[dict get $bias $clock_pin] + $measured - $expected}]
+  incr index
+  set gate [$clock_pin getInst]
+  set macro_pin [lindex [lsearch -index 0 -inline [macro_gates] $gate] 1]
+  lassign [centre [$gate getBBox]] x y
+  set options {}
+  foreach candidate $candidates {
+    lassign $candidate net driver
+    set distance [distance_um $x $y [$driver getInst]]
+    set buffers {}
+    if {$distance <= $macro_gate_near} {
+      lappend buffers ""
     }
-    lassign [centre [$gate getBBox]] x y
-    # The cost is the predicted miss, plus 0.2 ps for each um of a branch
-    set best ""
-    set best_cost Inf
-    foreach candidate $candidates {
-      lassign $candidate net driver
-      set distance [distance_um $x $y [$driver getInst]]
-      foreach own_buffer {0 1} {
-        if {!$own_buffer && $distance > $macro_gate_near} continue
-        if {$own_buffer && $distance > $macro_gate_reach} continue
-        set arrival [predicted $driver $distance $own_buffer [dict get $bias $clock_pin]]
-        set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
-        if {$cost < $best_cost} {
-          set best [list $net $driver $own_buffer $distance $arrival]
-          set best_cost $cost
-        }
+    if {$distance <= $macro_gate_reach} {
+      lappend buffers {*}[dict keys $macro_branch_delays]
+    }
+    foreach buffer $buffers {
+      foreach cell [dict keys $macro_gate_cells] {
+        set miss [expr {abs([predicted $driver $distance $buffer $cell] - $target)}]
+        lappend options [list [expr {$miss + 0.1 * $distance}] $net $driver $buffer $distance $cell]
       }
     }
-    if {$best eq ""} {
-      error "cts: no clock net within $macro_gate_reach um of [$gate getName]"
-    }
-    lassign $best net driver own_buffer
-    join_gate $clock_pin $net $own_buffer $index $driver
-    dict set joined $clock_pin $best
-    incr changed
   }
-  if {!$changed} break
-  estimate_parasitics -placement
-  set target [expr {[register_mean] + $macro_clock_offset}]
+  if {![llength $options]} {
+    error "cts: no clock net within $macro_gate_reach um of [$gate getName]"
+  }
+  set best ""
+  set best_miss Inf
+  foreach option [lrange [lsort -real -index 0 $options] 0 [expr {$macro_gate_tries - 1}]] {
+    lassign $option cost net driver buffer distance cell
+    join_gate $clock_pin $net $buffer $index $driver $cell
+    estimate_parasitics -placement
+    set miss [expr {abs([late_arrival $macro_pin] - $target)}]
+    puts [format "cts:   try %-26s %-18s %-22s %5.1f um: predicted %6.1f ps, macro %6.1f ps" \
+      [[$driver getInst] getName] [expr {$buffer ne "" ? $buffer : "joins"}] $cell $distance \
+      [predicted $driver $distance $buffer $cell] [late_arrival $macro_pin]]
+    if {$miss < $best_miss} {
+      set best $option
+      set best_miss $miss
+    }
+    if {$miss <= $macro_clock_window} break
+  }
+  if {$option ne $best} {
+    lassign $best cost net driver buffer distance cell
+    join_gate $clock_pin $net $buffer $index $driver $cell
+    estimate_parasitics -placement
+  }
+  dict set joined $clock_pin $best
 }
 
 foreach clock_pin $gate_clock_pins {
   set gate [$clock_pin getInst]
   set macro_pin [lindex [lsearch -index 0 -inline [macro_gates] $gate] 1]
-  lassign [dict get $joined $clock_pin] net driver own_buffer distance
-  puts [format "cts: %-44s %-11s %-26s %5.1f um, gate %6.1f ps, macro %6.1f ps, offset %+6.1f ps" \
-    [$gate getName] [expr {$own_buffer ? "own buffer," : "joins"}] [[$driver getInst] getName] $distance \
+  lassign [dict get $joined $clock_pin] cost net driver buffer distance cell
+  puts [format "cts: %-44s %-22s %-18s %-26s %5.1f um, gate %6.1f ps, macro %6.1f ps, offset %+6.1f ps" \
+    [$gate getName] $cell [expr {$buffer ne "" ? $buffer : "joins"}] [[$driver getInst] getName] $distance \
     [late_arrival $clock_pin] [late_arrival $macro_pin] [expr {[late_arrival $macro_pin] - $target + $macro_clock_offset}]]
 }
 detailed_placement

@@ -136,23 +136,32 @@ set rc_rules    $platform_dir/rcx_patterns.rules
 # ------------------------------------------------------------------------------
 set clock_port        clk_core
 set clock_rc_layer    M5
-set clock_max_skew    80
+set clock_max_skew    30
 set clock_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 
 # SRAM clock gates: the cell that drives a macro's clock pin (25 fF), and the
 # planned offset of the macro clock pins from the registers' mean arrival, in
-# ps (specification, section on the clock tree). The constraints hold the
-# same figures for the stages before the tree.
+# ps, with the window the tree stage keeps them in (specification, section on
+# the clock tree). The constraints hold the same offset, and the gate's delay
+# at SS, for the stages before the tree.
 set macro_gate_cell     ICGx4_ASAP7_75t_L
-set macro_clock_offset  15
-set macro_clock_window  12
+set macro_clock_offset  10
+set macro_clock_window  4
+
+# How a gate joins the tree: directly on a clock net whose driver stands
+# within the near reach, or through a branch buffer of its own beside a
+# driver within the far reach; the first estimates at SS of the gate's delay
+# (for each gate cell, against the placement cell) and of each branch
+# buffer's delay and delay per um of branch, which rank the joins before each
+# is timed; and the number of joins tried for each gate
 set macro_gate_near     25
 set macro_gate_reach    100
 set macro_gate_delay    62
-set macro_branch_buffer BUFx8_ASAP7_75t_L
-set macro_branch_delay  22
-set macro_branch_ps_per_um 0.15
+set macro_gate_cells    [dict create ICGx3_ASAP7_75t_L 8 ICGx4_ASAP7_75t_L 0 ICGx6p67DC_ASAP7_75t_L -8]
+set macro_branch_delays [dict create BUFx4_ASAP7_75t_L {30 0.40} BUFx8_ASAP7_75t_L {22 0.34} \
+                           BUFx12f_ASAP7_75t_L {18 0.25}]
+set macro_gate_tries    12
 
 # Repair margins in ps, for the step from estimated to extracted wires
 set setup_margin      10
