@@ -233,6 +233,22 @@ set_max_fanout $scan_en_fanout [current_design]
 # A buffer at every port, so that no port drives or loads logic directly:
 # sign-off of the first routed layout found five inputs without one
 buffer_ports -inputs -outputs
+
+# The port buffers stay: each port's net keeps its buffer as its only load or
+# driver, and the buffer stays. In one layout a later repair removed the
+# buffer of rst_core_n and hung a rebuilt gate on the port.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$bterm getName] in {clk_core clk_reg}} continue
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+  incr kept
+}
+puts "place: $kept port nets and their buffers kept as they are"
 repair_design
 
 # Setup repair before the tree, with the clock ideal: the floating-point
