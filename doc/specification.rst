@@ -31,6 +31,8 @@ figures hold with the ancestor cache enabled (``CONTROL.probe_disable`` clear).
 
 This specification describes version 2 of the block (ID bits 15:8), which
 differs from version 1 only in the ``probe_disable`` setting of section 5.
+Release 1.3 keeps version 2 and its register interface, and gives each SRAM
+macro a clock gate of its own (sections 8, 12.5 and 13.4).
 
 2 Interfaces
 ============
@@ -327,8 +329,25 @@ so a stall never falls on a cycle in which a vertex enters.
 
 The ten macros are the kit's fakeram views behind the wrappers, as in the
 following table. A macro reads one cycle after the clock edge that samples
-its address, and gives unknown data in a cycle after it was not enabled, so a
-read result is used or registered in the cycle that it appears.
+its address, and an ungated macro gives unknown data in a cycle after it was
+not enabled, so a read result is used or registered in the cycle that it
+appears.
+
+The kit's views charge 1.345 pJ at each rising and each falling clock edge
+whether or not the macro is enabled. Each wrapper therefore takes its
+macro's clock through a clock gate of its own (``clock_gate``, the kit's
+ICG), whose enable is the signal on the macro's CE pin: ``tag_enable`` for
+the tag pair, each data way's enable, each block-buffer bank's enable
+(a fill beat or its own read port) and ``context_enable`` for the context
+pair. The test enable is ``scan_en``, as on every other gate. CE stays
+connected, so the gate removes only the edges of idle cycles, and with the
+gate held open the function is unchanged. A gated macro gets no edge in a
+cycle in which it is not enabled, and its read data then hold; the design
+still uses a read result only in the cycle that it appears. Each wrapper
+asserts in simulation that CE is never high on an edge that its gate
+stops. The enable is CE itself, not a copy registered a cycle earlier: the
+enable paths keep more than 100 ps at SS with the gate's clock pin a gate's
+delay ahead of the macro (section 12.5).
 
 ==================== ========= ================ ================= =====================================
 Function             Instances Kit macro        Size (um)         Organization
@@ -399,7 +418,8 @@ both clocks at 10 ns). ``test_mode`` bypasses the reset synchronizers. Scan is
 full, with 16 chains on clk_core and one on clk_reg, balanced by count and
 stitched by placement. The reset synchronizers' flip-flops have an
 asynchronous clear and stay out of the chains, and no chain ends on a
-synchronizer's first stage. Clock gates take ``scan_en`` as their test enable.
+synchronizer's first stage. Clock gates take ``scan_en`` as their test enable;
+the SRAM clock gates, like the others, are not scan elements.
 
 11 Protocol rules from the model checks
 =======================================
@@ -584,10 +604,60 @@ current limits for these layers. The static drop is held to about 2.7% per rail 
 12.5 Clock tree
 ---------------
 
-The tree is built with trunk and leaf layers as above, a bounded skew, and
-the SRAM clock pins taken off before the tree and hung on the register tree
-after it. Flip-flops and clock buffers are LVT. The skew target at the
-registers is 80 ps at SS.
+The tree is built with trunks on M5 and M6 and leaf nets on M2 to M4.
+Flip-flops and clock buffers are LVT. Skew is counted over every clk_core
+sink, register clock pins and SRAM clock pins alike (the clock gates are not
+sinks), as late arrivals at SS with the constraints' derates: at most 80 ps,
+with an aim of 40 ps. The tree builder's own target is 30 ps, which leaves
+room for routing.
+
+The SRAM clock gates leave the clock while the register tree is built and
+join it after, each where its macro pin comes nearest the planned offset:
+10 ps after the registers' mean arrival, within 4 ps as the tree stage
+estimates it. A gate joins a clock net whose driver stands within 25 um, or
+takes a branch buffer of its own beside a driver up to 100 um away, so that
+no clock net carries a long branch among its other loads. Layout 03 I of
+releases 1.1 and 1.2 hung the leaf buffers of the context and block-buffer
+macros on one trunk net beside two leaf buffers of registers, with 32 to
+120 um of wire; those four macro pins came 69 to 77 ps after the register
+mean and the 29 registers of that net's leaf buffers were the latest, 90.6 ps
+over every sink.
+
+The offset is chosen from the routed slacks of release 1.2 (layout E1, its
+release run) into and out of each macro, as in the following table. The
+offsets of 1.2 are those of the corrected skew script; moving a macro pin
+later by t gives each path into it t more setup slack and each path out of
+it t less, and the paths into it t less hold slack.
+
+============== ======== ================= ================= =============== ===================
+Macros         Offset   Setup into, SS    Setup out, SS     Hold into, FF   Setup into, SS, at
+               in 1.2   (worst pin)       (probe, read)     (worst pin)     +10 ps (estimate)
+============== ======== ================= ================= =============== ===================
+Cache data     +15 to   216.7 ps          not the worst     16.8 ps         211 ps
+               +17 ps   (address)         path of any end   (write data)
+Cache tags     +15 ps   141.2 ps          122.4 ps          20.2 ps         136 ps
+                        (write data)                        (address)
+Block buffer   +77 ps   80.7 ps           67.1 ps           19.2 ps         14 ps
+                        (address)                           (write data)
+Request        +70 ps   100.3 ps          496.1 ps          9.2 ps          40 ps
+context                 (address)                           (write data)
+============== ======== ================= ================= =============== ===================
+
+The paths into the block buffers want their macro late, and the paths out
+of it and the hold into every macro want it early; by the 1.2 figures the
+block buffers balance at about +70 ps, which alone would take 70 of the
+80 ps of skew. With the registers spread over 30 to 40 ps about their mean,
+an offset of +10 ps keeps the macro pins within the registers' spread, so
+the skew over every sink stays near the registers' own, the hold into the
+block-buffer and context macros gains about 60 ps of clock, and the
+block-buffer address keeps about 14 ps by the 1.2 figures, which the repair
+after the tree widens on the new placement. Each gate's clock pin arrives a
+gate's delay ahead of its macro: about 62 ps for the ICGx4 that drives the
+macro's 25 fF. With a CE setup of 55 ps (derated) against the gate's 58 ps,
+the enables keep at least 240.6 - 76.7 - 52 - 3 = 109 ps by the 1.2 figures
+(the block-buffer banks; the tags about 196 ps). Before the tree, the
+constraints give the macro pins +10 ps and the gates' clock pins -52 ps, so
+that placement times the enables as the tree will deliver them.
 
 13 Sizes and margins
 ====================
@@ -626,6 +696,32 @@ the probe, and for the field extraction of the lane. Port budgets count from
 the mean clock arrival at the registers: an input has 943 - 420 = 523 ps
 (hit), 943 - 500 = 443 ps (L1) and 4,000 - 1,600 ps (register port) to its
 first register, and every port is registered on the block's side.
+
+13.4 Power of the SRAM clocks
+-----------------------------
+
+A macro's clock costs 2 x 1.345 pJ x 1.06 GHz = 2.851 mW at 943 ps when
+every edge reaches it. Behind its gate it receives the edges of its enabled
+cycles only, so the expected saving is the sum over the macros of
+(1 - duty) x 2.851 mW, with each macro's duty the fraction of cycles with
+CE high in the sign-off workload. The duties below are the static
+probabilities of the CE pins in the sign-off power check's simulation of
+the workload (the RTL with the gates; the same CE activity as release 1.2's).
+
+============================ ========= ======== =============================
+Macros                       Instances Duty     Expected saving
+============================ ========= ======== =============================
+Cache data, ways 0 to 3      4         0.157 to 3.354 x 2.851 = 9.56 mW
+                                       0.166
+Cache tags                   2         0.348    1.305 x 2.851 = 3.72 mW
+Block buffer, even and odd   2         0.173    1.654 x 2.851 = 4.72 mW
+Request context, low, high   2         0.389    1.222 x 2.851 = 3.48 mW
+All                          10                 7.535 x 2.851 = 21.5 mW
+============================ ========= ======== =============================
+
+Release 1.2 drew 74.8 mW in the workload, 28.5 mW of it in the macros'
+clocks, so about 53 mW is expected, plus the gates' own power. The
+release bar is at most 65.0 mW (a goal of the sign-off configuration).
 
 14 Verification
 ===============
