@@ -223,3 +223,50 @@ E7    The new write-data bit has no input buffer   moderate Hold repair on the E
       -11.3 ps of hold at ``held_wdata[2]`` from
       ``reg_wdata[2]``.
 ===== ============================================ ======== ============================================ ==================================
+
+6 Release 1.3 (power recovery respin)
+=====================================
+
+The plan for release 1.3, a new build of the 1.2 function with a clock gate
+on each SRAM macro and a rebuilt clock tree, was read against the
+requirements and the whole architecture plan by one reviewer with no part in
+it, by reading only; it found P1 to P3, each of medium severity, and the
+plan was changed as the "Fix" column says. P4 and P5 are cases that the
+build itself ran into. "Covered by" names the check and the run that shows
+the case (runs, record 17).
+
+===== ============================================ ======== ============================================ ==================================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==================================
+P1    Enable timing judged where the gate's delay  medium   Before the tree the constraints give each    Placement log: each gate
+      does not exist: with ideal clocks the gate's          macro pin its planned offset (+10 ps) and    enable's setup slack with the
+      clock pin and the registers that launch its           each gate's clock pin that offset less the   pre-tree latencies (at least
+      enable share one latency, and an enable that          gate's delay at SS (-52 ps); the enables     100 ps); routed sign-off slack on
+      meets there can fail once the tree puts the           keep more than 100 ps by the 1.2 figures,    every gate's ENA pin
+      gate's clock pin a gate's delay ahead of the          so no enable is computed a cycle earlier
+      macro. Placement and the early sign-off               (specification, section 12.5).
+      never see it.
+P2    Margin lost on every path into a macro: the  medium   The tree puts the macro pins at a planned    Own skew over every sink, with each
+      1.2 macro pins came 15 to 77 ps after the             offset of +10 ps from the register mean,     macro's offset; sign-off slack
+      register mean, which every path into a                chosen from the 1.2 slacks into and out of   into and out of each macro before
+      macro used; balancing them with the                   each macro and stated with its reason in     and after (record 17)
+      registers takes that margin from CE,                  the specification (section 12.5).
+      address, write enable and write data.
+P3    A registered early enable closes the gate    medium   The enable is CE itself; each wrapper        Wrapper assertions in every bench,
+      on a real access: after rst_core_n alone, a           asserts in simulation that CE is never high  coverage and mutant run; the fault
+      register with a synchronous reset holds 0             on an edge that its gate stops. A            whose tag gate misses the scrub
+      in the first cycle, when the scrub writes             registered early enable, had one been        fails run ``reset_core`` (sign-off
+      tag word 0 with CE high; the stale tag then           needed, would have been ORed with the core   faults); reset-alone runs of the
+      hits later.                                           reset delayed a cycle.                       bench; equivalence of the netlists
+P4    A repair removes a port's buffer: in the     moderate After the port buffers are inserted, each    Sign-off electrical
+      first gated layout a repair removed the               port net but the clocks' and its buffer are  (port_buffers) on the release
+      input buffer of ``rst_core_n`` and hung a             dont-touch.                                  layout
+      rebuilt gate on the port (sign-off
+      electrical, port_buffers).
+P5    Pre-tree latencies left standing after the   moderate The flow clears both latencies whenever it   Tree-stage log: each macro's
+      tree: the constraints are read again once             reads the constraints with the tree built;   offset from the tree's own
+      the tree is built, and a latency set on a             sign-off reads the file with the tree built  arrivals; own skew script
+      pin before stays, so the tree stage timed             and never sees them.
+      the macro pins as ideal (the tool's
+      warning CTS-0940).
+===== ============================================ ======== ============================================ ==================================
