@@ -299,7 +299,12 @@ if {$view eq "abstract"} {
       odb::dbSWire_destroy $swire
     }
   }
+  # The port nets and buffers that placement kept dont-touch go too
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
   foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 
