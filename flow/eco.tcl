@@ -44,7 +44,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set hold_slack  [worst_slack min]
   puts [format "eco: round %d, before, setup %.1f ps, hold %.1f ps, router violations %d" \
     $round $setup_slack $hold_slack $violations]
-  if {$setup_slack >= 0 && $hold_slack >= 0 && $violations == 0} {
+  if {$setup_slack >= 0 && $hold_slack >= $eco_hold_floor && $violations == 0} {
     puts "eco: nothing to repair"
     break
   }
@@ -59,6 +59,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold  -hold_margin  $hold_margin
+    apply_padding
+    detailed_placement
+  } elseif {$hold_slack < $eco_hold_floor} {
+    # Met, but with less hold than the floor: hold repair alone, on the
+    # routed parasitics, which the route stage's repair did not have
+    repair_timing -hold -hold_margin $hold_margin
     apply_padding
     detailed_placement
   }

@@ -166,6 +166,11 @@ set macro_gate_tries    12
 # Repair margins in ps, for the step from estimated to extracted wires
 set setup_margin      10
 set hold_margin       10
+# The routed database's hold, in the flow's view, below which the ECO stage
+# repairs hold on the routed parasitics: a top's flat timing and the timing
+# models can read the block's hold a few ps worse than the block alone
+# (integration notes, section 8.3), so the block keeps some of its own
+set eco_hold_floor    8
 
 # ------------------------------------------------------------------------------
 # Finish
