@@ -47,6 +47,22 @@ E1 A  03 I with functional ECO 1,    GDS    -50.7               +7.4            
       nets reused on patterns
 E1    03 I with functional ECO 1,    GDS    -35.9               +9.0                0     21,998      16
       every reused net proved
+13 A  1.2 RTL with SRAM clock        CTS                                                              17
+      gates; gates joined on the
+      first near clock net
+13 B  A with the pre-tree latencies  CTS                                                              17
+      cleared, joins by predicted
+      miss
+13 C  B with branch buffers of the   GDS    +27.1               +7.7                0                 17
+      gates' own
+13 D  C with a tree target of 30 ps, GDS                                                              17
+      each join timed
+13 E  D with an offset of +10 ps and GDS    +14.6                                   0                 17
+      three gate cells
+13 F  E with the port nets and       GDS    +25.2     0         +3.7                0                 17
+      buffers kept
+13 G  F with hold repaired on the    GDS    +25.2     0         +10.4               0                 17
+      routed parasitics to 8 ps
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
@@ -67,6 +83,12 @@ Runs 03 H and 03 I are the ECO stage's figures after the last round.
 Run 03 I is the layout of release 1.1. The clean builds of the release
 runs (record 15) gave the same routed DEF and netlist, byte for byte, at
 four and at eight threads.
+
+Runs 13 A to 13 G are the builds of release 1.3 (record 17); their figures
+are the final report's in the flow's view (both corners loaded, test
+controls free), and 13 A and 13 B went no further than the tree stage,
+whose log gave each SRAM pin's offset from the register mean. Run 13 G is
+the layout of release 1.3.
 
 Runs E1 A and E1 are the ECO stage's figures after its last routing round,
 in the flow's view (both corners loaded, test controls free); their setup
