@@ -157,10 +157,15 @@ views: handoff
 # that match nothing, and the floorplan and scan targets.
 UNMATCHED = WARNING STA-[0-9]+\].*(not found|no library cell|matches nothing|no port|no pin|no net|no clock)
 
-ci-flow: place check-floorplan
-	@if grep -E "$(UNMATCHED)" $(BUILD)/floorplan.log $(BUILD)/place.log; then \
-	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
-	@echo "ci-flow: passed"
+# Both checks run whatever the other gives, and either fails the step
+ci-flow: place
+	@failed=0; \
+	if grep -E "$(UNMATCHED)" $(BUILD)/floorplan.log $(BUILD)/place.log; then \
+	  echo "ci-flow: a constraint matches nothing"; failed=1; \
+	else echo "ci-flow: every constraint matches"; fi; \
+	if ! $(MAKE) --no-print-directory check-floorplan; then \
+	  echo "ci-flow: the placement check failed"; failed=1; fi; \
+	test $$failed -eq 0 && echo "ci-flow: passed"
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings $(SETTINGS) \
                     --floorplan $(BUILD)/floorplan.def --placed

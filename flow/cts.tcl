@@ -40,6 +40,31 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 
 # ------------------------------------------------------------------------------
+# Root buffers at their clock pins
+# ------------------------------------------------------------------------------
+# The tree builder puts a root buffer where its sinks lead it; in one layout
+# clk_reg's stood 69 um north of its pin. Each root buffer moves beside its
+# clock pin, on the core's first row, so that the port net stays short: the
+# top's driver then sees the pin's own load, which the timing models give
+# as one lumped capacitance. The detailed placement below legalizes it.
+set core [$block getCoreArea]
+foreach port [list $clock_port clk_reg] {
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set root  [$iterm getInst]
+    set width [[$root getMaster] getWidth]
+    lassign [$root getLocation] old_x old_y
+    $root setLocation [expr {max([$core xMin], $pin_x - $width / 2)}] [$core yMin]
+    $root setPlacementStatus PLACED
+    puts [format "cts: root buffer %s of %s from (%.2f, %.2f) to its pin at (%.2f, %.2f) um" [$root getName] $port \
+      [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [expr {$pin_x / 1000.0}] [expr {[$core yMin] / 1000.0}]]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # SRAM clock gates on the tree, at the planned offset
 # ------------------------------------------------------------------------------
 # Each gate joins the ungated clock tree where its macro pin comes nearest the
