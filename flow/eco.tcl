@@ -37,19 +37,20 @@ proc cell_state {} {
 # extracts again. A repair made on estimated wires can fall a few ps short
 # once the wires are drawn (into the SRAM data pins at FF, for instance), so a
 # second round takes what the first left.
-set rounds 3
+set rounds 4
 set violations [router_violations $build_dir/eco_drc_before.rpt]
 for {set round 1} {$round <= $rounds} {incr round} {
   set setup_slack [worst_slack max]
   set hold_slack  [worst_slack min]
-  puts [format "eco: round %d, before, setup %.1f ps, hold %.1f ps, router violations %d" \
-    $round $setup_slack $hold_slack $violations]
-  if {$setup_slack >= 0 && $hold_slack >= $eco_hold_floor && $violations == 0} {
+  set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: round %d, before, setup %.1f ps, hold %.1f ps, slew and capacitance violations %d, router violations %d" \
+    $round $setup_slack $hold_slack $electrical $violations]
+  if {$setup_slack >= 0 && $hold_slack >= $eco_hold_floor && $electrical == 0 && $violations == 0} {
     puts "eco: nothing to repair"
     break
   }
   if {$round == $rounds} {
-    puts "eco: $rounds rounds run, timing or routing still fails"
+    puts "eco: $rounds rounds run, timing, electrical rules or routing still fail"
     break
   }
 
@@ -61,13 +62,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_timing -hold  -hold_margin  $hold_margin
     apply_padding
     detailed_placement
-  } elseif {$hold_slack < $eco_hold_floor} {
-    # Met, but with less hold than the floor: hold repair alone, on the
-    # routed parasitics, which the route stage's repair did not have
-    repair_timing -hold -hold_margin $hold_margin
+  } elseif {$hold_slack < $eco_hold_floor || $electrical} {
+    # Met, but with less hold than the floor: hold repair on the routed
+    # parasitics, which the route stage's repair did not have. Hold repair
+    # may downsize a driver for delay, and the rerouted net may then break
+    # the slew limit (in one layout a BUFx5 on a 175 um net to a
+    # block-buffer macro became a BUFx2, 327 ps against 320 after
+    # extraction), so slew and capacitance are counted on the extracted
+    # layout each round and repaired in the next.
+    if {$hold_slack < $eco_hold_floor} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+    repair_design
     apply_padding
     detailed_placement
   }
+
   set after [cell_state]
 
   # Every net of a new, resized, moved or removed cell loses its wires
@@ -109,5 +119,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 
 save_stage eco
-puts [format "eco: after, setup %.1f ps, hold %.1f ps, router violations %d" [worst_slack max] [worst_slack min] $violations]
+puts [format "eco: after, setup %.1f ps, hold %.1f ps, slew and capacitance violations %d, router violations %d" \
+  [worst_slack max] [worst_slack min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] $violations]
 report_corners
