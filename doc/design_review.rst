@@ -231,7 +231,7 @@ The plan for release 1.3, a new build of the 1.2 function with a clock gate
 on each SRAM macro and a rebuilt clock tree, was read against the
 requirements and the whole architecture plan by one reviewer with no part in
 it, by reading only; it found P1 to P3, each of medium severity, and the
-plan was changed as the "Fix" column says. P4 and P5 are cases that the
+plan was changed as the "Fix" column says. P4 to P7 are cases that the
 build itself ran into. "Covered by" names the check and the run that shows
 the case (runs, record 17).
 
@@ -269,4 +269,17 @@ P5    Pre-tree latencies left standing after the   moderate The flow clears both
       pin before stays, so the tree stage timed             and never sees them.
       the macro pins as ideal (the tool's
       warning CTS-0940).
+P6    The tree builder put clk_reg's root buffer   moderate The tree stage moves each clock's root       Own model check on the release
+      69 um from its pin (layout 13 G): the port            buffer beside its pin before the SRAM gates  layout's views (failed on 13 G's,
+      net carried 10.15 fF of wire, and the                 join.                                        50 port checks)
+      propagated timing models, which give a clock
+      pin one lumped load, read the clk_reg inputs
+      up to 0.67 ps more optimistic than flat
+      timing beyond their 3 ps margin.
+P7    The ECO stage's hold repair downsized the    moderate Each ECO round counts the slew and           ECO stage log; sign-off electrical
+      driver of a 175 um net into a block-buffer            capacitance violations of the extracted      on the release layout
+      macro (BUFx5 to BUFx2); rerouted, its slew            layout and runs the electrical repair while
+      read 336 ps at sign-off against 320 ps                any remain.
+      (layout 13 H), which no check of the flow
+      counted.
 ===== ============================================ ======== ============================================ ==================================

@@ -63,6 +63,10 @@ E1    03 I with functional ECO 1,    GDS    -35.9               +9.0            
       buffers kept
 13 G  F with hold repaired on the    GDS    +25.2     0         +10.4               0                 17
       routed parasitics to 8 ps
+13 H  G with each clock's root       GDS    +17.4     0         +10.8               0                 17
+      buffer beside its pin
+13 I  H with slew and capacitance    GDS    +17.4     0         +10.8               0                 17
+      repaired in the ECO stage
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
@@ -84,10 +88,10 @@ Run 03 I is the layout of release 1.1. The clean builds of the release
 runs (record 15) gave the same routed DEF and netlist, byte for byte, at
 four and at eight threads.
 
-Runs 13 A to 13 G are the builds of release 1.3 (record 17); their figures
+Runs 13 A to 13 I are the builds of release 1.3 (record 17); their figures
 are the final report's in the flow's view (both corners loaded, test
 controls free), and 13 A and 13 B went no further than the tree stage,
-whose log gave each SRAM pin's offset from the register mean. Run 13 G is
+whose log gave each SRAM pin's offset from the register mean. Run 13 I is
 the layout of release 1.3.
 
 Runs E1 A and E1 are the ECO stage's figures after its last routing round,
