@@ -266,7 +266,55 @@ net, 304.9 ps from that pin).
 11 Release run
 ==============
 
-RELEASE
+The release run was ``make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=8`` in a
+clean checkout of commit 064d55d with an empty build folder, then ``make
+handoff``; it took about 45 minutes (01:27 to 02:12 on the machine's clock).
+It rebuilt layout 13 I, its routed DEF equal byte for byte to the record
+run's. What it printed is compared with the README in the following table.
+
+=================================== ============================= ==========================
+Printed                             Release run                   README
+=================================== ============================= ==========================
+Sign-off command, release bars      SIGNOFF PASS, 30 passed,      Signed off; +23.9 ps
+                                    record 17 of 17; setup        setup, +10.3 ps hold,
+                                    0.02389 ns, hold 0.010347     49.90 mW, 85,730 cells
+                                    ns, power 49.905 mW, 85,730
+                                    cells synthesized
+Own conformance                     PASS, 0 / 0 / 0               0 closed tracks
+Own utilization                     FAIL, 55.30%                  55.30%, listed miss
+Own skew                            PASS, 40.2 ps, 281.2 ps mean  40.2 ps, 281.2 ps mean
+Own Vt mix                          PASS, SLVT 25.8%              25.8%
+Own outline                         PASS, 38 layers               38 of 38 layers inside
+Own scan chains and flush           PASS, 17 chains, 14,036       17 chains, 14,036 scan
+                                    flip-flops, 1,034 shifts      flip-flops
+Own reset simulation, RTL and       PASS, PASS                    Section 3
+routed netlist
+Own router test                     PASS, 128 of 128 GPU nets,    128 of 128, 32 of 32, no
+                                    32 of 32 pin nets, 0 faults   fault
+Own model check                     PASS, 8 models, no port with  0 optimistic ports
+                                    more slack than the netlist
+Own pin comparison with 1.2         PASS, 1,301 pins, 1,369       Pins and shapes as in 1.2
+                                    shapes
+``make signoff``                    11 passed, 1 failed           The utilization miss
+``make handoff``                    exit 0, 26 files with the     Views built
+                                    manifest
+=================================== ============================= ==========================
+
+An excerpt of the sign-off command's lines in the release run (times left
+out but on the last PASS line)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       8 of 8 items passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS temuco_dmm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure printed agrees with the README.
 
 12 Not checked
 ==============
