@@ -59,9 +59,12 @@ if {[llength $clock_gates]} {
 }
 
 # The clock is near the reach of the floating-point stages: build for speed
-# so that no stage is relaxed to the reach of the worst one
+# so that no stage is relaxed to the reach of the worst one. High effort also
+# builds at medium and keeps the better: on the release 1.3 RTL its estimate
+# of the worst path is -102 ps against -162 ps at medium, for 2.0% more cell
+# area (layout 13 J against 13 I)
 # The inner stages guide the equivalence check of the placed netlist
-synthesize -effort medium -goal speed -stages $report_dir/stages
+synthesize -effort high -goal speed -stages $report_dir/stages
 
 # ------------------------------------------------------------------------------
 # Results
