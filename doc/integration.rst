@@ -15,29 +15,35 @@ with ten SRAM macros inside, clk_core at 943 ps and clk_reg at 4 ns. Its
 function, ports and protocols are given in the Temuco-DMM specification and
 the Temuco-DMM interface description.
 
-The figures below are from layout run 13 I, the layout of release 1.3, and
+The figures below are from layout run 13 J, the layout of release 1.3, and
 from the sign-off run of that layout. Release 1.3 is a new build of the
-release 1.2 function with a clock gate on each SRAM macro and a rebuilt
-placement and clock tree. It keeps the outline, pins, abstract, reserved
-tracks, macro places and supply grid of release 1.2, and section 10 gives
-what it changed. Where a figure was not measured again on layout 13 I, it
-names layout 03 I, the layout of release 1.1, on which release 1.2 made its
-ECO (layout E1, section 9), or layout 03 G, the layout of release 1.0, whose
-outline, macro places and pin places are the same. Where a before and after
-helps, the figure of layout 03 I or E1 is given beside that of layout 13 I.
-Each figure names its source, with the keys of the following table.
+release 1.2 function with a clock gate on each SRAM macro, synthesis at high
+effort, and a rebuilt placement and clock tree. It keeps the outline, pins,
+abstract, reserved tracks, macro places and supply grid of release 1.2, and
+section 10 gives what it changed. Layout 13 J replaces layout 13 I, the
+first build of release 1.3, whose synthesis at medium effort left the
+utilization at the floorplan below the specification (section 2.1). Where a
+figure was not measured again on layout 13 J, it names layout 03 I, the
+layout of release 1.1, on which release 1.2 made its ECO (layout E1, section
+9), or layout 03 G, the layout of release 1.0, whose outline, macro places
+and pin places are the same. Where a before and after helps, the figure of
+layout 03 I or E1 is given beside that of layout 13 J. Each figure names its
+source, with the keys of the following table.
 
 =============== ==============================================================
 Source          Meaning
 =============== ==============================================================
-Layout 13 I     Routed database, netlist, parasitics, stage logs and hand-off
-                views of layout run 13 I (release 1.3)
-Sign-off 13 I   Whole sign-off run of layout 13 I (``make signoff RECORD=1``,
+Layout 13 J     Routed database, netlist, parasitics, stage logs and hand-off
+                views of layout run 13 J (release 1.3)
+Sign-off 13 J   Whole sign-off run of layout 13 J (``make signoff RECORD=1``,
                 without the release bars)
-Own 13 I        The project's scripts (conformance, clock skew, utilization,
+Own 13 J        The project's scripts (conformance, clock skew, utilization,
                 Vt mix, scan chains, scan flush, outline, model check, pin
-                comparison, router test on the abstract) on layout 13 I, in
+                comparison, router test on the abstract) on layout 13 J, in
                 the same ``make signoff`` run
+Layout 13 I,    The same for layout run 13 I, the first build of release 1.3
+Sign-off 13 I,  at medium synthesis effort (runs, record 17)
+Own 13 I
 Sign-off E1     Whole sign-off run of layout E1 with the release bars
                 (release 1.2, runs, record 16)
 Layout 03 I,    The same for layout run 03 I (release 1.1); its sign-off run
@@ -96,35 +102,37 @@ The outline is fixed since RTL freeze, and the origin of the kit's track
 grid is the die origin. The core (the rows) leaves one row of 0.270 um empty
 at the north and south edges, so that no cell layout, rail or strap end
 reaches past the outline: every shape of the merged GDS, on every layer,
-lies inside it (``make check-outline``, Own 13 I; release 1.0 drew shapes up
+lies inside it (``make check-outline``, Own 13 J; release 1.0 drew shapes up
 to 22 nm past the north and south edges). The figures are given in the
 following table.
 
 =============================== ======================== ===============
 Item                            Value                    Source
 =============================== ======================== ===============
-Outline                         152.280 x 228.420 um     Layout 13 I
-Area                            34,783.8 um2             Sign-off 13 I
-Core                            152.280 x 227.880 um,    Layout 13 I
+Outline                         152.280 x 228.420 um     Layout 13 J
+Area                            34,783.8 um2             Sign-off 13 J
+Core                            152.280 x 227.880 um,    Layout 13 J
                                 y from 0.270 to 228.150
                                 um (34,701.6 um2)
-Utilization at the floorplan    55.30% of the core       Own 13 I
-                                (11,768.2 um2 of cells,
+Utilization at the floorplan    56.38% of the core       Own 13 J
+                                (12,143.0 um2 of cells,
                                 7,421.4 um2 of macros);
+                                55.30% in layout 13 I,
                                 56.14% in layout 03 I
-Placed cells                    100,900 (03 I: 103,816)  Sign-off 13 I
-Placed cell area                14,160.1 um2             Sign-off 13 I
+Placed cells                    102,654 (03 I: 103,816)  Sign-off 13 J
+Placed cell area                14,481.7 um2             Sign-off 13 J
                                 (03 I: 14,412.8 um2)
-SLVT share of cells             25.8% (03 I: 24.2%)      Own 13 I
-Signal routing layers           M2 to M7, none above M7  Sign-off 13 I
+SLVT share of cells             16.1% (03 I: 24.2%)      Own 13 J
+Signal routing layers           M2 to M7, none above M7  Sign-off 13 J
 Supply layers                   M1, M2, M5 to M9         Layout 03 I
 =============================== ======================== ===============
 
-The synthesized netlist of release 1.3 has less cell area than that of
-release 1.1 (11,768.2 against 12,061.7 um2), so in the same outline the
-utilization at the floorplan falls 0.70 points below the specification's
-56%. The project's utilization check allows 0.5 points and fails on layout
-13 I (section 11).
+Synthesis ran at high effort for release 1.3 (runs, record 18). Its netlist
+has 87,237 cells and 12,143.0 um2 of cell area, so the utilization at the
+floorplan is 56.38%, within the 0.5 points that the project's utilization
+check allows about the specification's 56%, and the check passes (Own 13 J).
+Layout 13 I, synthesized at medium effort, had 11,768.2 um2 of cells and
+55.30%, and failed the check (Own 13 I).
 
 The macro rows stand 5.4 um in from the north and south edges, so no macro
 shape lies on an edge. The block cannot be rotated by 90 degrees, because M6
@@ -143,10 +151,10 @@ apart on the west edge and 0.096 um apart on the others. Each pin's centre
 lies on a track of its layer (M4 y = 0.012 + 0.048 k, M5 x = 0.012 + 0.048
 k). The exact positions are in the abstract. The pins of layout 03 I are
 those of layout 03 G, read back from a table of the 1.0 floorplan and placed
-fixed, and the abstract of layout 13 I has the pins of release 1.2, which
-are those of layout 03 I, shape for shape and in the same order (Own 13 I,
+fixed, and the abstract of layout 13 J has the pins of release 1.2, which
+are those of layout 03 I, shape for shape and in the same order (Own 13 J,
 section 10.4). The pin map is given in the following table (source: layout
-03 G, the same in 03 I and 13 I), with the span measured from the die
+03 G, the same in 03 I and 13 J), with the span measured from the die
 origin along the edge.
 
 ========================== ====== ===== ===== =================================
@@ -177,9 +185,9 @@ Register port (``reg_*``)  south  M5    83    0.732 to 3.420 (29 of
 
 The hit and output pins lie between the macro rows, where M4 is free of
 macro blockages. Every port meets a buffer first inside the block (Sign-off
-13 I). Behind the buffers every data port meets a flip-flop or the enable of
+13 J). Behind the buffers every data port meets a flip-flop or the enable of
 a clock gate, and no macro (Query 03 G; not read again on layouts 03 I and
-13 I).
+13 J).
 
 3 Reserved tracks
 =================
@@ -191,7 +199,7 @@ vertical, both at a 0.064 um pitch from 0.016 um, so the reserved tracks have
 a period of 0.256 um. The floorplan covers each with a routing blockage as
 wide as the layer's wire (0.032 um) across the whole die, so the block's
 router leaves them empty. The tracks are given in the following table
-(sources: Layout 13 I for the tracks and the abstract, Own 13 I for the
+(sources: Layout 13 J for the tracks and the abstract, Own 13 J for the
 closed tracks; layout 03 I gave the same counts).
 
 ===== =========== =============================== ===== ====== ===========
@@ -236,10 +244,10 @@ M7 VSS bundles, x (um)            3.920, 3.984, 4.048 + 5.12 k,    Layout 03 I
                                   k = 0..28 (29 bundles)
 Length of the bundles             M6 the full width, M7 the core   Layout 03 I
                                   (y 0.270 to 228.150 um)
-Signal wire on M6                 55,362 um (03 I: 51,964 um)      Sign-off 13 I
-Signal wire on M7                 55,874 um (03 I: 51,152 um)      Sign-off 13 I
-Clock trunk wire off M5 and M6    0 um (339 trunk nets; 03 I: 277) Own 13 I
-Signal pins on M6 and M7          none                             Layout 13 I
+Signal wire on M6                 60,173 um (03 I: 51,964 um)      Sign-off 13 J
+Signal wire on M7                 55,748 um (03 I: 51,152 um)      Sign-off 13 J
+Clock trunk wire off M5 and M6    0 um (254 trunk nets; 03 I: 277) Own 13 J
+Signal pins on M6 and M7          none                             Layout 13 J
 ================================= ================================ ===============
 
 The GPU's nets on the reserved tracks run beside the block's wires at the
@@ -270,7 +278,7 @@ minimum-spacing rule on the pin layers holds because no block shape on M4
 or M5 that is wider than the minimum lies within its wider spacing of the
 notches: the nearest lies 0.258 um from the outline on M5 and 0.836 um on
 M4, against notches 0.108 and 0.120 um deep and 0.072 um of spacing (Layout
-13 I, the same in 03 I; the hand-off step stops otherwise).
+13 J, the same in 03 I; the hand-off step stops otherwise).
 
 Each of these choices answers a fault of the release 1.0 abstract found with
 the router test of section 3.4 (runs, record 15):
@@ -302,7 +310,7 @@ that also starts its M6 and M7 tracks at 0.016 um and its M4 and M5 tracks
 at 0.012 um (pitch 0.048 um) from the GPU origin, the conditions are given
 in the following table (Own 03 I: the router test computes them from the
 abstract and finds no origin for the mirrored placements; the abstract of
-layout 13 I has the same pins and reserved tracks).
+layout 13 J has the same pins and reserved tracks).
 
 =========== ========================== ============================ ===============
 Orientation Reserved tracks on the     Pins on the GPU's M4 and M5  Allowed
@@ -353,7 +361,7 @@ global and detailed routers as above. It passes only with every net joined,
 every GPU net straight across the block on one reserved track, no shape of
 a GPU net over the block off a reserved track, and no fault in the detailed
 router's report or in its design-rule check. The results are given in the
-following table (runs, record 15, and Own 13 I).
+following table (runs, record 15, and Own 13 J).
 
 ============================ ============= ============================================
 Abstract                     Global        Result
@@ -367,8 +375,8 @@ Release 1.1 (layout 03 I)    COVER         PASS: 128 of 128 GPU nets straight ac
                                            32 pin nets joined, 0 router faults, 0
                                            check faults, 0 shapes off track (217 s,
                                            4 threads)
-Release 1.3 (layout 13 I)    COVER         PASS: the same, with 128 of 128, 32 of 32
-                                           and 0 faults and shapes (105 s)
+Release 1.3 (layout 13 J)    COVER         PASS: the same, with 128 of 128, 32 of 32
+                                           and 0 faults and shapes (109 s)
 ============================ ============= ============================================
 
 ``make abstract-route-bad`` runs the same test on a copy of the abstract
@@ -388,7 +396,7 @@ any analysis and need no connection. The routed DEF keeps the grid
 generator's own pin shapes as well (the M9 straps, rail ends on M1 and M2
 and strap ends on M8), which the abstract leaves out. The supply pins are
 given in the following table (source: layout 03 I; the abstract of layout
-13 I has the same supply pins, section 10.4).
+13 J has the same supply pins, section 10.4).
 
 ===== ===== ============ ============================= ======= =====================
 Net   Layer Width (um)   Centres (um)                  Count   Length
@@ -406,36 +414,40 @@ their M4 supply pins. Every shape of the grid lies inside the outline
 
 The power and current in the testbench's throughput workload (20.0 us at
 943 ps, activity of the routed netlist) are given in the following table,
-for layout 13 I (Sign-off 13 I) and for layout E1 of release 1.2 (Sign-off
+for layout 13 J (Sign-off 13 J) and for layout E1 of release 1.2 (Sign-off
 E1). The rail current is the power over the typical supply of 0.7 V, and
 flows in VDD and returns in VSS alike. The figure for 128 blocks is that
 current times 128. The limit of each rail is the specification's.
 
 =================================== ================ ================
-Item                                13 I (1.3)       E1 (1.2)
+Item                                13 J (1.3)       E1 (1.2)
 =================================== ================ ================
-Total power, TT, workload           49.90 mW         74.80 mW
-Of which in the ten macros          25.56 mW         48.49 mW
-Of which in the clock network       4.95 mW          4.94 mW
-Of which leakage                    1.61 mW          1.60 mW
-Current in each rail, 0.7 V         71.3 mA          106.9 mA
+Total power, TT, workload           49.74 mW         74.80 mW
+Of which in the ten macros          25.57 mW         48.49 mW
+Of which in the clock network       4.41 mW          4.94 mW
+Of which leakage                    1.53 mW          1.60 mW
+Current in each rail, 0.7 V         71.1 mA          106.9 mA
 Current in each rail, 128 blocks    9.1 A            13.7 A
-Static drop, VDD                    1.20% (8.39 mV)  1.44% (10.0 mV)
-Static drop, VSS                    1.33% (9.33 mV)  1.53% (10.7 mV)
+Static drop, VDD                    1.47% (10.3 mV)  1.44% (10.0 mV)
+Static drop, VSS                    1.16% (8.14 mV)  1.53% (10.7 mV)
 Limit of each rail                  3%               3%
 =================================== ================ ================
 
-The macro power is 8.76 mW from the Liberty views (release 1.2: 31.69 mW)
+The macro power is 8.77 mW from the Liberty views (release 1.2: 31.69 mW)
 and the 16.8 mW that the specification assumes (2.0 mW for each 256x64 and
 64x256 macro, 1.2 mW for each 256x34 macro). The macros' clock gates cut
 most of the views' clock power (section 10.2). Both rails are within their
-limit, and below release 1.0's 1.82% and 2.01%. The worst drop of layout
-13 I lies at standard cells in the north half of the block, at (99.0, 187.9)
-um for VDD and (124.0, 193.1) um for VSS. In layouts 03 I and E1 it lay at
-the north-east ancestor-cache data macro (x 147.7, y 202.1 um for VDD and
-201.7 um for VSS). The M6 bundles stand at half the pitch of release 1.0's
-M6 straps, which kept the drop down with 32 nm wires (the specification,
-power grid).
+limit, and below release 1.0's 1.82% and 2.01%. The VDD drop of layout
+13 J is 0.03 points above that of layout E1, and its VSS drop 0.37 points
+below it. The worst drop of layout 13 J lies at standard cells in the north
+half of the block, at (52.2, 193.3) um for VDD and (123.7, 185.5) um for
+VSS (Sign-off 13 J). The VDD point is the clock buffer
+``clkbuf_3_1__f_clk_core``, which stands beside the branch buffers of the
+two tag macros' gates that it feeds (section 5.1, Layout 13 J). In layouts
+03 I and E1 the worst drop lay at the north-east ancestor-cache data macro
+(x 147.7, y 202.1 um for VDD and 201.7 um for VSS). The M6 bundles stand at
+half the pitch of release 1.0's M6 straps, which kept the drop down with 32
+nm wires (the specification, power grid).
 
 The static drop assumes ideal supplies on all 14 M9 straps of each net,
 along their whole length. The GPU's grid must therefore feed every M9 strap,
@@ -454,105 +466,108 @@ its own tree inside the block. The sign-off timing drives both clock pins,
 like every input, with a BUFx4_ASAP7_75t_L. The mean insertion delay from
 the clock pin to the registers (clock gates and macros left out), the
 midpoint of the early and late arrivals with the constraints' 5% derates,
-is given in the following table (sources: the clocks check of Sign-off 13 I
+is given in the following table (sources: the clocks check of Sign-off 13 J
 and of Sign-off E1). The mean is the figure that the port budgets of section
 5.2 count from, so the GPU's tree must balance the block's clock pins with
-the means of layout 13 I. The last two columns give the port register
+the means of layout 13 J. The last two columns give the port register
 furthest from the mean, which the sign-off holds within 5% of the period
 (47 ps for clk_core, 200 ps for clk_reg) at every corner.
 
 ========= ====== ========== ========== ============================ ==========
 Clock     Corner Mean,      Mean,      Port registers, most off the Same, E1
-                 13 I       E1 (1.2)   mean, 13 I
+                 13 J       E1 (1.2)   mean, 13 J
 ========= ====== ========== ========== ============================ ==========
-clk_core  SS     258.7 ps   250.2 ps   12.9 ps (1,200 registers)    29.0 ps
-clk_core  TT     196.3 ps   190.7 ps   10.3 ps                      22.2 ps
-clk_core  FF     161.5 ps   157.2 ps   9.7 ps                       18.4 ps
-clk_reg   SS     79.3 ps    95.4 ps    3.7 ps (55 registers)        8.6 ps
-clk_reg   TT     65.3 ps    71.7 ps    3.7 ps                       5.5 ps
-clk_reg   FF     58.1 ps    58.4 ps    3.8 ps                       3.7 ps
+clk_core  SS     245.7 ps   250.2 ps   17.4 ps (1,200 registers)    29.0 ps
+clk_core  TT     186.5 ps   190.7 ps   13.5 ps                      22.2 ps
+clk_core  FF     153.6 ps   157.2 ps   11.5 ps                      18.4 ps
+clk_reg   SS     89.8 ps    95.4 ps    0.8 ps (56 registers)        8.6 ps
+clk_reg   TT     73.1 ps    71.7 ps    0.8 ps                       5.5 ps
+clk_reg   FF     63.4 ps    58.4 ps    0.8 ps                       3.7 ps
 ========= ====== ========== ========== ============================ ==========
 
 The clk_core register furthest from the mean is
-``u_ancestor_cache.write_key[15]$_DFFE_PP_`` at SS (245.8 ps, early) and
-``g_lane[0].u_decode_lane.interp_attributes[89]$_DFF_P_`` at TT and FF
-(late). In layout E1 it was ``u_reg_cdc.access_addr[5]$_DFFE_PP_`` at every
+``u_block_fetch.beat_data[167]$_DFF_P_`` at every corner, early (228.3 ps at
+SS). In layout E1 it was ``u_reg_cdc.access_addr[5]$_DFFE_PP_`` at every
 corner (279.2 ps at SS).
 
 The project's skew script counts every clk_core sink, register clock pins
 and SRAM clock pins alike, with late arrivals at SS (the specification,
-section 12.5). On layout 13 I it gives 40.2 ps over 13,990 sinks, against
-the specification's 80 ps. The earliest and the latest sink are registers,
-at 257.8 and 298.1 ps, so the 13,980 registers alone spread over the same
-40.2 ps, about a mean of 281.2 ps (Own 13 I). In layout 03 I, whose tree
-release 1.2 kept, the registers arrived at 260.0 to 328.2 ps and the SRAM
-clock pins at 288.4 to 350.6 ps, 90.6 ps over every sink (Own 03 I). The
-tree builder of layout 13 I estimated 271.1 to 293.6 ps (22.4 ps) at the
-registers from its own wire model, and the rest of the spread came with the
-routed and extracted tree.
+section 12.5). On layout 13 J it gives 37.1 ps over 13,990 sinks, against
+the specification's 80 ps. The earliest sink is a register, the same
+``u_block_fetch.beat_data[167]$_DFF_P_``, at 248.0 ps, and the latest is the
+clock pin of the low request-context macro, at 285.1 ps. The 13,980
+registers alone spread over 37.0 ps, about a mean of 270.5 ps (Own 13 J).
+In layout 03 I, whose tree release 1.2 kept, the registers arrived at 260.0
+to 328.2 ps and the SRAM clock pins at 288.4 to 350.6 ps, 90.6 ps over
+every sink (Own 03 I). The tree builder of layout 13 J estimated 265.5 to
+288.8 ps (23.3 ps) at the registers from its own wire model (Layout 13 J),
+and the rest of the spread came with the routed and extracted tree.
 
 The ten SRAM clock gates stay out of the tree while it is built over the
 registers, and each joins it afterwards where its macro's clock pin comes
 nearest the planned offset, 10 ps after the registers' mean arrival (the
-specification, section 12.5). In layout 13 I every gate took a branch
-buffer of its own, placed at the clock buffer that feeds it, 36.5 to 82.5
+specification, section 12.5). In layout 13 J every gate took a branch
+buffer of its own, placed at the clock buffer that feeds it, 30.7 to 99.8
 um from the gate (x plus y distance). The joins are given in the following
-table (sources: the tree stage's log of Layout 13 I, which times them late
+table (sources: the tree stage's log of Layout 13 J, which times them late
 and derated on the placement's wire estimate, with the registers' mean at
-297.6 ps, and Own 13 I for the routed offsets from the mean of 281.2 ps).
+287.9 ps, and Own 13 J for the routed offsets from the mean of 270.5 ps).
 All cells are of the kit's L library (``_ASAP7_75t_L``).
 
 ================== ========== ======== =========================== ======== ========== ========
 Macro              Gate cell  Branch   Clock buffer that feeds the Distance Offset,    Offset,
                               buffer   branch                               tree stage routed
 ================== ========== ======== =========================== ======== ========== ========
-Cache data, way 0  ICGx4      BUFx4    ``clkbuf_4_12__f_clk_core`` 38.4 um  +11.7 ps   +9.6 ps
-Cache data, way 1  ICGx4      BUFx4    ``clkbuf_4_12__f_clk_core`` 36.5 um  +10.3 ps   +9.6 ps
-Cache data, way 2  ICGx4      BUFx12f  ``clkbuf_4_15_0_clk_core``  67.6 um  +9.1 ps    +2.7 ps
-Cache data, way 3  ICGx6p67DC BUFx12f  ``clkbuf_leaf_9_clk_core``  82.5 um  +8.8 ps    +6.1 ps
-Cache tags 0       ICGx3      BUFx8    ``clkbuf_4_12__f_clk_core`` 40.5 um  +11.3 ps   +10.4 ps
-Cache tags 1       ICGx3      BUFx8    ``clkbuf_4_12__f_clk_core`` 42.0 um  +11.0 ps   +9.8 ps
-Block buffer, even ICGx6p67DC BUFx4    ``clkbuf_leaf_7_clk_core``  79.5 um  +9.8 ps    +5.4 ps
-Block buffer, odd  ICGx6p67DC BUFx4    ``clkbuf_leaf_7_clk_core``  77.6 um  +8.3 ps    +6.4 ps
-Context, high      ICGx4      BUFx4    ``clkbuf_leaf_10_clk_core`` 66.7 um  +10.2 ps   +12.1 ps
-Context, low       ICGx4      BUFx4    ``clkbuf_leaf_10_clk_core`` 68.6 um  +10.5 ps   +12.9 ps
+Cache data, way 0  ICGx6p67DC BUFx12f  ``clkbuf_leaf_24_clk_core`` 32.5 um  +12.1 ps   +9.0 ps
+Cache data, way 1  ICGx6p67DC BUFx12f  ``clkbuf_leaf_24_clk_core`` 30.7 um  +11.0 ps   +11.9 ps
+Cache data, way 2  ICGx6p67DC BUFx12f  ``clkbuf_leaf_29_clk_core`` 76.5 um  +12.2 ps   +8.7 ps
+Cache data, way 3  ICGx6p67DC BUFx12f  ``clkbuf_leaf_28_clk_core`` 77.4 um  +8.5 ps    +6.6 ps
+Cache tags 0       ICGx3      BUFx4    ``clkbuf_3_1__f_clk_core``  52.4 um  +13.4 ps   +7.6 ps
+Cache tags 1       ICGx3      BUFx4    ``clkbuf_3_1__f_clk_core``  54.2 um  +13.5 ps   +9.2 ps
+Block buffer, even ICGx6p67DC BUFx12f  ``clkbuf_leaf_30_clk_core`` 56.0 um  +10.9 ps   +11.1 ps
+Block buffer, odd  ICGx6p67DC BUFx12f  ``clkbuf_leaf_30_clk_core`` 54.2 um  +9.5 ps    +8.8 ps
+Context, high      ICGx4      BUFx8    ``clkbuf_leaf_1_clk_core``  99.8 um  +13.6 ps   +11.7 ps
+Context, low       ICGx6p67DC BUFx12f  ``clkbuf_leaf_19_clk_core`` 84.6 um  +17.5 ps   +14.6 ps
 ================== ========== ======== =========================== ======== ========== ========
 
-The routed SRAM clock pins therefore arrive 2.7 to 12.9 ps after the
-register mean, at 283.9 to 294.1 ps, within the registers' own spread (Own
-13 I). The far branch of layout 03 I had a different cause: its tree hung
-the leaf buffers of the context and block-buffer macros on one trunk net
-beside two leaf buffers of registers, with 32 to 120 um of wire, so those
-four macro pins came 69 to 77 ps after the register mean and the 29
-registers of that net's leaf buffers were the latest (the specification,
-section 12.5).
+The routed SRAM clock pins therefore arrive 6.6 to 14.6 ps after the
+register mean, at 277.2 to 285.1 ps (Own 13 J). All but the low
+request-context pin lie within the registers' own spread. That pin, 14.6 ps
+after the mean, is the latest sink of the tree, so the skew over every sink
+(37.1 ps) is 0.1 ps more than the registers' spread (37.0 ps). The tree
+stage had put the same pin furthest from the plan, at +17.5 ps. The far
+branch of layout 03 I had a different cause: its tree hung the leaf buffers
+of the context and block-buffer macros on one trunk net beside two leaf
+buffers of registers, with 32 to 120 um of wire, so those four macro pins
+came 69 to 77 ps after the register mean and the 29 registers of that net's
+leaf buffers were the latest (the specification, section 12.5).
 
 The propagated timing models state the insertion delay as clock tree
 paths, the same in both modes, and the ideal models give it as zero. The
 propagated models' figures for a rising clock at zero input slew, and the
 clock pins' capacitance, which in both models includes the wire from the
 pin to the first buffer, are given in the following table (sources: Layout
-13 I and Layout 03 I). The tree stage places each clock's root buffer beside
-its pin, ``clkbuf_0_clk_core`` at (52.596, 0.270) um and
-``clkbuf_0_clk_reg`` at (30.024, 0.270) um in layout 13 I, so that wire is
-0.19 fF on clk_core and 0.15 fF on clk_reg, against 0.44 fF and 0.38 fF in
+13 J and Layout 03 I). The tree stage places each clock's root buffer beside
+its pin, ``clkbuf_0_clk_core`` at (53.298, 1.350) um and
+``clkbuf_0_clk_reg`` at (29.916, 0.270) um in layout 13 J, so that wire is
+0.26 fF on clk_core and 0.19 fF on clk_reg, against 0.44 fF and 0.38 fF in
 layout 03 I.
 
 ========= ====== ================== =========== ================== ===========
 Clock     Corner Clock tree path,   Capacitance Clock tree path,   Capacitance
-                 13 I               13 I        03 I               03 I
+                 13 J               13 J        03 I               03 I
 ========= ====== ================== =========== ================== ===========
-clk_core  SS     224.5 to 275.4 ps  2.45 fF     224.4 to 325.0 ps  2.69 fF
-clk_core  TT     172.2 to 210.1 ps  2.63 fF     171.6 to 250.8 ps  2.87 fF
-clk_core  FF     142.3 to 174.8 ps  2.91 fF     141.4 to 208.3 ps  3.15 fF
-clk_reg   SS     65.2 to 75.4 ps    2.41 fF     85.1 to 91.7 ps    2.63 fF
-clk_reg   TT     54.1 to 63.4 ps    2.59 fF     64.6 to 69.1 ps    2.81 fF
-clk_reg   FF     48.1 to 56.9 ps    2.86 fF     52.1 to 56.7 ps    3.09 fF
+clk_core  SS     216.6 to 262.9 ps  2.52 fF     224.4 to 325.0 ps  2.69 fF
+clk_core  TT     164.8 to 201.0 ps  2.70 fF     171.6 to 250.8 ps  2.87 fF
+clk_core  FF     135.6 to 167.0 ps  2.98 fF     141.4 to 208.3 ps  3.15 fF
+clk_reg   SS     78.9 to 84.3 ps    2.44 fF     85.1 to 91.7 ps    2.63 fF
+clk_reg   TT     64.9 to 69.4 ps    2.62 fF     64.6 to 69.1 ps    2.81 fF
+clk_reg   FF     56.7 to 60.6 ps    2.90 fF     52.1 to 56.7 ps    3.09 fF
 ========= ====== ================== =========== ================== ===========
 
 The offsets of the port registers from the mean, interface by interface,
 were read for layout 03 G only (these notes as of release 1.0). The worst
-offsets of layout 13 I are those of the first table of this section.
+offsets of layout 13 J are those of the first table of this section.
 
 5.2 Port budgets
 ----------------
@@ -582,19 +597,18 @@ Ports                                       Clock    Budget
 =========================================== ======== ================
 
 The reference pins follow the layout and the session that reads the
-constraints. In the sessions of Sign-off 13 I they are the clock pins of the
+constraints. In the sessions of Sign-off 13 J they are the clock pins of the
 registers given in the following table, the same in both modes, and the SDC
-views of layout 13 I name
-``u_block_fetch.g_slot[1].slot_address[18]$_DFF_P_`` and
-``u_reg_cdc.acknowledge_synchronizer.stage_first$_DFF_P_``.
+views of layout 13 J name ``u_output.skid_data[257]$_DFF_P_`` and
+``u_reg_cdc.held_addr[6]$_DFFE_PP_``.
 
-====== ====================================================== ==========================================================
-Corner clk_core                                               clk_reg
-====== ====================================================== ==========================================================
-SS     ``u_block_fetch.g_context[12].entry_index[5]$_DFF_P_`` ``u_reg_cdc.acknowledge_synchronizer.stage_first$_DFF_P_``
-TT     ``g_lane[0].u_decode_lane.result_pending$_DFFE_PP_``   ``u_reg_reset_sync.stage_first$_DFF_PN0_``
-FF     ``u_output.tri_data[215]$_DFF_P_``                     ``u_reg_cdc.reg_rdata[3]$_DFF_P_``
-====== ====================================================== ==========================================================
+====== =========================================================== =====================================
+Corner clk_core                                                    clk_reg
+====== =========================================================== =====================================
+SS     ``g_lane[0].u_decode_lane.g_word[5].word_data[25]$_DFF_P_`` ``u_reg_cdc.reg_rdata[1]$_DFF_P_``
+TT     ``u_block_fetch.g_retry[51].entry_address[18]$_DFF_P_``     ``u_reg_cdc.reg_rdata[1]$_DFF_P_``
+FF     ``u_block_fetch.g_context[40].entry_slot[1]$_DFF_P_``       ``u_reg_cdc.held_wdata[0]$_DFFE_PP_``
+====== =========================================================== =====================================
 
 The budgets rest on the following assumptions, which the GPU must hold.
 
@@ -626,7 +640,7 @@ The budgets rest on the following assumptions, which the GPU must hold.
 
 The worst slack of the paths that start or end at each interface is given in
 the following table for the functional mode, in ps: setup at SS and hold at
-FF, from the flat runs of ``make model-check`` (Own 13 I, and Own 03 I
+FF, from the flat runs of ``make model-check`` (Own 13 J, and Own 03 I
 beside it: OpenSTA, the routed netlist with the flow's extraction, the
 block's SDC view in a top with propagated clocks, a BUFx4 on every input
 and 6 fF on every output). A setup slack is time that the GPU could use
@@ -637,43 +651,44 @@ The TT corner and the other checks of each corner were read for layout 03 G
 only (these notes as of release 1.0).
 
 =========== ===== ========== ========= ===================== ========== =========
-Interface   Dir.  Setup, SS, Hold, FF, Tightest port, 13 I   Setup, SS, Hold, FF,
-                  13 I       13 I      (setup, hold)         03 I       03 I
+Interface   Dir.  Setup, SS, Hold, FF, Tightest port, 13 J   Setup, SS, Hold, FF,
+                  13 J       13 J      (setup, hold)         03 I       03 I
 =========== ===== ========== ========= ===================== ========== =========
-Hit         in    +242.1     +19.8     ``hit_data[161]``,    +237.8     +12.2
-                                       ``hit_data[403]``
-Hit         out   +255.0     +91.9     ``hit_ready``         +268.0     +90.0
-Output      in    +140.7     +25.0     ``tri_ready``         +166.8     +17.0
-Output      out   +205.2     +42.4     ``tri_valid``,        +256.2     +45.8
-                                       ``tri_data[171]``
-L1 request  in    +66.3      +21.3     ``l1_req_ready``      +67.6      +20.5
-L1 request  out   +213.4     +56.1     ``l1_req_valid``,     +178.6     +63.6
-                                       ``l1_req_data[28]``
-L1 response in    +60.0      +19.0     ``l1_rsp_valid``,     +64.6      +12.2
-                                       ``l1_rsp_data[58]``
-L1 response out   +206.3     +86.5     ``l1_rsp_ready``      +223.4     +75.3
-Register    in    +2,108.6   +14.0     ``reg_req``,          +2,186.6   +11.6
-                                       ``reg_addr[13]``
-Register    out   +2,118.1   +68.2     ``reg_rdata[2]``,     +2,075.1   +73.4
-                                       ``reg_rdata[22]``
-Scan        in    +259.3     +20.9     ``scan_in[3]``,       +205.2     +16.6
-                                       ``scan_in[12]``
-Scan        out   +170.3     +101.5    ``scan_out[1]``,      +161.3     +113.7
-                                       ``scan_out[12]``
+Hit         in    +238.0     +22.7     ``hit_data[64]``,     +237.8     +12.2
+                                       ``hit_data[448]``
+Hit         out   +249.4     +89.7     ``hit_ready``         +268.0     +90.0
+Output      in    +147.4     +31.6     ``tri_ready``         +166.8     +17.0
+Output      out   +258.1     +36.5     ``tri_valid``,        +256.2     +45.8
+                                       ``tri_data[239]``
+L1 request  in    +75.1      +30.9     ``l1_req_ready``      +67.6      +20.5
+L1 request  out   +201.1     +51.0     ``l1_req_valid``,     +178.6     +63.6
+                                       ``l1_req_data[35]``
+L1 response in    +86.0      +25.4     ``l1_rsp_valid``,     +64.6      +12.2
+                                       ``l1_rsp_data[174]``
+L1 response out   +223.1     +70.0     ``l1_rsp_ready``      +223.4     +75.3
+Register    in    +2,035.5   +18.4     ``reg_req``,          +2,186.6   +11.6
+                                       ``reg_wdata[1]``
+Register    out   +2,101.3   +68.1     ``reg_rdata[13]``,    +2,075.1   +73.4
+                                       ``reg_rdata[31]``
+Scan        in    +212.6     +28.8     ``scan_in[3]``,       +205.2     +16.6
+                                       ``scan_in[11]``
+Scan        out   +160.6     +78.1     ``scan_out[13]``,     +161.3     +113.7
+                                       ``scan_out[16]``
 =========== ===== ========== ========= ===================== ========== =========
 
 Skew of the GPU's clock against the block's mean arrival adds to the GPU's
 side of each path. For setup, the GPU's path delay plus the lateness of its
 clock must stay within the budget plus the setup margin. For hold at an
 input, the earliness of the launching clock must stay within the GPU's
-shortest path delay plus the hold margin, which at FF is 14.0 ps for the
-register port, 19.0 ps for the L1 response inputs and 19.8 ps for the hit
-inputs in layout 13 I (layout 03 I: 11.6, 12.2 and 12.2 ps). For hold at an
+shortest path delay plus the hold margin, which at FF is 18.4 ps for the
+register port, 22.7 ps for the hit inputs and 25.4 ps for the L1 response
+inputs in layout 13 J (layout 03 I: 11.6, 12.2 and 12.2 ps). For hold at an
 output, the lateness of the receiving clock plus the receiver's hold time
 must stay within the output hold margin. Every input's hold margin grew
-from layout 03 I to layout 13 I, but several setup margins and output hold
-margins shrank, most at the micro-triangle output (51 ps of setup less) and
-the scan outputs (12 ps of hold less), so a GPU that was timed against the
+from layout 03 I to layout 13 J, but several setup margins and output hold
+margins shrank, most at the register port inputs (151.1 ps of setup less),
+at ``hit_ready`` and ``tri_ready`` (18.6 and 19.4 ps of setup less) and at
+the scan outputs (35.6 ps of hold less), so a GPU that was timed against the
 figures of release 1.1 or 1.2 must check every interface again against this
 table.
 
@@ -749,7 +764,7 @@ must be held high (inactive) while chains are shifted.
 
 The chains of the routed netlist are given in the following table (source:
 the chain table ``temuco_dmm_chains.rpt`` of the hand-off views of Layout
-13 I, written by the project's chain tracer from the final netlist). A chain
+13 J, written by the project's chain tracer from the final netlist). A chain
 with an odd number of inversions gives the complement of its input at its
 output. The scan stage of release 1.3 built the chains again, so they differ
 from those of releases 1.1 and 1.2 (section 9.3) in length and polarity.
@@ -765,7 +780,7 @@ Chains                      Clock    Flip-flops Polarity
 All 14,036 scan flip-flops are on a chain, and the chains of each clock
 differ by at most one flip-flop in length. The project's scan flush
 simulation shifted a pattern through all 17 chains of the routed netlist
-(1,034 shifts) and found no mismatch (Own 13 I).
+(1,034 shifts) and found no mismatch (Own 13 J).
 
 Shift mode is constrained by ``shift.sdc``. Both clocks run at 10 ns, still
 as asynchronous clocks, with ``scan_en`` and ``test_mode`` set to 1 by case
@@ -774,13 +789,13 @@ keep 420 ps (clk_core chains) and 1.6 ns (clk_reg chain) against the mean
 clock arrival, and everything else of the 10 ns is margin. The crossings and
 resets are bounded by one shift period. Hold is the same as in functional
 mode because the clock tree is the same. The slacks are given in the
-following table (source: Sign-off 13 I).
+following table (source: Sign-off 13 J).
 
 ============== ============ ============ ============
 Mode           SS           TT           FF
 ============== ============ ============ ============
-Shift, setup   +8,054.7 ps  +8,158.8 ps  +8,216.5 ps
-Shift, hold    +29.1 ps     +18.7 ps     +10.3 ps
+Shift, setup   +8,035.4 ps  +8,133.3 ps  +8,188.2 ps
+Shift, hold    +23.0 ps     +16.9 ps     +11.3 ps
 ============== ============ ============ ============
 
 No capture mode is constrained. In both signed-off modes ``scan_en`` and
@@ -790,10 +805,9 @@ layouts 03 G and 03 I its ECO stage left one group of such paths short,
 from ``test_mode`` through the reset bypass into the register port's
 clk_reg registers, which the crossing bound of 943 ps limits (worst -2.2 ps
 at SS, to ``u_reg_cdc.held_addr[2]``, Layout 03 I; -6.4 ps in layout 03 G).
-In layout 13 I the ECO stage ends with no path short, and the worst path
-under the crossing bound keeps +22.6 ps (Layout 13 I). Neither signed-off
-mode has these paths, because
-``test_mode`` is a constant in both.
+In layout 13 J the ECO stage ends with no path short, and the worst path
+under the crossing bound keeps +28.9 ps (Layout 13 J). Neither signed-off
+mode has these paths, because ``test_mode`` is a constant in both.
 
 8 Timing models and estimates
 =============================
@@ -821,10 +835,11 @@ without their driving cells, so that the GPU's own drivers count instead. Its
 generator leaves out path exceptions with ``-through`` or ``-to``, which here
 are the bounds and hold exclusions between clk_core and clk_reg inside the
 block, so the model can be tighter than the block. In the functional mode
-the SS propagated models give clk_core a minimum period of 926.0 ps and
-clk_reg one of 380.4 ps, and the SS ideal models 919.2 ps and 367.7 ps
-(Layout 13 I; layout 03 I: 911.0, 491.2, 906.9 and 482.5 ps). The shift
-models give the same minimum periods within 0.5 ps.
+the SS propagated models give clk_core a minimum period of 917.3 ps and
+clk_reg one of 383.3 ps, and the SS ideal models 908.4 ps and 371.1 ps
+(Layout 13 J; layout 03 I: 911.0, 491.2, 906.9 and 482.5 ps). The shift
+models give the same minimum periods within 0.01 ps, except that the SS
+ideal shift model gives clk_core 907.2 ps.
 
 The two models of a corner and mode serve the tops given in the following
 table. Read in the other clock mode, a model is wrong by up to the block's
@@ -860,9 +875,9 @@ Hold requirement                    plus 1 ps                    plus 3 ps
 Arcs of ``rst_core_n``,             as written                   those of the ideal model
 ``rst_reg_n``
 Clock pin capacitance               plus the wire of the clock   as written, wire included
-                                    port's net (0.19 fF on
-                                    clk_core, 0.15 fF on
-                                    clk_reg in layout 13 I)
+                                    port's net (0.26 fF on
+                                    clk_core, 0.19 fF on
+                                    clk_reg in layout 13 J)
 =================================== ============================ ============================
 
 The derate is exact on the clock-to-output arcs, because every cell and net
@@ -885,12 +900,12 @@ at the pin, of it 6.8 fF of wire), with a BUFx4 on the pin (about 33 ps of
 slew at SS), that put the block's registers about 2 ps later in the model
 than in flat timing, which gave at most 2.07 ps of optimism on a setup arc
 and 1.66 ps on an early clock-to-output arc before the margin (Own 03 G).
-Layout 03 I had 0.44 fF of wire there, and layout 13 I has less than 0.2 fF
-on either clock pin (section 5.1). The propagated models of both read at
-least 2.4 ps pessimistic (section 8.3). The error grows with the wire (section
-8.3) and with the slew at the pin, so a GPU tree that drives the pin more
-weakly than a BUFx4 must repeat the comparison of section 8.3 with its own
-driver.
+Layout 03 I had 0.44 fF of wire there, and layout 13 J has 0.26 fF on
+clk_core and 0.19 fF on clk_reg (section 5.1). The propagated models of
+both read at least 2.4 ps pessimistic (section 8.3). The error grows with
+the wire (section 8.3) and with the slew at the pin, so a GPU tree that
+drives the pin more weakly than a BUFx4 must repeat the comparison of
+section 8.3 with its own driver.
 
 The models hold the block's derates. A top that derates every cell delay
 derates the models' clock-to-output arcs once more, which is pessimistic.
@@ -916,7 +931,7 @@ The worst difference over the ports, model slack less flat slack, is given
 in the following table for the models of release 1.0 on layout 03 G, for
 the generator of release 1.1 on layout 03 G (Own 03 G), for the models of
 release 1.1 on layout 03 I (Own 03 I) and for those of release 1.3 on
-layout 13 I (Own 13 I, ``make model-check``). A negative difference is
+layout 13 J (Own 13 J, ``make model-check``). A negative difference is
 pessimistic, a positive one optimistic. Each row covers 1,244 timed ports
 for setup and 1,242 for hold in release 1.1, and 1,245 and 1,243 in release
 1.3, which reads ``reg_wdata[2]``. The shift mode gave the same worst
@@ -924,27 +939,27 @@ differences as the functional mode except at the resets.
 
 =========== ===== ===================== ============ ============ ============ ============
 Top's       Check Release 1.0 model,    Release 1.0  Release 1.1  Release 1.1, Release 1.3,
-clocks            worst port (03 G)     model,       generator,   03 I         13 I
+clocks            worst port (03 G)     model,       generator,   03 I         13 J
                                         optimistic   03 G
                                         ports
 =========== ===== ===================== ============ ============ ============ ============
-Ideal       Setup +245.5 ps (resets),   659          -0.82 ps     -0.83 ps     -0.79 ps
+Ideal       Setup +245.5 ps (resets),   659          -0.82 ps     -0.83 ps     -0.89 ps
                   +75.3 ps (others)
-Ideal       Hold  +33.5 ps              1,237        -0.79 ps     -0.70 ps     -0.76 ps
-Propagated  Setup +249.0 ps (resets),   1,243        -0.93 ps     -2.42 ps     -2.46 ps
+Ideal       Hold  +33.5 ps              1,237        -0.79 ps     -0.70 ps     -0.70 ps
+Propagated  Setup +249.0 ps (resets),   1,243        -0.93 ps     -2.42 ps     -2.48 ps
                   +27.6 ps (others)
 Propagated  Hold  +17.6 ps              401          -1.34 ps     -2.73 ps     -2.77 ps
 =========== ===== ===================== ============ ============ ============ ============
 
-On layouts 03 I and 13 I both clock port nets hold little wire (section
+On layouts 03 I and 13 J both clock port nets hold little wire (section
 5.1), so the 2 ps of the propagated models' margin meant for the clock
 pin's wire (section 8.2) are mostly left over, which makes the propagated
 models about 2 ps more pessimistic than on layout 03 G. The resets' arcs
-read 4.8 to 11.9 ps pessimistic on layout 03 I and 1.7 to 14.9 ps on layout
-13 I.
+read 4.8 to 11.9 ps pessimistic on layout 03 I and 1.6 to 17.2 ps on layout
+13 J.
 
 Within these conditions, no model gives a port more slack than flat timing
-(Own 13 I), so the GPU can time setup and hold at its interfaces with the
+(Own 13 J), so the GPU can time setup and hold at its interfaces with the
 models. An earlier layout of release 1.3 (13 G) failed this check at 50
 clk_reg port checks, up to 0.67 ps optimistic, because its clk_reg root
 buffer stood 69 um north of the pin on 10.15 fF of wire. The tree stage now
@@ -969,15 +984,18 @@ derate the macros by 10% early and late, twice the 5% of the cells. Figures
 that rest on the macros' views are estimates, as follows.
 
 - Setup and hold of every path to or from a macro, at every corner. On
-  layout 13 I the worst slacks at a macro pin are +112.6 ps of setup at SS
-  (an address pin of the odd block-buffer macro) and +14.3 ps of hold at FF
-  (a write data pin of the low request-context macro), in the functional
-  mode (Sign-off 13 I; layout 03 G: +37.8 ps at a block-buffer address pin
-  and +11.9 ps at a request-context write data pin). The block's worst
-  paths touch no macro: setup +23.9 ps at SS in the interpolator, and hold
-  +10.3 ps at FF between two scan flip-flops of the block fetch
-  (Sign-off 13 I). On layout 03 I the worst hold path, +9.2 ps at FF, ended
-  at a request-context macro's write data pin, so it was an estimate.
+  layout 13 J the worst slacks at a macro's input pin are +42.2 ps of setup
+  at SS (an address pin of the low request-context macro) and +14.6 ps of
+  hold at FF (a write data pin of the ancestor-cache data macro of way 0),
+  in the functional mode (Sign-off 13 J; layout 03 G: +37.8 ps at a
+  block-buffer address pin and +11.9 ps at a request-context write data
+  pin). The worst setup path from a macro's output, a read data pin of the
+  even block-buffer macro, keeps +38.0 ps at SS (Sign-off 13 J). The
+  block's worst paths touch no macro: setup +35.0 ps at SS in the
+  interpolator, and hold +11.3 ps at FF between two scan flip-flops of the
+  block fetch (Sign-off 13 J). On layout 03 I the worst hold path, +9.2 ps
+  at FF, ended at a request-context macro's write data pin, so it was an
+  estimate.
 - The minimum-period checks at the macros' clock pins, and the model's
   minimum period, which includes the macro paths.
 - The SRAM clock pin arrivals of section 5.1, which rest on the views' pin
@@ -1100,33 +1118,34 @@ and ``clknet_leaf_2_clk_reg``.
 Release 1.3 is a new build of the release 1.2 function, not an ECO. Each of
 the ten SRAM macros takes its clock through a clock gate of its own (the
 kit's ICG), whose enable is the macro's CE and whose test enable is
-``scan_en``, and the placement and the clock tree were built again (layout
-13 I). The function, the registers and the ID (version 2) are those of
-release 1.2. The outline, the pins and their order, the abstract, the
-reserved tracks, the macro places and the supply grid are unchanged. What
-the chip team sees is given in the following table (sources: Sign-off 13 I,
-Own 13 I, Layout 13 I and Sign-off E1; Own 03 I and Layout 03 I for the
-skew and the clk_reg pin of the tree that release 1.2 kept).
+``scan_en``. Synthesis ran at high effort (runs, record 18), and the
+placement and the clock tree were built again (layout 13 J). The function,
+the registers and the ID (version 2) are those of release 1.2. The outline,
+the pins and their order, the abstract, the reserved tracks, the macro
+places and the supply grid are unchanged. What the chip team sees is given
+in the following table (sources: Sign-off 13 J, Own 13 J, Layout 13 J and
+Sign-off E1; Own 03 I and Layout 03 I for the skew and the clk_reg pin of
+the tree that release 1.2 kept).
 
 ========================================== ================ ================
-Figure                                     E1 (1.2)         13 I (1.3)
+Figure                                     E1 (1.2)         13 J (1.3)
 ========================================== ================ ================
-Power, TT, workload                        74.80 mW         49.90 mW
-Static drop, VDD / VSS                     1.44 / 1.53 %    1.20 / 1.33 %
-clk_core skew over every sink, SS          90.6 ps (03 I)   40.2 ps
-clk_core mean insertion, SS                250.2 ps         258.7 ps
-clk_reg mean insertion, SS                 95.4 ps          79.3 ps
-clk_reg pin capacitance, SS                2.63 fF (03 I)   2.41 fF
-Port registers off the mean, clk_core, SS  29.0 ps          12.9 ps
-Setup, SS                                  +38.6 ps         +23.9 ps
-Hold, FF                                   +8.6 ps          +10.3 ps
+Power, TT, workload                        74.80 mW         49.74 mW
+Static drop, VDD / VSS                     1.44 / 1.53 %    1.47 / 1.16 %
+clk_core skew over every sink, SS          90.6 ps (03 I)   37.1 ps
+clk_core mean insertion, SS                250.2 ps         245.7 ps
+clk_reg mean insertion, SS                 95.4 ps          89.8 ps
+clk_reg pin capacitance, SS                2.63 fF (03 I)   2.44 fF
+Port registers off the mean, clk_core, SS  29.0 ps          17.4 ps
+Setup, SS                                  +38.6 ps         +35.0 ps
+Hold, FF                                   +8.6 ps          +11.3 ps
 Closed reserved tracks                     0                0
 ========================================== ================ ================
 
 10.2 Power
 ----------
 
-The sign-off workload draws 49.90 mW at TT (Sign-off 13 I) against 74.80 mW
+The sign-off workload draws 49.74 mW at TT (Sign-off 13 J) against 74.80 mW
 in release 1.2, within the release's bar of 65.0 mW (the specification,
 section 13.4). Most of the saving lies in the macros, whose views charge
 every clock edge whether or not the macro is enabled. Behind its gate a
@@ -1137,49 +1156,49 @@ each macro's duty in the workload. It leaves out the 16.8 mW that the
 specification adds for the macros (section 4).
 
 ==================== ========= ========== ========== =========== ==========
-Macros               Instances E1 (1.2)   13 I (1.3) Saving      Expected
+Macros               Instances E1 (1.2)   13 J (1.3) Saving      Expected
 ==================== ========= ========== ========== =========== ==========
-Cache data           4         12.02 mW   2.38 mW    9.65 mW     9.56 mW
+Cache data           4         12.02 mW   2.39 mW    9.63 mW     9.56 mW
 Cache tags           2         6.19 mW    2.31 mW    3.88 mW     3.72 mW
-Block buffer         2         6.53 mW    1.31 mW    5.21 mW     4.72 mW
+Block buffer         2         6.53 mW    1.31 mW    5.22 mW     4.72 mW
 Request context      2         6.94 mW    2.75 mW    4.19 mW     3.48 mW
-All                  10        31.69 mW   8.76 mW    22.93 mW    21.5 mW
+All                  10        31.69 mW   8.77 mW    22.92 mW    21.5 mW
 ==================== ========= ========== ========== =========== ==========
 
 The ten clock gates draw 0.05 mW and the ten branch buffers that feed them
-0.09 mW (Sign-off 13 I), so the macros and their gates draw 8.80 mW
+0.12 mW (Sign-off 13 J), so the macros and their gates draw 8.82 mW
 together. These figures rest on the macros' typical-only views and are
-estimates (section 8.4). The rail current falls from 106.9 mA to 71.3 mA,
-9.1 A for 128 blocks, and the static drop from 1.44% to 1.20% on VDD and
-from 1.53% to 1.33% on VSS (section 4).
+estimates (section 8.4). The rail current falls from 106.9 mA to 71.1 mA,
+9.1 A for 128 blocks. The static drop falls from 1.53% to 1.16% on VSS and
+rises from 1.44% to 1.47% on VDD (section 4).
 
 10.3 Clock tree
 ---------------
 
 The clk_core tree was built again, and the project's skew script now counts
 every clk_core sink, the ten SRAM clock pins included. The skew over every
-sink is 40.2 ps at SS (Own 13 I), against 90.6 ps in releases 1.1 and 1.2
+sink is 37.1 ps at SS (Own 13 J), against 90.6 ps in releases 1.1 and 1.2
 and the specification's 80 ps. The SRAM clock pins were planned 10 ps after
-the registers' mean arrival and arrive 2.7 to 12.9 ps after it (section
-5.1). The enables of their gates keep at least +192.4 ps of setup at SS
-(Sign-off 13 I).
+the registers' mean arrival and arrive 6.6 to 14.6 ps after it (section
+5.1). The enables of their gates keep at least +191.6 ps of setup at SS
+(Sign-off 13 J).
 
-The mean insertion delay, from which the port budgets count, is 258.7 ps
-for clk_core and 79.3 ps for clk_reg at SS, against 250.2 ps and 95.4 ps in
+The mean insertion delay, from which the port budgets count, is 245.7 ps
+for clk_core and 89.8 ps for clk_reg at SS, against 250.2 ps and 95.4 ps in
 release 1.2, so the GPU's clock tree must balance the block's clock pins
 with the means of section 5.1. The root buffer of each clock now stands
-beside its pin, and the models give the clock pins 2.45 fF (clk_core) and
-2.41 fF (clk_reg) at SS, against 2.69 fF and 2.63 fF in release 1.1
+beside its pin, and the models give the clock pins 2.52 fF (clk_core) and
+2.44 fF (clk_reg) at SS, against 2.69 fF and 2.63 fF in release 1.1
 (section 5.1).
 
 10.4 Views
 ----------
 
-``make handoff`` built every view of section 1 from layout 13 I, and each
+``make handoff`` built every view of section 1 from layout 13 J, and each
 replaces the view of the same name of release 1.2. ``make check-lef-pins``
 compares the abstract's pins with those of the release 1.2 abstract: all
 1,301 pins, the supply pins included, with their 1,369 shapes, the pin
-order and the size of 152.28 by 228.42 um are the same (Own 13 I). Nothing
+order and the size of 152.28 by 228.42 um are the same (Own 13 J). Nothing
 therefore changes at the pins, the reserved tracks (none closed, all 893 on
 M6 and 595 on M7 open in the abstract), the outline or the placement rules
 of section 3.3, and a top placed with the 1.2 abstract needs no change of
@@ -1197,7 +1216,7 @@ The scan stage built the chains again, and the three flip-flops that
 release 1.2 added now come from synthesis. There are 16 chains of 873 and
 874 flip-flops on clk_core and one of 60 on clk_reg, 14,036 scan
 flip-flops in all as in release 1.2, given in the following table (source:
-the chain table of the hand-off views of Layout 13 I). Chains 0 to 3, 5 and
+the chain table of the hand-off views of Layout 13 J). Chains 0 to 3, 5 and
 8 to 12 differ from those of release 1.2 in length and polarity (section
 9.3), so test patterns must be generated from the netlist of release 1.3.
 
@@ -1214,37 +1233,39 @@ Chains                      Clock    Flip-flops Polarity
 
 Setup and hold were closed again at every corner and in both modes. The
 figures are given in the following table (sources: Sign-off E1 and Sign-off
-13 I).
+13 J).
 
 ========================================== ================ ================
-Figure                                     E1 (1.2)         13 I (1.3)
+Figure                                     E1 (1.2)         13 J (1.3)
 ========================================== ================ ================
-Setup, functional, SS                      +38.6 ps         +23.9 ps
-Hold, FF                                   +8.6 ps          +10.3 ps
-Port registers off the mean, clk_core,     29.0 ps          12.9 ps
+Setup, functional, SS                      +38.6 ps         +35.0 ps
+Hold, FF                                   +8.6 ps          +11.3 ps
+Port registers off the mean, clk_core,     29.0 ps          17.4 ps
 SS (limit 47 ps)
-Port registers off the mean, clk_reg,      8.6 ps           3.7 ps
+Port registers off the mean, clk_reg,      8.6 ps           0.8 ps
 SS (limit 200 ps)
 ========================================== ================ ================
 
-The worst setup path of layout 13 I lies in the interpolator, from
-``stage2_position_partial[1][30]`` to ``stage3_position[1][22]``, and the
-worst hold path runs between two scan flip-flops of the block fetch, from
-``beat_data[216]`` to the scan input of ``beat_data[196]``. Neither touches
-a port or a macro. The port margins (section 5.3) and the timing models
-(section 8) are those of the new tree.
+The worst setup path of layout 13 J lies in the interpolator, from
+``stage3_offset[5]`` to ``stage4_displacement[0][9]``, and the worst hold
+path runs between two scan flip-flops of the block fetch, from
+``g_context[49].entry_index[2]`` to the scan input of
+``g_context[51].entry_index[1]``. Neither touches a port or a macro. The
+port margins (section 5.3) and the timing models (section 8) are those of
+the new tree.
 
 11 What was not checked
 =======================
 
-The whole sign-off run of layout 13 I (``make signoff RECORD=1``, without
+The whole sign-off run of layout 13 J (``make signoff RECORD=1``, without
 the release bars) ended SIGNOFF PASS: 29 checks passed, and five had nothing
-to judge (frozen, antenna, rebuilt, levels, record). Of the project's own
-scripts in the same run, all passed but one, the utilization check, which
-reads 55.30% at the floorplan against the specification's 56% within 0.5
-points (section 2.1). The sign-off run of layout 03 I with the release bars
-passed, with all of the project's own scripts (runs, record 15). The
-following were not checked, or not on layout 13 I.
+to judge (frozen, antenna, rebuilt, levels, record). The project's eleven
+own scripts in the same run all passed, the utilization check among them
+at 56.38% at the floorplan (section 2.1). Layout 13 I, synthesized at
+medium effort, had failed that check at 55.30%, so synthesis for release
+1.3 ran at high effort (runs, record 18). The sign-off run of layout 03 I with the release bars passed, with
+all of the project's own scripts (runs, record 15). The following were not
+checked, or not on layout 13 J.
 
 - Dynamic drop, electromigration limits, and the drop during scan shift,
   when every flip-flop toggles, were not analysed. The power figure covers
@@ -1271,15 +1292,15 @@ following were not checked, or not on layout 13 I.
   scan check is the flush simulation of section 7.
 - The reset sequences were simulated with both clocks running and pulses of
   at least 12 clk_core or 5 clk_reg cycles only.
-- The DRC deck of the kit ran on 74 of the die's 368 windows, and its 34,213
-  markers in 14 rules that stock blocks break too were not judged
-  (Sign-off 13 I). The kit has no antenna rules and no LVS deck, so LVS
+- The DRC deck of the kit ran on 74 of the die's 368 windows, and its 35,443
+  markers in 15 rules that stock blocks break too were not judged
+  (Sign-off 13 J). The kit has no antenna rules and no LVS deck, so LVS
   traced the metal to the cells' pins without extracting devices. The SRAM
   macros are black boxes in both.
 - Continuous integration proves the placed netlist equal to the RTL in the
   functional mode, with unknown values of the RTL taken as either value
   (run record 07, equivalence of the placed netlist). The sign-off
-  equivalence of layout 13 I proved the routed netlist against the
+  equivalence of layout 13 J proved the routed netlist against the
   synthesized one, and its comparison with the RTL rests on random
-  simulation for 596 of 43,575 compare points. All of these compare with
+  simulation for 600 of 43,575 compare points. All of these compare with
   ``scan_en`` and ``test_mode`` at 0 and leave the scan outputs out.
