@@ -231,9 +231,9 @@ The plan for release 1.3, a new build of the 1.2 function with a clock gate
 on each SRAM macro and a rebuilt clock tree, was read against the
 requirements and the whole architecture plan by one reviewer with no part in
 it, by reading only; it found P1 to P3, each of medium severity, and the
-plan was changed as the "Fix" column says. P4 to P7 are cases that the
+plan was changed as the "Fix" column says. P4 to P8 are cases that the
 build itself ran into. "Covered by" names the check and the run that shows
-the case (runs, record 17).
+the case (runs, records 17 and 18).
 
 ===== ============================================ ======== ============================================ ==================================
 Case  Failing case                                 Severity Fix                                          Covered by
@@ -282,4 +282,10 @@ P7    The ECO stage's hold repair downsized the    moderate Each ECO round count
       read 336 ps at sign-off against 320 ps                any remain.
       (layout 13 H), which no check of the flow
       counted.
+P8    Starting utilization below the               moderate Synthesis runs at high effort, which keeps   Own utilization check in ``make
+      specification: synthesis at medium effort             the better of a medium and a high build:     signoff`` and in CI's placement
+      gave the 1.3 RTL 85,740 cells and 55.30%              87,247 cells, 56.38%, and a worst path       check (record 18)
+      of the fixed core (layout 13 I), and CI               estimate 60 ps better (record 18).
+      failed on the check, although sign-off
+      passed.
 ===== ============================================ ======== ============================================ ==================================

@@ -498,14 +498,16 @@ at RTL freeze: 152.280 um wide and 228.420 um tall. Utilization is the
 synthesized standard-cell area without padding, plus the macro area, over the
 core area, the rows' extent.
 
-The core fills the die's width but leaves the first and last placement row
-of the die empty: 152.280 x 227.880 um, from y = 0.270 to 228.150 um, at
-56.14%. A cell's layout reaches 22 nm past its row (gate cut) and 9 nm (M1),
-and the rails and their via stacks are centred on the row edges, so rows that
-fill the die put shapes past its north and south edges, where an abutted
-neighbour lies. Rows, rails and the grid stay inside the core; only the edge
-pins reach the die edge. Every shape of the merged GDS must lie inside the
-outline (``make check-outline``, and the hand-off stops on a miss).
+The core fills the die's width but leaves the first and last placement row of
+the die empty: 152.280 x 227.880 um, from y = 0.270 to 228.150 um, at 56.14%.
+Release 1.3 keeps this outline; its netlist, synthesized at high effort, has
+12,143 um2 of cells and gives 56.38% (runs, record 18). A cell's layout
+reaches 22 nm past its row (gate cut) and 9 nm (M1), and the rails and their
+via stacks are centred on the row edges, so rows that fill the die put shapes
+past its north and south edges, where an abutted neighbour lies. Rows, rails
+and the grid stay inside the core; only the edge pins reach the die edge.
+Every shape of the merged GDS must lie inside the outline (``make
+check-outline``, and the hand-off stops on a miss).
 
 12.2 Macros and pins
 --------------------
@@ -669,7 +671,8 @@ The trial synthesis of run 01 gave about 70,000 cells for one lane, 125,600
 for two and 176,100 for three, because each interpolator takes about 42,000
 cells. One lane is nearest the planned 50,000 cells, so ``NUM_LANES`` is 1,
 and the throughput goal is one micro-triangle every 5 cycles. With the RTL
-changes of run 02 D the one-lane design synthesizes to 88,187 cells.
+changes of run 02 D the one-lane design synthesizes to 88,187 cells, and
+the release 1.3 RTL to 87,247 at high effort.
 
 13.2 Memory sizes
 -----------------

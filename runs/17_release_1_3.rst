@@ -15,6 +15,9 @@ slacks into and out of the macros before and after, the sign-off of layout
 release run (layout E1, commit aa3a710); "after" is the record run of layout
 13 I (``make signoff RECORD=1`` on the design files of commit 516895e). Every run
 here was made on one machine of 15 cores, layouts at eight threads.
+Layout 13 I was not released in the end: continuous integration failed on
+its starting utilization (55.30%), and layout 13 J of record 18, synthesized
+at high effort, replaced it.
 
 1 The 1.2 function in the main line
 ===================================

@@ -90,12 +90,11 @@ Run 03 I is the layout of release 1.1. The clean builds of the release
 runs (record 15) gave the same routed DEF and netlist, byte for byte, at
 four and at eight threads.
 
-Runs 13 A to 13 J are the builds of release 1.3 (records 17 and 18); their figures
-are the final report's in the flow's view (both corners loaded, test
-controls free), and 13 A and 13 B went no further than the tree stage,
-whose log gave each SRAM pin's offset from the register mean. Run 13 J is
-the layout of release 1.3; it differs from 13 I in its synthesis alone
-(record 18).
+Runs 13 A to 13 J are the builds of release 1.3 (records 17 and 18); their
+figures are the final report's in the flow's view (both corners loaded, test
+controls free), and 13 A and 13 B went no further than the tree stage, whose
+log gave each SRAM pin's offset from the register mean. Run 13 J is the layout
+of release 1.3; it differs from 13 I in its synthesis alone (record 18).
 
 Runs E1 A and E1 are the ECO stage's figures after its last routing round,
 in the flow's view (both corners loaded, test controls free); their setup
