@@ -202,7 +202,56 @@ about 140.
 8 Release run
 =============
 
-The release run has not been made yet at the commit that adds this record.
+The release run was ``make signoff RELEASE=1 THREADS=8 SIGNOFF_JOBS=8`` in a
+clean checkout of commit 3e3f46c with an empty build folder, then ``make
+handoff``; it took 46 minutes (04:18 to 05:04 on the machine's clock). It
+rebuilt layout 13 J with its routed DEF and netlist equal, byte for byte,
+to the record run's. What it printed is compared with the README in the
+following table.
+
+=================================== ============================= ==========================
+Printed                             Release run                   README
+=================================== ============================= ==========================
+Sign-off command, release bars      SIGNOFF PASS, 30 passed,      Signed off; +35.0 ps
+                                    record 17 of 17; setup        setup, +11.3 ps hold,
+                                    0.03501 ns, hold 0.011292     49.74 mW, 87,237 cells
+                                    ns, power 49.737 mW, 87,237
+                                    cells synthesized
+Own conformance                     PASS, 0 / 0 / 0 / 0 um        0 closed tracks
+Own utilization                     PASS, 56.38%                  56.38%
+Own skew                            PASS, 37.1 ps, 270.5 ps mean  37.1 ps, 270.5 ps mean
+Own Vt mix                          PASS, SLVT 16.1%              16.1%
+Own outline                         PASS, 38 layers               38 of 38 layers inside
+Own scan chains and flush           PASS, 17 chains, 14,036       17 chains, 14,036 scan
+                                    flip-flops, 1,034 shifts      flip-flops
+Own reset simulation, RTL and       PASS, PASS                    Section 3
+routed netlist
+Own router test                     PASS, 128 of 128 GPU nets,    128 of 128, 32 of 32, no
+                                    32 of 32 pin nets, 0 faults   fault
+Own model check                     PASS, 8 models, no port with  0 optimistic ports
+                                    more slack than the netlist
+Own pin comparison with 1.2         PASS, 1,301 pins, 1,369       Pins and shapes as in 1.2
+                                    shapes
+``make signoff``                    12 passed, 0 failed           Every own script passed
+``make handoff``                    exit 0, 26 files with the     Views built
+                                    manifest
+=================================== ============================= ==========================
+
+An excerpt of the sign-off command's lines in the release run (times left
+out)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        4 of 4 items passed
+    PASS  faults       8 of 8 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS temuco_dmm: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure printed agrees with the README.
 
 9 Not checked
 =============
