@@ -255,26 +255,13 @@ cases-check:
 # Cores for each simulation step
 SIM_JOBS ?= 4
 
-# The bench of release 1.2 reads its vectors from the folder in which that
-# release's ECO build held its patched copy, so the vectors are copied there
-# before any run of the bench. A file is replaced, by renaming, only where it
-# differs, so that makes side by side leave each other's runs alone.
-BENCH_VECTORS = build/temuco_dmm_eco1/src/tests/cases
-
-.PHONY: vectors
-vectors:
-	@mkdir -p $(BENCH_VECTORS) && for file in tests/cases/*.hex; do \
-	  copy=$(BENCH_VECTORS)/$$(basename $$file); cmp -s $$file $$copy && continue; \
-	  cp $$file $$copy.$$$$ && mv $$copy.$$$$ $$copy || exit 1; done
-	@echo "vectors: $$(ls tests/cases/*.hex | wc -l) files as tests/cases has them in $(BENCH_VECTORS)"
-
-bench: vectors
+bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-mutants: vectors
+mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only mutants --out $(SIGNOFF_OUT)/mutants
 
-coverage: vectors
+coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIM_JOBS) --only coverage --out $(SIGNOFF_OUT)/coverage
 
 # The placed netlist against the RTL
@@ -297,10 +284,10 @@ SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-outline scan-flush reset-x \
                 reset-x-netlist abstract-route model-check check-lef-pins
 
-signoff-run: $(LAYOUT_DONE) vectors
+signoff-run: $(LAYOUT_DONE)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
 
-signoff: finish vectors
+signoff: finish
 	@passed=0; failed=0; \
 	for step in signoff-run $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
@@ -317,7 +304,7 @@ CI_DIR         = build/ci
 CI_JOBS       ?= 4
 CI_FLOW        = ci-flow check-floorplan-bad early equiv equiv-bad
 CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad
-CI_STEPS       = vectors $(CI_FLOW) $(CI_INDEPENDENT)
+CI_STEPS       = $(CI_FLOW) $(CI_INDEPENDENT)
 
 ci-step-%:
 	@echo "=== $* started"
@@ -327,10 +314,8 @@ ci-step-%:
 ci-lane-flow:
 	@for step in $(CI_FLOW); do $(MAKE) --no-print-directory ci-step-$$step; done
 
-# The bench's vectors are copied once, ahead of the lanes that read them
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-step-vectors
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-lane-flow $(addprefix ci-step-,$(CI_INDEPENDENT))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -444,7 +429,7 @@ define bench_wrap
 	done
 endef
 
-bench-wrap: vectors
+bench-wrap:
 	$(call bench_wrap,good,$(RTL_FILES))
 
 # The bench must fail when no wrap reaches the cache or the lanes
@@ -460,7 +445,7 @@ bench-wrap-bad:
 	@echo "bench-wrap-bad: failed as expected"
 
 .PHONY: bench-wrap-variant
-bench-wrap-variant: vectors
+bench-wrap-variant:
 	$(call bench_wrap,$(BENCH_WRAP_NAME),$(BENCH_WRAP_FILES))
 
 # ------------------------------------------------------------------------------

@@ -63,8 +63,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases",
-      "build/temuco_dmm_eco1/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -436,8 +436,8 @@ module dmm_epoch_wrap_tb;
             list_table[list] = '0;
         for (int slot = 0; slot < SLOTS; slot++)
             wrap_count[slot] = 0;
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/lists.hex",     list_table);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_wrap.hex", hits);
+        $readmemh("tests/cases/lists.hex",     list_table);
+        $readmemh("tests/cases/hits_wrap.hex", hits);
 
         rst_core_n = 1'b0;
         rst_reg_n = 1'b0;
@@ -448,7 +448,7 @@ module dmm_epoch_wrap_tb;
         hit_valid_register = 1'b0;
         hit_data_register = '0;
         if (list_table[LIST_COUNT] == '0 || list_count(LIST_WRAP_FILL) != SLOTS - 1)
-            fail("build/temuco_dmm_eco1/src/tests/cases/lists.hex missing or out of date");
+            fail("tests/cases/lists.hex missing or out of date");
 
         run_wrap();
         wait_cycles(20);

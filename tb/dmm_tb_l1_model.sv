@@ -63,7 +63,7 @@ module dmm_tb_l1_model (
     initial begin
         for (int line = 0; line < IMAGE_LINES; line++)
             image[line] = '0;
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/l1_image.hex", image);
+        $readmemh("tests/cases/l1_image.hex", image);
         image_lines = 0;
         for (int line = 0; line < IMAGE_LINES; line++)
             if (image[line][559:556] != 4'd0)

@@ -1567,20 +1567,20 @@ module temuco_dmm_tb;
         end
         for (int position = 0; position < 9; position++)
             register_values[position] = '0;
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/lists.hex",          list_table);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_workload.hex",  hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_latency.hex",   hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_mixed.hex",     hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_reset.hex",     hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_registers.hex", hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_malformed.hex", hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_storm.hex",     hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_flush.hex",     hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_race.hex",      hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_refill.hex",    hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/hits_probe.hex",     hits);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/probes.hex",         probe_table);
-        $readmemh("build/temuco_dmm_eco1/src/tests/cases/registers.hex",      register_values);
+        $readmemh("tests/cases/lists.hex",          list_table);
+        $readmemh("tests/cases/hits_workload.hex",  hits);
+        $readmemh("tests/cases/hits_latency.hex",   hits);
+        $readmemh("tests/cases/hits_mixed.hex",     hits);
+        $readmemh("tests/cases/hits_reset.hex",     hits);
+        $readmemh("tests/cases/hits_registers.hex", hits);
+        $readmemh("tests/cases/hits_malformed.hex", hits);
+        $readmemh("tests/cases/hits_storm.hex",     hits);
+        $readmemh("tests/cases/hits_flush.hex",     hits);
+        $readmemh("tests/cases/hits_race.hex",      hits);
+        $readmemh("tests/cases/hits_refill.hex",    hits);
+        $readmemh("tests/cases/hits_probe.hex",     hits);
+        $readmemh("tests/cases/probes.hex",         probe_table);
+        $readmemh("tests/cases/registers.hex",      register_values);
 
         rst_core_n = 1'b0;
         rst_reg_n = 1'b0;
@@ -1608,9 +1608,9 @@ module temuco_dmm_tb;
         requests_at_reset = 0;
 
         if (list_table[LIST_COUNT] == '0 || list_count(LIST_WORKLOAD) != 4096)
-            fail("build/temuco_dmm_eco1/src/tests/cases/lists.hex missing or out of date");
+            fail("tests/cases/lists.hex missing or out of date");
         if (probe_table[LIST_WORKLOAD] == '0 || register_values[0] == '0)
-            fail("build/temuco_dmm_eco1/src/tests/cases/probes.hex or registers.hex missing");
+            fail("tests/cases/probes.hex or registers.hex missing");
 
         if (!$value$plusargs("test=%s", test))
             test = "workload";
