@@ -185,9 +185,27 @@ Register port (``reg_*``)  south  M5    83    0.732 to 3.420 (29 of
 
 The hit and output pins lie between the macro rows, where M4 is free of
 macro blockages. Every port meets a buffer first inside the block (Sign-off
-13 J). Behind the buffers every data port meets a flip-flop or the enable of
-a clock gate, and no macro (Query 03 G; not read again on layouts 03 I and
-13 J).
+13 J). Behind the buffers no port reaches a macro pin, and every output but
+the 21 constant bits of ``l1_req_data`` is driven by a flip-flop. The inputs
+meet the logic as the following table gives (Query 13 J,
+``scripts/port_loads.tcl`` on the routed DEF; release 1.0's notes had said
+that every data port meets a flip-flop or a clock gate's enable, which holds
+for the data buses only).
+
+=================================== ==============================================
+Inputs                              Behind the port buffer
+=================================== ==============================================
+``hit_data``, ``l1_rsp_data``       The D pin of a flip-flop
+``reg_addr``, ``reg_wdata[2:0]``,   The hold multiplexer of a flip-flop, one gate
+``reg_write``                       (seven ``reg_addr`` bits two gates)
+``reg_wdata[31:3]``                 Nothing (unread)
+``hit_valid``, ``l1_rsp_valid``,    Control logic, two or more gates deep;
+``l1_req_ready``, ``reg_req``,      ``tri_ready`` also reaches the enable of a
+``tri_ready``                       clock gate through three gates
+``rst_core_n``, ``rst_reg_n``,      Reset synchronizers and reset logic, test
+``test_mode``, ``scan_en``,         logic, and the scan enable tree
+``scan_in``
+=================================== ==============================================
 
 3 Reserved tracks
 =================
