@@ -208,6 +208,23 @@ check-skew: $(LAYOUT_DONE)
 check-vt: $(LAYOUT_DONE)
 	$(call report,vt_mix,python3 scripts/vt_mix.py --def $(BUILD)/final.def)
 
+# Spare census by kind, and the distance from every placed cell to the
+# nearest spare of each kind
+.PHONY: check-spares check-spares-bad
+
+SPARES = python3 scripts/check_spares.py
+
+check-spares: $(LAYOUT_DONE)
+	$(call report,spares,$(SPARES) --def $(BUILD)/final.def)
+
+# The check must fail on a layout whose spare NAND2 cells are taken from a
+# 50 um square of the band
+check-spares-bad: $(LAYOUT_DONE)
+	python3 tests/cases/remove_spares.py nand 50,90,100,140 $(BUILD)/final.def $(BUILD)/bad_spares.def
+	$(call expect_failure,bad_spares,$(SPARES) --def $(BUILD)/bad_spares.def)
+	@grep -q 'from the nearest spare nand' $(BUILD)/bad_spares.log || \
+	  { echo "check-spares-bad: failed for another reason"; exit 1; }
+
 # Each report must fail on a bad input: $(call expect_failure,name,command)
 define expect_failure
 	@if $(2) > $(BUILD)/$(1).log 2>&1; then echo "$(1): passed a bad input"; exit 1; \
@@ -281,7 +298,7 @@ early: place
 # whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
 # RELEASE=1 applies the release bars, under which an open item fails.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-outline scan-flush reset-x \
+OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-spares check-outline scan-flush reset-x \
                 reset-x-netlist abstract-route model-check check-lef-pins
 
 signoff-run: $(LAYOUT_DONE)

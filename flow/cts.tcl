@@ -269,4 +269,5 @@ report_clock_skew -clock $clock_port
 report_corners
 report_design_area
 
+check_spares cts
 save_stage cts

@@ -118,6 +118,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
+check_spares eco
 save_stage eco
 puts [format "eco: after, setup %.1f ps, hold %.1f ps, slew and capacitance violations %d, router violations %d" \
   [worst_slack max] [worst_slack min] [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] $violations]

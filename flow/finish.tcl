@@ -49,6 +49,7 @@ check_power_grid -net VSS
 set violations [router_violations $build_dir/final_drc.rpt]
 puts "finish: router violations $violations"
 
+check_spares finish
 save_stage final
 write_verilog $build_dir/final.v
 

@@ -12,6 +12,17 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Groups fixed before global placement, so that the logic places around them.
+# The flip-flops stay free of dont_touch: the scan stitching, the scan_en
+# tree, hold buffers on the scan links and the tree builder all reconnect
+# their pins. Every later stage compares the spares with the list.
+add_spares
+protect_spares 0
+write_spare_list
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
@@ -272,6 +283,7 @@ foreach pair [macro_gates] {
 }
 puts "scan_en fan-out: [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
 
+check_spares place
 save_stage place
 
 # Netlist for the equivalence check against the RTL

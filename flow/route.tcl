@@ -77,6 +77,7 @@ set opens      [check_wiring]
 puts "route: router violations $violations, wiring faults $opens"
 
 # The router's patches are lost in extraction, so the database goes first
+check_spares route
 save_stage route
 
 # ------------------------------------------------------------------------------

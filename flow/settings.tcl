@@ -119,6 +119,24 @@ set scan_en_fanout  24
 # Margin for the clock tree and routing, which the placed estimate leaves out
 set place_setup_margin 20
 
+# Spare groups: the largest Manhattan distance, in um, from a placeable point
+# to the centre of its group's lattice cell (specification, section on spare
+# cells)
+set spare_pitch     16.0
+# Two rows a group, each a list of kind and cell; the flip-flop is the scan
+# stage's own kind
+set spare_rows [list \
+  [list flop [lindex $scan_swap 1] tielow TIELOx1_ASAP7_75t_L inverter INVx1_ASAP7_75t_L \
+        buffer BUFx2_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L] \
+  [list aoi AOI22x1_ASAP7_75t_L oai OAI22x1_ASAP7_75t_L tiehigh TIEHIx1_ASAP7_75t_L \
+        inverter INVx1_ASAP7_75t_L nand NAND2x1_ASAP7_75t_L nor NOR2x1_ASAP7_75t_L]]
+# Kinds whose inputs the tie-high cell holds; the tie-low cell holds the rest
+set spare_high_kinds {nand aoi}
+# Register pins: their strip's groups hold a flip-flop on the register clock
+set spare_register_pins  reg_*
+set spare_register_clock clk_reg
+set spare_list_file      spares.txt
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
@@ -394,4 +412,323 @@ proc place_macro_gates {} {
 proc clear_planned_latencies {} {
   unset_clock_latency [get_pins *.macro/clk]
   unset_clock_latency [get_pins *.u_gate.cell_gate/CLK]
+}
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Placeable regions: rows of one extent on consecutive sites, merged into
+# rectangles {x1 y1 x2 y2} in database units
+proc spare_regions {} {
+  set extents [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend extents [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+  }
+  set regions {}
+  dict for {extent spans} $extents {
+    lassign $extent x1 x2
+    set spans [lsort -integer -index 0 $spans]
+    lassign [lindex $spans 0] y1 y2
+    foreach span [lrange $spans 1 end] {
+      if {[lindex $span 0] == $y2} {
+        set y2 [lindex $span 1]
+      } else {
+        lappend regions [list $x1 $y1 $x2 $y2]
+        lassign $span y1 y2
+      }
+    }
+    lappend regions [list $x1 $y1 $x2 $y2]
+  }
+  return $regions
+}
+
+# Fewest lattice cells whose half perimeter is at most the pitch: every point
+# of the region is then within one pitch of its cell's centre
+proc spare_lattice {region} {
+  lassign $region x1 y1 x2 y2
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set width  [expr {($x2 - $x1) / double($dbu)}]
+  set height [expr {($y2 - $y1) / double($dbu)}]
+  set best {}
+  for {set columns 1} {$width / $columns >= 0.5 || $columns == 1} {incr columns} {
+    set left [expr {2 * $::spare_pitch - $width / $columns}]
+    if {$left <= 0} continue
+    set rows [expr {max(1, int(ceil($height / $left - 1e-9)))}]
+    if {![llength $best] || $columns * $rows < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $columns $rows]
+    }
+    if {$rows == 1} break
+  }
+  lassign $best columns rows
+  set points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend points [list [expr {round($x1 + ($column + 0.5) * ($x2 - $x1) / double($columns))}] \
+                           [expr {round($y1 + ($row + 0.5) * ($y2 - $y1) / double($rows))}]]
+    }
+  }
+  return $points
+}
+
+# Register pins on the south edge, in clusters no more than a pitch apart:
+# one point for each cluster, at its centre in the region above its pins
+proc spare_register_points {regions} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set pins  {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $::spare_register_pins [$bterm getName]]} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMax] <= [$core yMin]} {
+        lappend pins [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set pins [lsort -integer $pins]
+  set clusters {}
+  set cluster [list [lindex $pins 0]]
+  foreach x [lrange $pins 1 end] {
+    if {$x - [lindex $cluster end] > $::spare_pitch * $dbu} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $x
+  }
+  lappend clusters $cluster
+
+  set points {}
+  foreach cluster $clusters {
+    set x [expr {([lindex $cluster 0] + [lindex $cluster end]) / 2}]
+    foreach region $regions {
+      lassign $region x1 y1 x2 y2
+      if {$y1 == [$core yMin] && $x >= $x1 && $x <= $x2} {
+        lappend points [list $x [expr {($y1 + $y2) / 2}] $region]
+      }
+    }
+  }
+  return $points
+}
+
+# Starts of a row's cells from the cursor on, each at the first x that
+# overlaps no fixed cell, padding included, or {} where the row ends first
+proc spare_row_starts {row_y cursor spans limit} {
+  set occupied [dict get $::spare_occupied $row_y]
+  set starts {}
+  foreach span $spans {
+    set x $cursor
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach other $occupied {
+        lassign $other low high
+        if {$x < $high && $x + $span > $low} {
+          set x $high
+          set moved 1
+        }
+      }
+    }
+    if {$x + $span > $limit} {
+      return {}
+    }
+    lappend starts $x
+    lappend occupied [list $x [expr {$x + $span}]]
+    set cursor [expr {$x + $span}]
+  }
+  return $starts
+}
+
+# Occupied spans of each row: the fixed cells (taps) as they are
+proc spare_occupancy {} {
+  set ::spare_occupied [dict create]
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    dict set ::spare_occupied [[$row getBBox] yMin] {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[dict exists $::spare_occupied [$box yMin]]} {
+      dict lappend ::spare_occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# One group of two rows centred on a point of a region, placed FIXED; inputs
+# on the group's ties, the flip-flop's clock on the clock's root net and its
+# scan enable on scan_en. Outputs stay open; the scan stitching joins SI and QN.
+proc add_spare_group {index point region clock} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  lassign $point x y
+  lassign $region x1 y1 x2 y2
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set padded     [padded_masters]
+  set pad        [expr {$::padding_sites * $site_width}]
+
+  set first_y [expr {$y1 + (($y - $y1) / $row_height) * $row_height}]
+  set second_y [expr {$first_y + $row_height < $y2 ? $first_y + $row_height : $first_y - $row_height}]
+  if {$second_y < $y1} {
+    error "spares: region at [expr {$y1 / 1000.0}] um is one row tall"
+  }
+
+  set prefix [format "spare_%03d" $index]
+  set high   [odb::dbNet_create $block ${prefix}_high]
+  set low    [odb::dbNet_create $block ${prefix}_low]
+  set numbers [dict create]
+  set cells  {}
+  foreach row_y [list $first_y $second_y] cells_of_row $::spare_rows {
+    set orient [[lindex [lmap row [$block getRows] { expr {[[$row getBBox] yMin] == $row_y ? $row : [continue]} }] 0] getOrient]
+    set spans {}
+    foreach {kind master_name} $cells_of_row {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spares: no cell $master_name"
+      }
+      lappend spans [expr {[$master getWidth] + ($master_name in $padded ? 2 * $pad : 0)}]
+    }
+    set width [tcl::mathop::+ {*}$spans]
+
+    # Centred on the point where the row has room, else moved west a site
+    # at a time past the taps in the way
+    set cursor [expr {max($x1, min($x - $width / 2, $x2 - $width))}]
+    set cursor [expr {$x1 + (($cursor - $x1) / $site_width) * $site_width}]
+    set starts [spare_row_starts $row_y $cursor $spans $x2]
+    while {![llength $starts] && $cursor > $x1} {
+      set cursor [expr {$cursor - $site_width}]
+      set starts [spare_row_starts $row_y $cursor $spans $x2]
+    }
+    if {![llength $starts]} {
+      error "spares: no room for group $index at row [expr {$row_y / 1000.0}] um"
+    }
+
+    foreach {kind master_name} $cells_of_row start $starts span $spans {
+      set master [$db findMaster $master_name]
+      set margin [expr {$master_name in $padded ? $pad : 0}]
+      dict lappend ::spare_occupied $row_y [list $start [expr {$start + $span}]]
+
+      dict incr numbers $kind
+      set inst [odb::dbInst_create $block $master "${prefix}_${kind}_[dict get $numbers $kind]"]
+      $inst setOrient $orient
+      $inst setLocation [expr {$start + $margin}] $row_y
+      $inst setPlacementStatus FIRM
+      lappend cells [list $kind $inst]
+    }
+  }
+
+  foreach item $cells {
+    lassign $item kind inst
+    switch $kind {
+      tiehigh { [$inst findITerm H] connect $high }
+      tielow  { [$inst findITerm L] connect $low }
+      flop {
+        [$inst findITerm D]   connect $low
+        [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+        [$inst findITerm SE]  connect [[$block findBTerm scan_en] getNet]
+      }
+      default {
+        set tie [expr {$kind in $::spare_high_kinds ? $high : $low}]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} { $iterm connect $tie }
+        }
+      }
+    }
+  }
+  return [lmap item $cells { lindex $item 1 }]
+}
+
+# Groups over every placeable region, and one at each cluster of register
+# pins with its flip-flop on the register clock
+proc add_spares {} {
+  spare_occupancy
+  set regions [spare_regions]
+  set groups  {}
+  foreach point [spare_register_points $regions] {
+    lappend groups [list [lrange $point 0 1] [lindex $point 2] $::spare_register_clock]
+  }
+  foreach region $regions {
+    foreach point [spare_lattice $region] {
+      lappend groups [list $point $region $::clock_port]
+    }
+  }
+  set index 0
+  set cells {}
+  foreach group $groups {
+    lappend cells {*}[add_spare_group $index {*}$group]
+    incr index
+  }
+  puts "spares: $index groups, [llength $cells] cells over [llength $regions] regions"
+  return $cells
+}
+
+# Spare cells by name; logic spares and their ties keep dont_touch, which
+# the tree builder refuses on a flip-flop whose clock it reconnects
+proc spare_cells {} {
+  lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match spare_* [$inst getName]] ? $inst : [continue]}
+  }
+}
+
+proc protect_spares {flops} {
+  foreach inst [spare_cells] {
+    if {[[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch $flops
+    } else {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [string match spare_* [[$iterm getNet] getName]]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
+# The list written at placement, then each later stage compared with it:
+# every spare present, of its cell, in its place, its data inputs where they
+# were (clock, scan enable and scan input follow the tree and repairs)
+proc spare_state {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+      set net [$iterm getNet]
+      lappend inputs [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "open" : [$net getName]}]
+    }
+  }
+  list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+    [$inst getPlacementStatus] [join $inputs ,]
+}
+
+proc write_spare_list {} {
+  set file [open $::build_dir/$::spare_list_file w]
+  foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} [spare_cells]] {
+    puts $file [spare_state $inst]
+  }
+  close $file
+}
+
+proc check_spares {stage} {
+  set file [open $::build_dir/$::spare_list_file]
+  set expected [split [string trim [read $file]] "\n"]
+  close $file
+  set block  [ord::get_db_block]
+  set faults {}
+  foreach line $expected {
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst eq "NULL"} {
+      lappend faults "[lindex $line 0] missing"
+    } elseif {[spare_state $inst] ne $line} {
+      lappend faults "[lindex $line 0] changed: [spare_state $inst]"
+    }
+  }
+  if {[llength [spare_cells]] != [llength $expected]} {
+    lappend faults "[llength [spare_cells]] spare cells, [llength $expected] listed"
+  }
+  if {[llength $faults]} {
+    error "$stage: [llength $faults] spare faults, first [lindex $faults 0]"
+  }
+  puts "$stage: [llength $expected] spare cells present, unresized, unmoved, inputs tied"
 }
