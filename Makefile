@@ -553,3 +553,48 @@ check-lef-pins: handoff
 check-lef-pins-bad: handoff
 	python3 tests/cases/move_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef 'hit_data[0]' $(BUILD)/bad_pins.lef
 	$(call expect_failure,bad_lef_pins,python3 scripts/compare_lef_pins.py $(LEF_PINS_START) $(BUILD)/bad_pins.lef)
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO 2 on the routed 1.4 database
+# ------------------------------------------------------------------------------
+# The RTL, bench, model and vectors of 1.4 stay as they are. The patch goes
+# into a copy, which synthesis reads with the unchanged script; the copy's
+# design description points its bench at the copy's vectors. The targets
+# eco2-synth, eco2-bench, eco2-mutants and eco2-coverage run synth, bench,
+# mutants and coverage of this Makefile on the copy.
+.PHONY: eco2-src eco2-synth eco2-bench eco2-mutants eco2-coverage eco2-cases-check
+
+ECO2_BUILD   = build/$(TOP)_eco2
+ECO2_SRC     = $(ECO2_BUILD)/src
+ECO2_PATCH   = eco/halt_on_error.patch
+ECO2_COPIED  = rtl tb model tests/cases design.json doc/interface.rst doc/specification.rst
+ECO2_SOURCES = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort) \
+               design.json doc/interface.rst doc/specification.rst
+ECO2_MAKE    = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) DESIGN_JSON=$(ECO2_BUILD)/design.json \
+                 SIGNOFF_CONFIG=signoff/$(TOP)_eco2.toml SIGNOFF_OUT=build/signoff/eco2
+
+# The patch must apply exactly, with no fuzz
+eco2-src: BUILD = $(ECO2_BUILD)
+eco2-src:
+	$(call stage,eco2_src,$(ECO2_PATCH) scripts/eco_design.py $(ECO2_SOURCES),\
+	  rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) && cp -r --parents $(ECO2_COPIED) $(ECO2_SRC)/ && \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) > $(ECO2_BUILD)/eco2_src.log 2>&1 && \
+	  python3 scripts/eco_design.py $(ECO2_SRC) $(ECO2_BUILD)/design.json >> $(ECO2_BUILD)/eco2_src.log 2>&1)
+
+eco2-synth: eco2-src
+	@$(ECO2_MAKE) synth
+
+eco2-bench eco2-mutants eco2-coverage: eco2-src
+	@$(ECO2_MAKE) $(subst eco2-,,$@)
+
+# The copy's generator, run in a folder of its own, writes the vectors that
+# the patch holds
+ECO2_CASES = $(ECO2_BUILD)/cases_check
+
+eco2-cases-check: eco2-src
+	rm -rf $(ECO2_CASES) && mkdir -p $(ECO2_CASES)/tests/cases && cp -r $(ECO2_SRC)/model $(ECO2_CASES)/
+	python3 $(ECO2_CASES)/model/gen_cases.py
+	@written=0; for file in $(ECO2_CASES)/tests/cases/*; do \
+	  cmp $$file $(ECO2_SRC)/tests/cases/$$(basename $$file) || exit 1; written=$$((written + 1)); done; \
+	  copied=$$(ls $(ECO2_SRC)/tests/cases/*.hex | wc -l); \
+	  test $$written -gt 0 && echo "eco2-cases-check: $$written files as the patch has them ($$copied vector files in the copy)"

@@ -90,9 +90,10 @@ set. A malformed request is accepted, fetches nothing, sets
 coordinates equal to 0x7FC00000.
 
 ``hit_ready`` is low during a core reset and the 256-cycle scrub after it,
-while ``CONTROL.enable`` is 0, while all 64 contexts are in use, and while the
-intake holds an attribute write that a context read has deferred. The block
-takes at most one hit every two cycles.
+while ``CONTROL.enable`` is 0, while all 64 contexts are in use, while the
+intake holds an attribute write that a context read has deferred, and while
+``CONTROL.halt_on_error`` and an ``ERROR`` bit are both 1 (section 6.3). The
+block takes at most one hit every two cycles.
 
 4 Micro-triangle output
 =======================
@@ -143,9 +144,9 @@ on clk_core, and a read fetches the core's value through the crossing.
 ======= ========== ====== =========================================================
 Address Name       Access Fields
 ======= ========== ====== =========================================================
-0x0000  ID         RO     31:16 0x444D, 15:8 version 2, 7:0 ``NUM_LANES``
+0x0000  ID         RO     31:16 0x444D, 15:8 version 3, 7:0 ``NUM_LANES``
 0x0004  CONTROL    RW     0 enable (reset 1), 1 flush (write 1, reads 0),
-                          2 probe_disable (reset 0)
+                          2 probe_disable (reset 0), 3 halt_on_error (reset 0)
 0x0008  STATUS     RO     0 busy, 1 scrub active, 14:8 contexts in use
 0x000C  ERROR      W1C    0 stray_beat, 1 malformed
 0x0010  HITS       RO     Hits accepted
@@ -160,13 +161,61 @@ Event counters are 32 bits wide, wrap, and are cleared by a core reset. ERROR
 bits are cleared by writing 1 to them and by a core reset. Hits of format 1
 make no probe and are counted in neither probe counter.
 
-Every write to CONTROL sets enable and probe_disable from its bits 0 and 2,
-also when it starts a flush. While probe_disable is 1, every ancestor-cache
-probe returns a miss and the hit is decoded from the block's anchors. The
-outputs are the same bit for bit as with the bit clear, and only the latency
-changes. The cache is still filled, so it hits again as soon as the bit is
-cleared. Version 1 of the block has no probe_disable, and its CONTROL bit 2
-reads 0 and ignores writes.
+Every write to CONTROL sets enable, probe_disable and halt_on_error from its
+bits 0, 2 and 3, also when it starts a flush. While probe_disable is 1, every
+ancestor-cache probe returns a miss and the hit is decoded from the block's
+anchors. The outputs are the same bit for bit as with the bit clear, and only
+the latency changes. The cache is still filled, so it hits again as soon as
+the bit is cleared.
+
+The version in ID bits 15:8 tells the releases apart. Version 2 (releases 1.2
+to 1.4) has no halt_on_error, and its CONTROL bit 3 reads 0 and ignores
+writes. Version 1 (releases 1.0 and 1.1) has no probe_disable either, and its
+CONTROL bit 2 also reads 0 and ignores writes.
+
+6.3 Halt on error
+-----------------
+
+While ``CONTROL.halt_on_error`` is 1 and an ``ERROR`` bit is 1, the block
+takes no hit. It is meant for debug software that must stop the intake at the
+first protocol error with the block's state intact. Hits already taken
+complete, outputs and L1 responses go on, and the counters count as usual.
+Clearing the ``ERROR`` bits that are set, or clearing halt_on_error, lets hits
+in again. ``hit_ready`` is a register that follows the condition one clk_core
+cycle late, as given in the following table. Edge E is the clk_core edge at
+which the condition starts, either an ``ERROR`` bit being set with the setting
+at 1 or a CONTROL write that sets halt_on_error with an ``ERROR`` bit at 1.
+Edge W is the clk_core edge at which a write that ends the condition is
+performed.
+
+============ ==================================================================
+Edge         ``hit_ready`` and the hit port
+============ ==================================================================
+E            The condition starts. ``hit_ready`` after E is decided without
+             it, so it may be high.
+E + 1        A hit is taken if ``hit_valid`` and ``hit_ready`` are high. It is
+             the last hit until the condition ends, and ``hit_ready`` is low
+             after this edge.
+After E + 1  ``hit_ready`` stays low, and no hit is taken while the condition
+             holds.
+W            The last set ``ERROR`` bit is cleared, or halt_on_error is
+             cleared.
+W + 1        ``hit_ready`` rises, unless a condition of section 3 holds it
+             low. The first hit can be taken at W + 2.
+============ ==================================================================
+
+The block takes at most one hit in every two cycles, so at most one of the
+edges E and E + 1 takes a hit. An error event in the cycle of a write that
+clears its ``ERROR`` bit leaves the bit set, and the block stays halted.
+
+A malformed request taken at edge A sets ``ERROR.malformed`` at edge A + 1,
+or later while the output of an earlier malformed request is still waiting
+in the block, and no hit is taken before that edge. With halt_on_error at 1,
+at most one hit is therefore taken after a malformed request, at A + 2 at
+the earliest. A stray L1 beat transferred at edge S sets
+``ERROR.stray_beat`` at edge S + 1. Edges E + 1 and W + 1 come before the
+acknowledge of a write that starts or ends the condition, so ``hit_ready``
+has its new level when ``reg_ack`` is high.
 
 7 Resets
 ========
@@ -177,14 +226,15 @@ The two resets act as given in the following table.
 Event                           Core side                                    Register port
 =============================== ============================================ ============================================
 rst_core_n asserted             Requests in flight dropped, settings and     ``reg_ack`` held low from at most three
-                                counters to reset values (probe_disable to   clk_reg cycles after the assertion (the
-                                0), block and cache tags invalid,            synchronizer delay); a waiting access is
-                                ``hit_ready`` and ``l1_rsp_ready`` low       performed once after the reset and
-                                                                             acknowledged then
+                                counters to reset values (probe_disable and  clk_reg cycles after the assertion (the
+                                halt_on_error to 0), ``ERROR`` bits cleared, synchronizer delay); a waiting access is
+                                block and cache tags invalid, ``hit_ready``  performed once after the reset and
+                                and ``l1_rsp_ready`` low                     acknowledged then
 rst_core_n released             256-cycle tag scrub, then ``hit_ready`` and  As above until the reset copy in clk_reg
                                 ``l1_rsp_ready`` may rise                    is released
-rst_reg_n alone                 Settings and traffic unchanged,              Port and crossing reset; no access is
-                                probe_disable included                       acknowledged during it
+rst_reg_n alone                 Settings, ``ERROR`` bits and traffic         Port and crossing reset; no access is
+                                unchanged, probe_disable and halt_on_error   acknowledged during it
+                                included, so a halt goes on
 =============================== ============================================ ============================================
 
 8 Requests that meet
@@ -220,6 +270,13 @@ A write of probe_disable while probes are in   A probe in flight when the bit ch
 flight                                         miss and is counted as the result it returns. The output is
                                                the same either way. Every probe issued after the write is
                                                acknowledged follows the new value.
+A flush while the block is halted              The flush write sets halt_on_error from its bit 3, and the
+(halt_on_error and an ``ERROR`` bit at 1)      flush goes on as usual. The block stays halted when bit 3 is
+                                               1 and takes hits again when it is 0 (section 6.3).
+A hit at the edge after an ``ERROR`` bit is    Taken when ``hit_ready`` is high at that edge, and completed
+set with halt_on_error at 1                    as usual. It is the last hit until the condition ends.
+An ``ERROR`` event in the cycle of a W1C write The event wins, the bit stays set, and the block stays
+that clears its bit, with halt_on_error at 1   halted.
 A flush while probe_disable is 1               The flush write itself sets probe_disable from its bit 2. With
                                                bit 2 at 1 the cache is scrubbed as with the bit clear and
                                                every probe still misses. Fills made after the scrub are

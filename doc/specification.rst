@@ -27,12 +27,17 @@ The block sustains one micro-triangle every 3 cycles with two or three lanes
 and one every 5 cycles with one lane. A hit whose block is resident and whose
 parent sub-triangle is in the ancestor cache, and which finds a lane free at
 dispatch, leaves the block at most 18 cycles after it was accepted. Both
-figures hold with the ancestor cache enabled (``CONTROL.probe_disable`` clear).
+figures hold with the ancestor cache enabled (``CONTROL.probe_disable`` clear)
+and the intake not halted (section 9).
 
-This specification describes version 2 of the block (ID bits 15:8), which
-differs from version 1 only in the ``probe_disable`` setting of section 5.
-Release 1.3 keeps version 2 and its register interface, and gives each SRAM
-macro a clock gate of its own (sections 8, 12.5 and 13.4).
+This specification describes version 3 of the block (ID bits 15:8). Version 2
+lacks only the ``halt_on_error`` setting of section 9, and version 1 lacks the
+``probe_disable`` setting of section 5 as well. Release 1.3 keeps version 2
+and its register interface, and gives each SRAM macro a clock gate of its own
+(sections 8, 12.5 and 13.4). Release 1.5 is version 3, made by a metal-only
+ECO on the routed database of release 1.4, which is version 2. The RTL,
+testbench, model and vectors of this repository are those of version 2, and
+the patch in ``eco/`` makes version 3 from them in a copy (section 14).
 
 2 Interfaces
 ============
@@ -368,13 +373,24 @@ Request context      2         fakeram7_64x256  33.25 x 46.8      Context n at a
 The register map is given in the Temuco-DMM interface description, section
 6. Every setting is held on clk_core, and the clk_reg side holds no copy: a
 read fetches the core's value through the crossing. The settings are
-``enable`` and ``probe_disable`` in ``dmm_regs``, both loaded by every
-CONTROL write from its bits 0 and 2. A core reset returns them to their
-reset values (``enable`` 1, ``probe_disable`` 0), and a clk_reg reset alone
-leaves them. A flush stops every block
+``enable``, ``probe_disable`` and ``halt_on_error`` in ``dmm_regs``, all
+loaded by every CONTROL write from its bits 0, 2 and 3. A core reset returns
+them to their reset values (``enable`` 1, the others 0), and a clk_reg reset
+alone leaves them. A flush stops every block
 tag from matching, pinned and filling slots included, which then serve only
 the requests already attached to them, and starts a scrub of the ancestor
 cache. The flush write is acknowledged once no tag can match and probes miss.
+
+``halt_on_error`` stops the intake while an ``ERROR`` bit is set, so that
+debug software finds the block's state as the first protocol error left it
+(interface description, section 6.3). ``dmm_regs`` forms the halt as
+``halt_on_error`` and the OR of the two error flags, and the intake takes it
+into the D input of ``hit_ready_register`` beside ``enable``, ``init_done``
+and the intake's fullness. Nothing else in the block sees the halt, so hits
+already taken complete, and outputs, L1 responses and counters go on. Because
+``hit_ready`` is that register, it falls one cycle after the flag register
+rises, and a hit offered in that cycle is still taken. The halt is the OR of
+the flags as they stand, so clearing the last flag or the setting ends it.
 
 10 Clocks, resets and test
 ==========================
@@ -387,8 +403,8 @@ crosses by a toggle handshake through ``sync_2ff`` in both directions, with
 the data held stable while the toggle crosses. The write data is held in
 ``held_wdata`` on clk_reg and taken into ``access_wdata`` on clk_core on the
 synchronized toggle, all 32 bits under the same rule. The ``probe_disable``
-write crosses as ``held_wdata[2]`` and ``access_wdata[2]``, with no crossing
-of its own.
+and ``halt_on_error`` writes cross as bits 2 and 3 of ``held_wdata`` and
+``access_wdata``, with no crossing of their own.
 
 10.2 Resets
 -----------
@@ -405,7 +421,8 @@ return to their defaults, block and cache tags become invalid, and
 macros has ended. Every clock gate's enable includes its domain's reset and
 any invalidate, so that gated registers see them.
 
-A clk_reg reset alone leaves the settings and the traffic untouched. While
+A clk_reg reset alone leaves the settings, the error flags and the traffic
+untouched, so a halt on error goes on through it. While
 clk_core or the crossing is in reset, ``reg_ack`` stays low. An access that
 is waiting then is performed once after the reset has ended and is
 acknowledged then.
@@ -661,6 +678,118 @@ the enables keep at least 240.6 - 76.7 - 52 - 3 = 109 ps by the 1.2 figures
 constraints give the macro pins +10 ps and the gates' clock pins -52 ps, so
 that placement times the enables as the tree will deliver them.
 
+12.6 Spare cells
+----------------
+
+Release 1.4 carries spare cells in the base layers, so that a later change
+to the logic can be made in metal alone. The cells stand in groups, each of
+which holds the kinds that such a change needs, as in the following table.
+The flip-flop is the scan stage's own kind, and the AOI22, OAI22 and
+flip-flop take the padding rule of section 12.3 within the group. A group is
+12 cells and 1.254 um2 in two rows, 2.70 and 2.27 um long.
+
+========== ============== ===== ===============================================
+Kind       Cell           Count Inputs
+========== ============== ===== ===============================================
+flop       SDFHx1 (LVT)   1     D on the tie-low cell, CLK on an ungated leaf
+                                net, SE on scan_en, SI and QN in a scan chain
+inverter   INVx1 (LVT)    2     Tie-low cell
+buffer     BUFx2 (LVT)    1     Tie-low cell
+nand       NAND2x1 (LVT)  2     Tie-high cell
+nor        NOR2x1 (LVT)   2     Tie-low cell
+aoi        AOI22x1 (LVT)  1     Tie-high cell
+oai        OAI22x1 (LVT)  1     Tie-low cell
+tiehigh    TIEHIx1 (LVT)  1     None; holds the 8 NAND2 and AOI22 inputs
+tielow     TIELOx1 (LVT)  1     None; holds the other 12 inputs
+========== ============== ===== ===============================================
+
+Every logic output is left open. Instances are named
+``spare_GROUP_KIND_NUMBER`` (``spare_007_nand_2``, say), and the tie nets
+``spare_GROUP_high`` and ``spare_GROUP_low``.
+
+The groups follow the placeable area, which the placement rows give once the
+macros and their halos have cut them. Rows of one extent on consecutive
+sites form a rectangle, and the core holds twelve such regions: the band
+between the macro rows, an edge strip below the south macros and one above
+the north macros, a column in each channel and gap between macros, and the
+4.6 um strip above the block-buffer pair, which is lower than the context
+pair. A lattice cell of a by b um puts no point farther than (a + b) / 2 um
+from its centre, Manhattan. Each region of W by H um is therefore split into
+the fewest nx by ny cells with W / nx + H / ny at most twice the pitch p, and
+a group stands at each cell's centre, so that no placeable point lies
+farther than p from a group. With p = 16 um the regions take the groups of
+the following table.
+
+============================ ================= ========= ======
+Region                       Size (um)         Lattice   Groups
+============================ ================= ========= ======
+Band between the macro rows  152.28 x 124.47   11 x 7    77
+South edge strip             152.28 x 2.97     6 x 1     6
+North edge strip             152.28 x 2.97     6 x 1     6
+Gap between the south pairs  32.29 x 46.44     2 x 3     6
+Two north gaps between pairs 25.49 x 46.44     2 x 3     12
+Five channels within pairs   3.89 x 46.4 to 51 1 x 2     10
+Strip above the block buffer 75.82 x 4.59      3 x 1     3
+Register port                                            3
+Total                                                    123
+============================ ================= ========= ======
+
+The first estimate, about 97 groups on a square 16 um grid, covered the band
+only. It leaves the strips and channels without groups, and cells at the
+band's edges 18 um or more from one. The lattice gives 123 groups and 1,476
+cells, 1.42% of the 103,892 placed logic cells of the 1.4 layout, and
+154 um2, 0.4% of the core.
+
+The register pins on the south edge fall into three clusters no more than
+one pitch wide: ``reg_wdata[31:10]`` and ``reg_wdata[8:2]`` at x = 0.7 to
+3.4 um, the address, read data, control and ``reg_wdata[1:0]`` at 25.0 to
+31.5 um, and ``reg_wdata[9]`` at 149.9 um. One group stands at each
+cluster's centre in the south strip, with its flip-flop on clk_reg. The base
+gives ``reg_wdata[31:3]`` no port buffer, since nothing reads them, and the
+spare buffer of the first of these groups lies about 2 um from the
+``reg_wdata[3]`` pin, so that it can become that pin's port buffer.
+
+Spare flip-flops are sinks of their clock and members of its chains. Before
+the tree, each clock pin is joined to its clock's root net, so that the tree
+builder puts it on an ungated branch. The scan stage's split by placement
+stitches them with the other flip-flops, which gives 16 chains of 881 on
+clk_core (13,976 and 120 spares) and one of 63 on clk_reg (60 and 3). An
+ECO that takes a spare flip-flop therefore changes no clock or scan
+connection, only the net on D. Skew over every clk_core sink counts the 120
+spares among the 14,100 registers.
+
+The groups are placed fixed before global placement, so the logic places
+around them. The logic spares, their ties and the tie nets are marked
+dont_touch, so that no repair resizes, buffers or removes them. The
+flip-flops cannot be, because the tree builder, the scan stitching, the
+scan_en buffer tree and the hold buffers on scan links all reconnect their
+pins. Each stage from placement to finish therefore compares every spare
+with the list that placement writes (cell, place, orientation, status and
+the nets on its data inputs) and stops on any difference.
+
+``make check-spares`` reads the routed DEF. It counts the spares by kind,
+checks that every group is complete, that each input is on its group's tie
+and that each logic output is open, and measures the largest Manhattan
+distance from the centre of any placed logic cell to the centre of the
+nearest spare of each kind. The lattice bounds the distance to a group's
+centre by p, and a group's cells lie up to 1.4 um from its centre along the
+row and 0.4 um across it, after the shifts around taps, so the bound for
+each kind is 18 um. The 1.4 layout gives the distances of the following table.
+
+========== ===== ============
+Kind       Cells Largest (um)
+========== ===== ============
+flop       123   16.23
+inverter   246   15.69
+buffer     123   16.12
+nand       246   16.15
+nor        246   16.47
+aoi        123   16.50
+oai        123   15.85
+tiehigh    123   15.85
+tielow     123   15.88
+========== ===== ============
+
 13 Sizes and margins
 ====================
 
@@ -763,6 +892,17 @@ probe_disable   ``CONTROL.probe_disable`` set: workload equal to the model,
                 go on; the bit set and cleared in mid-traffic; register reset
                 and core reset alone with the bit set; flush with the bit set
 =============== ==============================================================
+
+Version 3 is verified on a copy of the RTL, bench, model, vectors and these
+documents with the patch in ``eco/`` applied (``make eco2-src``). The copy's
+bench reads the copy's vectors, whose ``registers.hex`` holds CONTROL as read
+after a write of each value from 0 to 15, and checks ``halt_on_error`` from
+the ports against the cycles of the interface description, section 6.3.
+``make eco2-bench``, ``eco2-mutants`` and ``eco2-coverage`` run the bench,
+mutant and coverage checks of sign-off on the copy, and
+``make eco2-cases-check`` checks that the copy's generator writes the copy's
+vectors. The model's ``intake_accepts`` gives the edges at which hits are
+taken under a halt, and its self-test checks them.
 
 The Murphi models of section 11 check the block-fetch protocol and the
 ancestor-cache pipeline. Their counterexamples that a bench run reaches are
