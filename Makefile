@@ -320,8 +320,9 @@ signoff: finish
 CI_DIR         = build/ci
 CI_JOBS       ?= 4
 CI_FLOW        = ci-flow check-floorplan-bad early equiv equiv-bad
-CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad
-CI_STEPS       = $(CI_FLOW) $(CI_INDEPENDENT)
+CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad \
+                 eco2-cases-check eco2-bench eco2-mutants eco2-coverage
+CI_STEPS       = eco2-src $(CI_FLOW) $(CI_INDEPENDENT)
 
 ci-step-%:
 	@echo "=== $* started"
@@ -331,8 +332,10 @@ ci-step-%:
 ci-lane-flow:
 	@for step in $(CI_FLOW); do $(MAKE) --no-print-directory ci-step-$$step; done
 
+# The ECO's copy is made once, ahead of the lanes that read it
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-step-eco2-src
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-lane-flow $(addprefix ci-step-,$(CI_INDEPENDENT))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -598,3 +601,44 @@ eco2-cases-check: eco2-src
 	  cmp $$file $(ECO2_SRC)/tests/cases/$$(basename $$file) || exit 1; written=$$((written + 1)); done; \
 	  copied=$$(ls $(ECO2_SRC)/tests/cases/*.hex | wc -l); \
 	  test $$written -gt 0 && echo "eco2-cases-check: $$written files as the patch has them ($$copied vector files in the copy)"
+
+# ------------------------------------------------------------------------------
+# ECO 2 logic on the spare cells of the routed 1.4 database
+# ------------------------------------------------------------------------------
+# The registers whose logic the RTL change reaches, by reading the patch; the
+# script stops if the netlists show others. Each register's new logic is
+# written in the spare kinds, proved against the patched synthesis with z3,
+# and mapped onto the nearest free spares; the change list names every pin
+# that is reconnected, and the nets renamed after the RTL's registers.
+.PHONY: eco2-logic eco2-logic-bad
+
+ECO2_START     ?= build/$(TOP)
+ECO2_CHANGES   ?= $(ECO2_BUILD)/eco2_changes.json
+ECO2_LIBS       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                  $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT,\
+                    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+ECO2_REGISTERS  = 'u_intake.hit_ready_register$$_DFF_P_' 'u_regs.access_rdata[3]$$_DFFE_PP_' \
+                  'u_regs.access_rdata[8]$$_DFFE_PP_' 'u_regs.halt_on_error$$_DFFE_PP_' \
+                  'u_reg_cdc.held_wdata[3]$$_DFFE_PP_' 'u_reg_cdc.access_wdata[3]$$_DFFE_PP_'
+ECO2_SPARES     = python3 scripts/eco_spares.py --liberty $(ECO2_LIBS) --lef $(KIT_LEFS) --expect $(ECO2_REGISTERS)
+
+eco2-logic: BUILD = $(ECO2_BUILD)
+eco2-logic: eco2-synth
+	$(call stage,eco2_logic,$(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_BUILD)/synth.v scripts/eco_spares.py \
+	  scripts/spare_logic.py scripts/eco_patch.py,\
+	  $(ECO2_SPARES) --old $(ECO2_START)/final.v --def $(ECO2_START)/final.def --new $(BUILD)/synth.v \
+	    --json $(ECO2_CHANGES) --report $(BUILD)/eco2_logic.rpt > $(BUILD)/eco2_logic.log 2>&1)
+
+# The mapping must fail when the spare buffers near the reg_wdata[3] pin are
+# gone from the base (the two within 20 by 10 um of the south-west corner),
+# since the port buffer may lie at most 12 um from the pin
+ECO2_BAD        = $(ECO2_BUILD)/bad
+ECO2_BAD_WINDOW = 0,0,20,10
+
+eco2-logic-bad: BUILD = $(ECO2_BUILD)
+eco2-logic-bad: eco2-synth
+	@mkdir -p $(ECO2_BAD)
+	python3 tests/cases/take_spares.py buffer $(ECO2_BAD_WINDOW) $(ECO2_START)/final.v $(ECO2_START)/final.def \
+	  $(ECO2_BAD)/no_buffer.v
+	$(call expect_failure,eco2_bad_logic,$(ECO2_SPARES) --old $(ECO2_BAD)/no_buffer.v --def $(ECO2_START)/final.def \
+	  --new $(BUILD)/synth.v --json $(ECO2_BAD)/changes.json --report $(ECO2_BAD)/logic.rpt)

@@ -182,6 +182,19 @@ class Netlist:
     def __init__(self, path, library):
         self.inputs, self.outputs, self.cells = read_netlist(path)
         self.library = library
+        self.link()
+
+    @classmethod
+    def from_cells(cls, inputs, outputs, cells, library):
+        """Netlist of given ports and cells, as an edited copy of another"""
+        netlist = cls.__new__(cls)
+        netlist.inputs, netlist.outputs, netlist.cells = inputs, outputs, cells
+        netlist.library = library
+        netlist.link()
+        return netlist
+
+    def link(self):
+        library = self.library
         self.driver = {}
         self.loads = {}
         for name, (master, pins) in self.cells.items():
