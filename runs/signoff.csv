@@ -1,16 +1,16 @@
 name,figure,value
 temuco_dmm,bench_cycles_per_triangle,4.94
 temuco_dmm,bench_parent_hit_latency_cycles,18
-temuco_dmm,cell_area_um2,14481.7
+temuco_dmm,cell_area_um2,14647.4
 temuco_dmm,core_area_um2,34701.6
 temuco_dmm,die_area_um2,34783.8
 temuco_dmm,excepted_endpoints,3672
 temuco_dmm,exceptions,16
-temuco_dmm,hold_slack_ns,0.011292
+temuco_dmm,hold_slack_ns,0.010754
 temuco_dmm,max_delays_ns,10.943
 temuco_dmm,period_ns,0.943
-temuco_dmm,power_mw,49.7366
-temuco_dmm,setup_slack_ns,0.03501
+temuco_dmm,power_mw,50.7057
+temuco_dmm,setup_slack_ns,0.050337
 temuco_dmm,synth_cells,87237
-temuco_dmm,timed_endpoints,59578
-temuco_dmm,wire_length_um,639097
+temuco_dmm,timed_endpoints,59824
+temuco_dmm,wire_length_um,649882
