@@ -215,7 +215,7 @@ check-vt: $(LAYOUT_DONE)
 SPARES = python3 scripts/check_spares.py
 
 check-spares: $(LAYOUT_DONE)
-	$(call report,spares,$(SPARES) --def $(BUILD)/final.def)
+	$(call report,spares,$(SPARES) --def $(BUILD)/final.def $(if $(SPARES_USED),--used $(SPARES_USED)))
 
 # The check must fail on a layout whose spare NAND2 cells are taken from a
 # 50 um square of the band
@@ -304,12 +304,26 @@ OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-sp
 signoff-run: $(LAYOUT_DONE)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
 
+# The ECO's layout follows the base's; its own checks add the wiring against
+# the base and views equal to the base's, and read the base's floorplan
+ECO2_OWN_CHECKS = eco2-wiring-check $(OWN_CHECKS) eco2-views
+ECO2_SIGNOFF    = $(ECO2_MAKE) LAYOUT_DONE=eco2-finish FLOORPLAN_DONE= FLOORPLAN_DEF=build/$(TOP)/floorplan.def \
+                    SPARES_USED=$(ECO2_CHANGES)
+
 signoff: finish
 	@passed=0; failed=0; \
 	for step in signoff-run $(OWN_CHECKS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "=== eco2-finish"; \
+	if $(MAKE) --no-print-directory eco2-finish THREADS=$(THREADS); then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "=== eco2-finish failed"; fi; \
+	for step in signoff-run $(ECO2_OWN_CHECKS); do \
+	  echo "=== eco2 $$step"; \
+	  if $(ECO2_SIGNOFF) $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== eco2 $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -642,3 +656,144 @@ eco2-logic-bad: eco2-synth
 	  $(ECO2_BAD)/no_buffer.v
 	$(call expect_failure,eco2_bad_logic,$(ECO2_SPARES) --old $(ECO2_BAD)/no_buffer.v --def $(ECO2_START)/final.def \
 	  --new $(BUILD)/synth.v --json $(ECO2_BAD)/changes.json --report $(ECO2_BAD)/logic.rpt)
+
+# ------------------------------------------------------------------------------
+# ECO 2 wiring on the routed 1.4 database
+# ------------------------------------------------------------------------------
+# The change list only reconnects pins of existing cells. A net that loses a
+# pin loses the wire branch that served only that pin, cut below M5; a net
+# that gains a pin keeps its wiring and is joined from its nearest segment on
+# M2 to M4; new nets are routed. The router works in a scratch session in
+# which every other net is special wiring, so that it can move none of them,
+# and the new wiring is spliced into the start's DEF.
+.PHONY: eco2-wiring eco2-finish eco2-wiring-check eco2-wiring-bad
+
+ECO2_WIRING   = python3 scripts/eco2_wiring.py
+ECO2_LAYERS   = M1,M2,M3,M4,V1,V2,V3,V4
+ECO2_FROZEN   = M5-Pad
+GDS_XOR       = $(PYTHON_EXE) scripts/gds_xor.py --layer-names $(PLATFORM)/KLayout/asap7.lyp --threads $(THREADS)
+# The DEF's pins reach the GDS on the pin purpose alone (datatype 251), so a
+# via landing inside a pin shows on the drawn metal only
+ECO2_PIN_DATATYPE = 251
+
+# Router markers of the start, against which every round is judged
+ECO2_DRC_START = $(call stage,eco2_drc_start,$(ECO2_START)/final.def scripts/eco2_drc.tcl $(SETTINGS),\
+	  ECO2_DRC_DEF=$(ECO2_START)/final.def ECO2_DRC_REPORT=$(BUILD)/eco2_drc_start.rpt \
+	    $(OPENROAD) scripts/eco2_drc.tcl > $(BUILD)/eco2_drc_start.log 2>&1)
+
+# One round: the scratch session routes against the held nets and the
+# keep-outs, and the spliced layout is checked whole. A marker beyond the
+# start's becomes a keep-out for the next round.
+ECO2_ROUNDS = 1 2 3 4 5
+define eco2_round
+$(ECO2_WIRING) hold --patched $(BUILD)/eco2_patched.def --plan $(BUILD)/eco2_plan.json --lef $(KIT_LEFS) \
+  --blockages $(BUILD)/eco2_keepouts.txt --out $(BUILD)/eco2_scratch.def >> $(BUILD)/eco2_wiring.log 2>&1 && \
+$(OPENROAD) flow/eco2.tcl > $(BUILD)/eco2_round$${round}.log 2>&1 && \
+$(ECO2_WIRING) splice --patched $(BUILD)/eco2_patched.def --plan $(BUILD)/eco2_plan.json --lef $(KIT_LEFS) \
+  --routed $(BUILD)/eco2_routed.def --out $(BUILD)/eco2.def >> $(BUILD)/eco2_wiring.log 2>&1 && \
+ECO2_DRC_DEF=$(BUILD)/eco2.def ECO2_DRC_REPORT=$(BUILD)/eco2_round$${round}_drc.rpt \
+  $(OPENROAD) scripts/eco2_drc.tcl > $(BUILD)/eco2_round$${round}_drc.log 2>&1
+endef
+
+eco2-wiring: BUILD = $(ECO2_BUILD)
+eco2-wiring: eco2-logic
+	$(ECO2_DRC_START)
+	$(call stage,eco2_wiring,$(ECO2_START)/final.def $(ECO2_CHANGES) scripts/eco2_wiring.py flow/eco2.tcl \
+	  scripts/eco2_drc.tcl $(SETTINGS) $(BUILD)/eco2_drc_start.rpt,\
+	  $(ECO2_WIRING) patch --start $(ECO2_START)/final.def --changes $(ECO2_CHANGES) --lef $(KIT_LEFS) \
+	    --out $(BUILD)/eco2_patched.def --plan $(BUILD)/eco2_plan.json --changed $(BUILD)/eco2_changed.txt \
+	    > $(BUILD)/eco2_wiring.log 2>&1 && rm -f $(BUILD)/eco2_keepouts.txt && touch $(BUILD)/eco2_keepouts.txt && \
+	  ( for round in $(ECO2_ROUNDS); do \
+	      echo "eco wiring: round $$round" >> $(BUILD)/eco2_wiring.log; \
+	      { $(eco2_round); } || exit 1; \
+	      if $(ECO2_WIRING) markers --start $(BUILD)/eco2_drc_start.rpt --eco $(BUILD)/eco2_round$${round}_drc.rpt \
+	        >> $(BUILD)/eco2_wiring.log 2>&1; then exit 0; fi; \
+	      $(ECO2_WIRING) block --start $(BUILD)/eco2_drc_start.rpt --eco $(BUILD)/eco2_round$${round}_drc.rpt \
+	        --plan $(BUILD)/eco2_plan.json --blockages $(BUILD)/eco2_keepouts.txt --append \
+	        >> $(BUILD)/eco2_wiring.log 2>&1 || exit 1; \
+	    done; exit 1 ))
+
+# Database, netlist and parasitics as the flow's finish stage writes them,
+# and the GDS as make's merge writes it
+eco2-finish: BUILD = $(ECO2_BUILD)
+eco2-finish: eco2-wiring
+	$(call stage,eco2_finish,$(BUILD)/eco2.def flow/eco2_finish.tcl flow/merge_gds.py $(SETTINGS) $(SDC),\
+	  $(call LAYOUT,eco2_finish) && $(MERGE_GDS))
+
+# Wiring against the start (every other net, the clock nets, the supply grid,
+# cells and pins as they were, nothing cut or added on M5 and above), router
+# markers beyond the start's in both checks (that of the rounds and that of
+# the finish stage, which also finds dead ends), and the layers whose merged
+# shapes differ
+eco2-wiring-check: BUILD = $(ECO2_BUILD)
+eco2-wiring-check: eco2-finish
+	$(call report,eco2_compare,python3 scripts/compare_wiring.py --start $(ECO2_START)/final.def \
+	  --eco $(BUILD)/final.def --changed $(BUILD)/eco2_changed.txt --hold-others \
+	  --frozen-layers $(ECO2_FROZEN) --lef $(KIT_LEFS))
+	$(call report,eco2_drc,ECO2_DRC_DEF=$(BUILD)/final.def ECO2_DRC_REPORT=$(BUILD)/eco2_drc.rpt \
+	  $(OPENROAD) scripts/eco2_drc.tcl > $(BUILD)/eco2_drc_run.log 2>&1 && grep '^eco drc' $(BUILD)/eco2_drc_run.log && \
+	  $(ECO2_WIRING) markers --start $(BUILD)/eco2_drc_start.rpt --eco $(BUILD)/eco2_drc.rpt)
+	$(call report,eco2_finish_markers,$(ECO2_WIRING) markers --start $(ECO2_START)/final_drc.rpt --eco $(BUILD)/final_drc.rpt)
+	$(call report,eco2_xor_drawn,$(GDS_XOR) --start $(ECO2_START)/$(TOP).gds --eco $(BUILD)/$(TOP).gds)
+	$(call report,eco2_xor,$(GDS_XOR) --start $(ECO2_START)/$(TOP).gds --eco $(BUILD)/$(TOP).gds \
+	  --pins-as-drawing $(ECO2_PIN_DATATYPE) --allowed $(ECO2_LAYERS))
+
+# The abstract and the chain table of the ECO's views as the base's, byte
+# for byte, since the ECO changes nothing at the pins or in the chains
+.PHONY: eco2-handoff eco2-views
+ECO2_VIEWS = $(TOP).lef $(TOP)_chains.rpt
+
+eco2-handoff:
+	@$(ECO2_SIGNOFF) handoff
+
+eco2-views: eco2-handoff
+	@for view in $(ECO2_VIEWS); do \
+	  cmp build/$(TOP)/handoff/$$view $(ECO2_BUILD)/handoff/$$view || { echo "eco2-views: FAIL, $$view differs"; exit 1; }; \
+	  echo "eco2-views: $$view equal to the base's"; \
+	done
+
+# Each check must fail on a bad input: a cut that needs M1 when only M2 to M4
+# may be cut, new wiring allowed on M1 only, an ECO DEF with an M5 wire
+# added to a changed net, with another net changed, with a cell moved, with an
+# M2 wire of a changed net half a track off, a GDS with an M6 shape added, and
+# the base layout with the change list's spares taken as used
+
+eco2-wiring-bad: BUILD = $(ECO2_BUILD)
+eco2-wiring-bad: eco2-finish
+	@mkdir -p $(ECO2_BAD)
+	$(call expect_failure,eco2_bad_cut,$(ECO2_WIRING) patch --start $(ECO2_START)/final.def --changes $(ECO2_CHANGES) \
+	  --lef $(KIT_LEFS) --cut-layers M2-M4 --out $(ECO2_BAD)/patched.def --plan $(ECO2_BAD)/plan.json \
+	  --changed $(ECO2_BAD)/changed.txt)
+	@grep -qE 'stays joined by|has wiring outside' $(BUILD)/eco2_bad_cut.log || { echo "eco2_bad_cut: failed for another reason"; exit 1; }
+	$(call expect_failure,eco2_bad_layers,$(ECO2_WIRING) splice --patched $(BUILD)/eco2_patched.def \
+	  --plan $(BUILD)/eco2_plan.json --lef $(KIT_LEFS) --routed $(BUILD)/eco2_routed.def --new-layers M1-M1 \
+	  --out $(ECO2_BAD)/eco2.def)
+	@grep -qE 'reaches (M[2-9]|V[1-9])' $(BUILD)/eco2_bad_layers.log || { echo "eco2_bad_layers: failed for another reason"; exit 1; }
+	@for mode in frozen other move; do \
+	  python3 tests/cases/damage_eco_def.py $$mode $(BUILD)/final.def $(BUILD)/eco2_changed.txt $(ECO2_BAD)/$$mode.def || exit 1; \
+	done
+	$(call expect_failure,eco2_bad_frozen,python3 scripts/compare_wiring.py --start $(ECO2_START)/final.def \
+	  --eco $(ECO2_BAD)/frozen.def --changed $(BUILD)/eco2_changed.txt --hold-others --frozen-layers $(ECO2_FROZEN) \
+	  --lef $(KIT_LEFS))
+	@grep -q 'added M5 .* on M5' $(BUILD)/eco2_bad_frozen.log || { echo "eco2_bad_frozen: failed for another reason"; exit 1; }
+	$(call expect_failure,eco2_bad_other,python3 scripts/compare_wiring.py --start $(ECO2_START)/final.def \
+	  --eco $(ECO2_BAD)/other.def --changed $(BUILD)/eco2_changed.txt --hold-others)
+	@grep -q 'not in the change list differs' $(BUILD)/eco2_bad_other.log || \
+	  { echo "eco2_bad_other: failed for another reason"; exit 1; }
+	$(call expect_failure,eco2_bad_move,python3 scripts/compare_wiring.py --start $(ECO2_START)/final.def \
+	  --eco $(ECO2_BAD)/move.def --changed $(BUILD)/eco2_changed.txt --hold-others)
+	@grep -q 'lines outside the nets differ' $(BUILD)/eco2_bad_move.log || \
+	  { echo "eco2_bad_move: failed for another reason"; exit 1; }
+	python3 tests/cases/damage_eco_def.py shift $(BUILD)/final.def $(BUILD)/eco2_changed.txt $(ECO2_BAD)/shift.def
+	$(call expect_failure,eco2_bad_markers,ECO2_DRC_DEF=$(ECO2_BAD)/shift.def ECO2_DRC_REPORT=$(ECO2_BAD)/shift_drc.rpt \
+	  $(OPENROAD) scripts/eco2_drc.tcl && \
+	  $(ECO2_WIRING) markers --start $(BUILD)/eco2_drc_start.rpt --eco $(ECO2_BAD)/shift_drc.rpt)
+	@grep -q 'router markers that the start layout does not have' $(BUILD)/eco2_bad_markers.log || \
+	  { echo "eco2_bad_markers: failed for another reason"; exit 1; }
+	$(PYTHON_EXE) tests/cases/add_gds_shape.py $(BUILD)/$(TOP).gds 60/0 20,100,22,100.032 $(ECO2_BAD)/$(TOP).gds
+	$(call expect_failure,eco2_bad_xor,$(GDS_XOR) --start $(ECO2_START)/$(TOP).gds --eco $(ECO2_BAD)/$(TOP).gds \
+	  --pins-as-drawing $(ECO2_PIN_DATATYPE) --allowed $(ECO2_LAYERS))
+	@grep -q 'outside .* differ: M6' $(BUILD)/eco2_bad_xor.log || { echo "eco2_bad_xor: failed for another reason"; exit 1; }
+	$(call expect_failure,eco2_bad_spares,$(SPARES) --def $(ECO2_START)/final.def --used $(ECO2_CHANGES))
+	@grep -q 'listed as used, but every pin is on its ties' $(BUILD)/eco2_bad_spares.log || \
+	  { echo "eco2_bad_spares: failed for another reason"; exit 1; }

@@ -3,6 +3,7 @@
 # check_spares.py     Spare census and distance to each kind
 # ==============================================================================
 import argparse
+import json
 import re
 import sys
 from collections import Counter, defaultdict
@@ -55,7 +56,7 @@ def read_design(path):
     return components, pins
 
 
-def check_groups(spares, masters, pins):
+def check_groups(spares, masters, pins, used=frozenset()):
     """Faults of the census: missing kinds, wrong cells, inputs off their ties"""
     faults = []
     groups = defaultdict(Counter)
@@ -66,6 +67,14 @@ def check_groups(spares, masters, pins):
             continue
         if not re.match(CELLS[kind] + r"_ASAP7_75t_", master):
             faults.append(f"{name}: cell {master}, expected {CELLS[kind]}")
+
+        # A spare that an ECO took is connected as its change list says, and
+        # must have left its ties
+        if name in used:
+            if all(pins.get((name, pin)) in (None, f"spare_{group:03d}_low", f"spare_{group:03d}_high")
+                   for pin in masters[master]["pins"] if pin not in ("VDD", "VSS")):
+                faults.append(f"{name}: listed as used, but every pin is on its ties or open")
+            continue
 
         # Inputs on the group's own tie, outputs open
         prefix = f"spare_{group:03d}"
@@ -109,6 +118,7 @@ def farthest(cells, points):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--used", help="change list (JSON) of an ECO: the spares it connects are not free")
     arguments = parser.parse_args()
 
     try:
@@ -117,6 +127,12 @@ def main():
         for master in {master for master, x, y in components.values()}:
             if master not in masters or not masters[master]["size"]:
                 raise KeyError(f"no LEF size for {master}")
+        used = set()
+        if arguments.used:
+            used = {item["inst"] for item in json.load(open(arguments.used))["connections"]
+                    if SPARE.match(item["inst"])}
+            if not used:
+                raise ValueError(f"{arguments.used} connects no spare")
     except (OSError, ValueError, AttributeError, KeyError) as error:
         print(f"spare cells: FAIL, cannot read the design: {error}")
         return 1
@@ -136,6 +152,7 @@ def main():
 
     # Centres of placed logic cells, and of the spares by kind
     spares = {}
+    spare_centres = {}
     centres = []
     by_kind = defaultdict(list)
     for name, (master, x, y) in components.items():
@@ -149,18 +166,30 @@ def main():
         if match:
             spares[name] = (match.group(2), int(match.group(1)), master)
             by_kind[match.group(2)].append(centre)
+            spare_centres[name] = centre
 
     if not spares:
         print("spare cells: FAIL, no spare cells (names spare_GROUP_KIND_NUMBER)")
         return 1
 
-    group_faults, groups = check_groups(spares, masters, pins)
+    missing = sorted(used - set(spares))
+    if missing:
+        print(f"spare cells: FAIL, the change list names spares that the layout lacks: {', '.join(missing[:5])}")
+        return 1
+    group_faults, groups = check_groups(spares, masters, pins, used)
     faults = []
     census = Counter(kind for kind, group, master in spares.values())
     print(f"spare cells: {len(spares)} in {groups} groups, {len(centres)} placed logic cells "
           f"({100.0 * len(spares) / len(centres):.2f}% spare)")
-    print("  kind      cells  farthest cell    um")
+    if used:
+        print(f"  {len(used)} spares connected by the change list; the bound is judged over every spare, "
+              f"and the farthest free one is given for a later change")
+    print("  kind      cells  farthest cell    um" + ("   free   um" if used else ""))
     cells = numpy.array(centres)
+    free = defaultdict(list)
+    for name, centre in spare_centres.items():
+        if name not in used:
+            free[spares[name][0]].append(centre)
     for kind in GROUP:
         if not by_kind[kind]:
             print(f"  {kind:<9s} {0:5d}  none")
@@ -168,7 +197,13 @@ def main():
             continue
         distance, index = farthest(cells, numpy.array(by_kind[kind]))
         x, y = cells[index]
-        print(f"  {kind:<9s} {census[kind]:5d}  ({x:7.2f}, {y:7.2f}) {distance:6.2f}")
+        line = f"  {kind:<9s} {census[kind]:5d}  ({x:7.2f}, {y:7.2f}) {distance:6.2f}"
+        if used:
+            taken = census[kind] - len(free[kind])
+            line += f"  {len(free[kind]):5d} {farthest(cells, numpy.array(free[kind]))[0]:6.2f}" if free[kind] \
+                else "      0   none"
+            line += f"  ({taken} used)"
+        print(line)
         if distance > BOUND_UM:
             faults.append(f"a cell at ({x:.2f}, {y:.2f}) is {distance:.2f} um from the nearest spare {kind}")
         if census[kind] != groups * GROUP[kind]:
