@@ -895,7 +895,7 @@ def build_plan(old, new, circuits, changed, added, ties):
     elements, moves = [], []
     flop_output = {}
     for name in added:
-        flop_output["qn:" + name] = register_name(name)
+        flop_output["qn:" + name] = derived_name(name, "_n")
     port_buffers = {}
 
     def leaf_net(leaf):

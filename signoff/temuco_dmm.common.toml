@@ -143,13 +143,6 @@ stage  = "layout"
 reason = "scan flip-flops and chains are stitched by the flow after placement"
 
 # ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-[power]
-workload = "test=workload"
-
-# ------------------------------------------------------------------------------
 # Power goal of the release
 # ------------------------------------------------------------------------------
 # The SRAM clock gates remove the macros' idle clock edges; the specification

@@ -20,6 +20,13 @@ def   = "$build/$stage.def"
 gds   = "$build/temuco_dmm.gds"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+
+# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 

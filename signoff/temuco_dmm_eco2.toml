@@ -22,6 +22,13 @@ def   = "$build/final.def"
 gds   = "$build/temuco_dmm.gds"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The copy's bench runs name its vectors, so the workload run does too
+[power]
+workload = "test=workload,vectors=cases"
+
+# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
