@@ -42,6 +42,18 @@ names  = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]",
 reason = "the only writable register bits are CONTROL bits 3:0 and ERROR bits 1:0"
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+# The new held_wdata[3] flip-flop is a spare, whose instance name is kept and
+# whose output net names its inverted value (u_reg_cdc.held_wdata_n[3]), so
+# the base's qualified entry for u_reg_cdc.held_wdata does not name it
+
+[[crossing]]
+scheme = "qualified"
+from   = ["spare_001_flop_1"]
+reason = "held_wdata[3] on a spare clk_reg flip-flop; held stable until the request toggle has crossed and taken on the synchronized toggle, as the other held_wdata bits"
+
+# ------------------------------------------------------------------------------
 # Frozen from the routed 1.4 database
 # ------------------------------------------------------------------------------
 
