@@ -714,10 +714,12 @@ eco2-wiring: eco2-logic
 	    done; exit 1 ))
 
 # Database, netlist and parasitics as the flow's finish stage writes them,
-# and the GDS as make's merge writes it
+# and the GDS as make's merge writes it; the supply pins are read last, as
+# the flow made them, so that the abstract lists the pins in the base's order
 eco2-finish: BUILD = $(ECO2_BUILD)
 eco2-finish: eco2-wiring
-	$(call stage,eco2_finish,$(BUILD)/eco2.def flow/eco2_finish.tcl flow/merge_gds.py $(SETTINGS) $(SDC),\
+	$(call stage,eco2_finish,$(BUILD)/eco2.def scripts/def_pin_order.py flow/eco2_finish.tcl flow/merge_gds.py \
+	  $(SETTINGS) $(SDC),python3 scripts/def_pin_order.py $(BUILD)/eco2.def $(BUILD)/eco2_pins.def > $(BUILD)/eco2_pins.log && \
 	  $(call LAYOUT,eco2_finish) && $(MERGE_GDS))
 
 # Wiring against the start (every other net, the clock nets, the supply grid,

@@ -9,7 +9,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs] {
   read_lef $lef
 }
-read_def $build_dir/eco2.def
+read_def $build_dir/eco2_pins.def
 read_corners
 set ::clock_tree_built 1
 read_constraints
