@@ -289,3 +289,81 @@ P8    Starting utilization below the               moderate Synthesis runs at hi
       failed on the check, although sign-off
       passed.
 ===== ============================================ ======== ============================================ ==================================
+
+7 Releases 1.4 and 1.5 (spare cells, metal-only ECO 2)
+======================================================
+
+Release 1.4 is a new build of the release 1.3 function with spare cells in
+its base layers, and release 1.5 makes ECO 2 (``CONTROL.halt_on_error``, ID
+version 3) in metal alone on the routed 1.4 database. C1 to C4 are the
+findings of a review of section 13 of the plan, which covers the two
+releases, read against the requirements and the rest of the plan by reading
+only. C1 is of high severity and C2 to C4 of medium. The plan was changed to
+answer each, and the "Fix" column gives the fix as the build carries it out.
+"Covered by" names the check and the run that shows the case (runs, record
+19).
+
+===== ============================================ ======== ============================================ ==================================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==================================
+C1    Routing the changed nets as ECO 1 did moves  high     ``scripts/eco2_wiring.py`` edits the routed  ``make eco2-wiring-check`` (wiring
+      wire on M5 and above. ECO 1 removed and               1.4 DEF. A net that loses a pin loses only   comparison, router markers, XOR)
+      routed again every net whose pins changed             the branch that served that pin, cut on M1   and sign-off frozen on layout E2
+      (94 nets), shifted 28 unchanged neighbours            to M4. A spare group's tie net that loses    (runs, record 19);
+      and had to hold its trunks. Several of ECO            pins is routed again inside its group on M1  ``make eco2-wiring-bad``, in which
+      2's changed nets are existing nets that gain          to M4, since its trunk covers the tracks     each damaged input must fail: a
+      a load (the core reset branch, the access             that reach the freed inputs. A net that      cut that needs M1 with M2 to M4
+      strobes, the select and error-flag nets).             gains a pin keeps its wiring and is joined   allowed, new wiring held to M1, an
+      One that has M5 to M7 segments in 1.4 loses           from it on M2 to M4. New nets are routed on  M5 wire added to a changed net,
+      them when it is routed again, and a shifted           M2 to M4 in a scratch router session that    another net changed, a cell moved,
+      neighbour or trunk changes M5 or M6. The              holds every other net as special wiring, and an M2 wire half a track off, and
+      frozen clock_tree entry compares cells,               the new wiring is spliced into the start     an M6 shape added to the GDS
+      places and sinks only, so moved leaf wires            DEF. ``scripts/compare_wiring.py`` compares
+      pass unseen. The release run then fails on            every other net, the clock nets, the supply
+      the frozen layers, or the mask set grows.             grid, cells, pins and the lines outside NETS
+                                                            with the start, and refuses anything cut or
+                                                            added on M5 and above except shapes inside a
+                                                            pin of the net. The router's markers on the
+                                                            ECO layout may not exceed the start's, and a
+                                                            per-layer XOR of the merged GDS shapes
+                                                            (``scripts/gds_xor.py``) names the layers
+                                                            that differ.
+C2    ``reg_wdata[3]`` has no port buffer. In 1.4  medium   The port buffer of ``reg_wdata[3]`` is the   Sign-off electrical on layout E2;
+      the port drives nothing, so layout gives it           spare buffer nearest its pin,                own model check on the 1.5 views;
+      none, and the resynthesized ECO logic has             ``spare_000_buffer_1``, 2.0 um away.         ``make eco2-logic-bad``, which
+      none either, since port buffers are added in          ``scripts/eco_spares.py`` maps the port      takes the two spare buffers within
+      layout. The mapped logic would hang a spare           buffers first and stops if one lies more     20 by 10 um of the south-west
+      gate of ``held_wdata[3]`` straight on the             than 12 um from its pin. The register-port   corner from the base and must fail
+      port. The electrical check asks for a buffer          strip holds three groups with clk_reg        the mapping (nearest free buffer
+      at every switching port (runs, record 05              flip-flops, one at each cluster of register  ``spare_001_buffer_1``, 27.1 um
+      failed five ports so), and a far spare adds           pins.                                        from the pin, limit 12 um)
+      wire to the port net, which the lumped
+      timing models read too optimistically.
+C3    The V4 via onto the ``reg_wdata[3]`` pin     medium   M5 is left out of the frozen layers table,   Sign-off frozen on layout E2; the
+      puts an M5 shape in the database. Its M5              which lists M6 to M9 and V5 to V8            XOR in runs, record 19; in
+      landing (0.024 x 0.046 um) lies inside the            (``signoff/temuco_dmm_eco2.toml``). The mask ``make eco2-wiring-bad`` a GDS
+      0.024 x 0.084 um pin, so the merged M5 mask           set is the list of layers whose merged       with an M6 shape added must fail
+      is unchanged, but the frozen check compares           shapes differ in a per-layer XOR of the two  the XOR
+      wires and vias on each listed layer, and a            GDS (``make eco2-wiring-check``), with pin
+      shape-by-shape comparison of the GDS would            shapes counted as metal, and any layer
+      name M5 as well. The release run fails, or            outside M1 to M4 and V1 to V4 fails. The
+      the recorded mask set is wrong.                       wiring comparison still refuses an M5 shape
+                                                            outside a pin of its net.
+C4    A plain 16 um grid cannot hold every cell    medium   The groups follow the placeable area. The    ``make check-spares`` on the 1.4
+      within one pitch of a group beside the macro          rows, merged into rectangles, each take the  layout and on layout E2 (runs,
+      rows. The strip below the context pair has            fewest lattice cells that keep every point   record 19);
+      rows up to y = 2.97 um and the band begins            within 16 um (Manhattan) of a cell's centre, ``make check-spares-bad``, which
+      at y = 54.27 um, so grid rows at 16, 32 and           with a group at each centre: the band's      takes the NAND2 spares from a 50
+      48 um fall in macros and halos, and a cell            grid, one row in each edge strip and one     um square of the band and must
+      midway between two columns at the band's              column in each channel. One group with a     fail; the ECO's spare distances in
+      edge is 18 um or more from a group. The               clk_reg flip-flop stands at each of the      record 19
+      usable x ranges of the north and south                three clusters of register pins. That gives
+      channels share no offset modulo 16 um, so             123 groups of 12 cells, 1,476 in all: a scan
+      some channel gets no column, and a cell half          flip-flop, two inverters, a buffer, two
+      way up it is 23 um or more from a group.              NAND2, two NOR2, an AOI22, an OAI22, a
+      Clearing the port-buffer rows would leave no          tie-high and a tie-low cell.
+      clk_reg spare flip-flop, and                          ``scripts/check_spares.py`` checks every
+      ``held_wdata[3]`` could not be built.                 group and measures the largest distance from
+                                                            any placed cell to the nearest spare of each
+                                                            kind, against a bound of 18 um.
+===== ============================================ ======== ============================================ ==================================

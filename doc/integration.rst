@@ -13,7 +13,9 @@ Temuco-DMM is a hard block, placed 128 times in the GPU, once in each RT
 core. It is one flat level (cell ``temuco_dmm``, LEF class BLOCK) on ASAP7
 with ten SRAM macros inside, clk_core at 943 ps and clk_reg at 4 ns. Its
 function, ports and protocols are given in the Temuco-DMM specification and
-the Temuco-DMM interface description.
+the Temuco-DMM interface description. Releases 1.4 and 1.5 add spare cells
+and a metal-only change to the release 1.3 function, and keep its outline,
+pins and abstract (section 11).
 
 The figures below are from layout run 13 J, the layout of release 1.3, and
 from the sign-off run of that layout. Release 1.3 is a new build of the
@@ -28,7 +30,9 @@ layout of release 1.1, on which release 1.2 made its ECO (layout E1, section
 9), or layout 03 G, the layout of release 1.0, whose outline, macro places
 and pin places are the same. Where a before and after helps, the figure of
 layout 03 I or E1 is given beside that of layout 13 J. Each figure names its
-source, with the keys of the following table.
+source, with the keys of the following table. The figures of sections 2 to
+10 were not measured again on the layouts of releases 1.4 and 1.5, whose
+own figures are given in runs, record 19.
 
 =============== ==============================================================
 Source          Meaning
@@ -269,7 +273,7 @@ Signal pins on M6 and M7          none                             Layout 13 J
 ================================= ================================ ===============
 
 The GPU's nets on the reserved tracks run beside the block's wires at the
-minimum M6 and M7 spacing. No crosstalk analysis was made (section 11).
+minimum M6 and M7 spacing. No crosstalk analysis was made (section 12).
 
 3.2 Abstract
 ------------
@@ -401,7 +405,7 @@ Release 1.3 (layout 13 J)    COVER         PASS: the same, with 128 of 128, 32 o
 whose M4 and M5 obstructions lose their design-rule width, and must fail on
 pin access. The test covers one block and one orientation; the GPU's own
 nets beside the block, more nets than the test's, and other routers were
-not tried (section 11).
+not tried (section 12).
 
 4 Supply
 ========
@@ -1272,7 +1276,247 @@ path runs between two scan flip-flops of the block fetch, from
 port margins (section 5.3) and the timing models (section 8) are those of
 the new tree.
 
-11 What was not checked
+11 Releases 1.4 and 1.5: spare cells and metal-only ECOs
+========================================================
+
+11.1 Release 1.4
+----------------
+
+Release 1.4 is a new build of the release 1.3 function with spare cells in
+its base layers, so that a later change to the logic needs new masks for
+some metal and via layers only. The RTL, the registers and the ID (version
+2) are those of release 1.3. The outline, the pins and their order, the
+abstract, the reserved tracks, the macro places and the supply grid are
+unchanged, because the floorplan, pin and grid steps are those of release
+1.3, and ``make check-lef-pins`` compares the abstract's pins with those of
+release 1.2 in each sign-off run (section 10.4). Placement, the clock tree
+and the scan chains were built again, so the GDS, DEF, netlists, parasitics,
+the constraints' reference pins, the chain table and the timing models
+change.
+
+The spare cells stand in 123 groups of 12 cells, 1,476 cells in all, as
+given in the following table (the specification, section 12.6). All are
+cells of the kit's L library.
+
+========== ======== ========= ===== ============================================
+Kind       Cell     Per group Cells Inputs
+========== ======== ========= ===== ============================================
+Flip-flop  SDFHx1   1         123   D on the tie-low cell, CLK on an ungated
+                                    leaf net of its clock, SE on ``scan_en``, SI
+                                    and QN in a scan chain
+Inverter   INVx1    2         246   Tie-low cell
+Buffer     BUFx2    1         123   Tie-low cell
+NAND2      NAND2x1  2         246   Tie-high cell
+NOR2       NOR2x1   2         246   Tie-low cell
+AOI22      AOI22x1  1         123   Tie-high cell
+OAI22      OAI22x1  1         123   Tie-low cell
+Tie-high   TIEHIx1  1         123   None
+Tie-low    TIELOx1  1         123   None
+========== ======== ========= ===== ============================================
+
+Every spare input is held by its group's tie cell, and every logic output is
+left open. Instances are named ``spare_GROUP_KIND_NUMBER``
+(``spare_007_nand_2``, say) and the tie nets ``spare_GROUP_high`` and
+``spare_GROUP_low``, so a query by name finds them. The groups follow the
+placeable area: a lattice over the band between the macro rows, one row of
+groups in each edge strip and in the strip above the block-buffer pair, a
+column in each channel and gap between macros, and one group at each of the
+three clusters of register pins on the south edge, whose flip-flop is on
+clk_reg. No placeable point lies farther than 16 um (Manhattan) from a
+group's centre, and ``make check-spares`` holds every kind within 18 um of
+every placed logic cell (the specification, section 12.6).
+
+The groups are placed fixed before global placement, and the logic is placed
+around them. The logic spares, their ties and the tie nets are dont_touch,
+so that no repair resizes, buffers or removes them. Each stage from
+placement to finish compares every spare with the list that placement writes
+(cell, place, orientation, status and the nets on its data inputs) and stops
+on any difference.
+
+The 123 spare flip-flops, 120 on clk_core and 3 on clk_reg, are sinks of
+their clock and members of its scan chains. Before the tree, the clock pin
+of each is joined to its clock's root net, so the tree builder puts it on an
+ungated leaf, and it counts in the skew. The scan stage splits the scan
+flip-flops of each clock, spares included, into chains of equal count by
+placement, and stitches each spare through SI and QN with its D left on the
+tie. An ECO that takes a spare flip-flop therefore changes no clock or scan
+connection, only the net on D. The chain table grows by the spare
+flip-flops, and the chains of each clock still differ by at most one
+flip-flop, which the project's chain tracer checks. The chains are given in
+the following table (the specification, section 12.6, for the 1.4 layout,
+and section 10.5 for release 1.3). Test patterns must be generated from the
+netlist of release 1.4.
+
+=========== ======== =============== ===========================
+Chains      Clock    Flip-flops, 1.3 Flip-flops, 1.4
+=========== ======== =============== ===========================
+0 to 15     clk_core 873 or 874      881 each (120 spares in
+                                     all)
+16          clk_reg  60              63 (3 spares)
+All                  14,036          14,159
+=========== ======== =============== ===========================
+
+11.2 Release 1.5
+----------------
+
+Release 1.5 is ECO 2, made on the routed database of release 1.4. Its layout
+is called layout E2. It adds the setting ``CONTROL.halt_on_error`` and sets
+the ID version to 3. The ECO only reconnects spare cells, with new wire on
+M1 to M4 and vias V1 to V4. No cell is added, removed, moved or resized, and
+every wire on M5 and above, every clock net, the supply grid and every net
+outside the change stay as in release 1.4. Nothing changes at the pins. The
+abstract is that of release 1.4 byte for byte, and ``make eco2-views``
+compares it and the chain table with the views of release 1.4. What the chip
+team sees is given in the following table. The interface description,
+section 6.3, gives the full rules.
+
+====================== ====================================================
+Item                   Release 1.5
+====================== ====================================================
+``CONTROL`` bit 3      ``halt_on_error``, read and write, reset 0: while it
+                       is 1 and an ``ERROR`` bit is 1, ``hit_ready`` is
+                       low. Hits already taken complete, and outputs and L1
+                       responses go on. Clearing the bit or the ``ERROR``
+                       bits lets hits in again
+``ID`` bits 15:8       Version 3 (1.4: 2)
+Resets                 A core reset clears the bit, ``rst_reg_n`` alone
+                       leaves it
+``reg_wdata[3]``       Read, through a port buffer, into the register
+                       port's crossing
+Cells                  19 spares used (15 gates, one port buffer, three
+                       flip-flops), none added, removed, moved or resized
+                       (runs, record 19)
+Scan                   The chain table of release 1.4. The three spare
+                       flip-flops taken now hold ``halt_on_error``,
+                       ``held_wdata[3]`` and ``access_wdata[3]``
+Abstract               That of release 1.4, byte for byte
+Timing models          Renewed, with setup and hold arcs of
+                       ``reg_wdata[3]`` to clk_reg
+====================== ====================================================
+
+Register write data bit 3 is now read, so ``reg_wdata[3]`` is no longer an
+unread input, and ``reg_wdata[31:4]`` remain unread (section 2.2 gives
+release 1.3's list). Its port buffer is the spare buffer nearest its pin,
+``spare_000_buffer_1``, 2.0 um from it, so the port net stays short for the
+timing models' lumped pin load. The bit crosses into clk_core under the
+register port's existing crossing, as bit 2 did in release 1.2 (section
+9.1). The timing models of release 1.5 give ``reg_wdata[3]`` setup and hold
+arcs to clk_reg, which the models of release 1.4 lack, and the router test
+on the abstract and the comparison of the models with flat timing run again
+on the views of release 1.5. Since three spare flip-flops of the chains now
+capture logic, test patterns must be generated from the netlist of release
+1.5, although the chain table is unchanged.
+
+Release 1.5 needs new masks only for the layers whose merged shapes differ
+from those of release 1.4. They are found by a per-layer XOR of the merged
+shapes of the two GDS (``make eco2-wiring-check``), which fails if any layer
+outside M1 to M4 and V1 to V4 differs, so the base layers, M5 and every
+layer above keep the masks of release 1.4. The exact list of differing
+layers, which is the mask set of release 1.5, is given in runs, record 19,
+and in the README. The via that reaches the ``reg_wdata[3]`` pin puts an M5
+landing inside the pin, which leaves the merged M5 shapes as they were.
+
+Both releases are built and signed off by one ``make signoff``, the base
+with ``signoff/temuco_dmm.toml`` and the ECO with
+``signoff/temuco_dmm_eco2.toml``. Their sign-off figures, and what was not
+checked on their layouts, are given in runs, record 19.
+
+11.3 Making a later metal-only ECO
+----------------------------------
+
+A later change to the logic of a release with spares is made in metal the
+way ECO 2 was. Its make targets are grouped in the Makefile's sections on
+metal-only ECO 2, ECO 2 logic and ECO 2 wiring, and its sign-off
+configuration is ``signoff/temuco_dmm_eco2.toml``. A later ECO copies these
+under its own name, with its own patch and list of changed registers, and
+starts from the routed database of the release it changes (``ECO2_START``).
+The steps are given in the following table. Each step runs again only when
+its inputs change, and stops on the first fault.
+
+========== ===================== ==============================================
+Step       Target                Work
+========== ===================== ==============================================
+Source     ``eco2-src``          The change to the RTL, bench, model, vectors,
+                                 interface description and specification is one
+                                 patch in ``eco/``
+                                 (``eco/halt_on_error.patch``). Make copies
+                                 these files into the ECO's build folder and
+                                 applies the patch there with no fuzz, so the
+                                 main line keeps the released RTL
+Synthesis  ``eco2-synth``        The copy is synthesized with the unchanged
+                                 script
+Bench      ``eco2-bench``,       The copy's bench, mutants and coverage run as
+           ``eco2-mutants``,     on the main line, and its generator must write
+           ``eco2-coverage``,    the vectors that the patch holds
+           ``eco2-cases-check``
+Logic      ``eco2-logic``        ``scripts/eco_spares.py`` finds the registers
+                                 that the change reaches, which must equal the
+                                 Makefile's list, writes the new logic of each
+                                 in the spare kinds, proves it with z3 against
+                                 the patched synthesis, and maps each gate and
+                                 flip-flop onto the nearest free spare of its
+                                 kind (a flip-flop onto one of its clock). Port
+                                 buffers are mapped first, at most 12 um from
+                                 their pin. Any other spare may lie at most 40
+                                 um from the mean of its pins, and at most 16
+                                 um beyond the nearest spare of its kind. The
+                                 change list names every pin that is
+                                 reconnected, and names the new nets after the
+                                 RTL's registers
+Wiring     ``eco2-wiring``       ``scripts/eco2_wiring.py patch`` applies the
+                                 change list to the routed DEF. A net that
+                                 loses a pin loses the branch that served it,
+                                 cut on M1 to M4, and a net that gains one
+                                 keeps its wiring and is joined from it on M2
+                                 to M4. In each round ``hold`` writes a scratch
+                                 DEF with every other net held as special
+                                 wiring, the router routes the new nets and
+                                 joins on M2 to M4 (``flow/eco2.tcl``),
+                                 ``splice`` puts the new wiring into the DEF,
+                                 and the router checks the spliced layout. A
+                                 marker beyond the start's becomes a keep-out
+                                 for the next round, and the step fails after
+                                 five rounds
+Finish     ``eco2-finish``       Database, netlist and parasitics from the
+                                 spliced DEF, and the merged GDS
+Checks     ``eco2-wiring-check`` ``scripts/compare_wiring.py`` against the
+                                 start (every other net, the clock nets, the
+                                 supply grid, cells, pins, and nothing cut or
+                                 added on M5 and above but inside a pin of the
+                                 net), router markers no more than the start's,
+                                 and the per-layer XOR of the GDS
+Sign-off   ``signoff``           The sign-off command on the ECO's
+                                 configuration, the own checks with the two
+                                 above, and ``eco2-views``
+========== ===================== ==============================================
+
+The ECO's configuration includes the same locked limits and common settings
+as the base. It reads the ECO's netlist, DEF and GDS, proves the routed
+netlist against the patched synthesis, and takes every newly read input off
+the unread-input list. Its ``[frozen]`` table starts from the base's routed
+DEF and keeps the ports, pins, pin order, outline, placement, base layers
+and clock tree, with M6 to M9 and V5 to V8 as frozen layers. M5 stays out of
+the table because a via onto an M5 pin adds a landing inside the pin, and
+the XOR shows M5 unchanged instead. Its goals hold cells added, removed,
+resized and moved at 0, and each fault planted in the new logic must fail
+its bench run.
+
+Each of the ECO's own checks has a damaged input on which it must fail.
+``make eco2-logic-bad`` takes the spare buffers near the ``reg_wdata[3]``
+pin from the base. ``make eco2-wiring-bad`` asks for a cut below the allowed
+layers and for new wiring on too few layers, and gives the checks an ECO
+layout with an M5 wire added, with another net changed, with a cell moved
+and with a wire half a track off, a GDS with an M6 shape added, and the base
+layout with the change list's spares taken as used.
+
+A spare that an earlier ECO took has its inputs off the ties or a load on
+its output, so the mapping of a later ECO counts it as taken and uses free
+spares only. On an ECO layout, ``make check-spares`` reads the change list,
+checks that each spare it names has left its ties, and gives for each kind
+the largest distance from a placed cell to a free spare, which bounds the
+next change.
+
+12 What was not checked
 =======================
 
 The whole sign-off run of layout 13 J (``make signoff RECORD=1``, without
