@@ -98,6 +98,17 @@ if {[catch {
     error "no macros in $build_dir/final.def"
   }
 
+  # Spare groups, each marked by its tie-high cell
+  set spares 0
+  foreach inst [$block getInsts] {
+    if {[string match "spare_*_tiehigh_*" [$inst getName]]} {
+      set box [$inst getBBox]
+      add_label -position [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -anchor center -color red -size 9 "+"
+      incr spares
+    }
+  }
+
   # ----------------------------------------------------------------------------
   # Title and key
   # ----------------------------------------------------------------------------
@@ -105,7 +116,7 @@ if {[catch {
   add_label -position [list [expr {$die_width / 2}] [expr {$die_height + 2 * $margin}]] -anchor center \
     -color white -size 12 [format "%s  %.2f x %.2f um  (%s)" $design $die_width $die_height [file tail $build_dir]]
   add_label -position [list [expr {$die_width / 2}] [expr {-$margin}]] -anchor center -color white -size 10 \
-    "yellow: SRAM macros   grey: standard-cell rows"
+    "yellow: SRAM macros   grey: standard-cell rows   red: spare groups"
   add_label -position [list [expr {$die_width / 2}] [expr {-1.8 * $margin}]] -anchor center -color white -size 10 \
     "blue: M8/M9 supply mesh   green/pink: M4/M5 pins"
 
@@ -117,7 +128,7 @@ if {[catch {
                  [expr {$die_height + 2.6 * $margin}]]
   set resolution [expr {([lindex $area 3] - [lindex $area 1]) / 800.0}]
   save_image -area $area -resolution $resolution $build_dir/picture.png
-  puts "picture: $macros macros, $build_dir/picture.png"
+  puts "picture: $macros macros, $spares spare groups, $build_dir/picture.png"
 } message]} {
   puts "picture: $message"
   exit 1
