@@ -69,6 +69,10 @@ E1    03 I with functional ECO 1,    GDS    -35.9               +9.0            
       repaired in the ECO stage
 13 J  I with synthesis at high       GDS    +25.7     0         +11.7               0                 18
       effort
+14 A  13 J with 123 spare groups     GDS    +41.5     0         +11.7     60        0     20,959      19
+      fixed before global placement
+E2    14 A with metal-only ECO 2 on  GDS    -143.3    -0.16     +11.7               0                 19
+      19 spares, wiring in rounds
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
@@ -95,6 +99,14 @@ figures are the final report's in the flow's view (both corners loaded, test
 controls free), and 13 A and 13 B went no further than the tree stage, whose
 log gave each SRAM pin's offset from the register mean. Run 13 J is the layout
 of release 1.3; it differs from 13 I in its synthesis alone (record 18).
+
+Run 14 A is the layout of release 1.4, and run E2 that of release 1.5
+(record 19); their figures are the final report's in the flow's view, and
+the area of 14 A is the placed cell area at placement. The setup figure of
+E2 is a path from ``test_mode`` through the register port's capture enable
+to the new ``held_wdata[3]`` flip-flop, under the crossing's 943 ps bound,
+which neither sign-off mode has; its clk_core paths have +13.8 ps in that
+view, and sign-off gave setup +50.2 ps.
 
 Runs E1 A and E1 are the ECO stage's figures after its last routing round,
 in the flow's view (both corners loaded, test controls free); their setup
