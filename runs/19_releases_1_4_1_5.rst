@@ -357,6 +357,26 @@ Own scripts, E2                14 of 14 passed, with the wiring
                                failed)
 ============================== ============================================
 
+Lines of the release run's output, base first, then the ECO:
+
+::
+
+   PASS  crossings    9 of 9 items passed, 178 s
+   PASS  slack        42 of 42 items passed, 918 s
+   PASS  rtl          7 of 7 items passed, 1246 s
+   PASS  drc          3 of 3 items passed, 1445 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS temuco_dmm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   PASS  frozen       15 of 15 items passed, 279 s
+   PASS  crossings    10 of 10 items passed, 356 s
+   PASS  slack        42 of 42 items passed, 524 s
+   PASS  rtl          7 of 7 items passed, 1654 s
+   PASS  drc          3 of 3 items passed, 1685 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS temuco_dmm_eco2: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
 The checkout lay outside the folder that holds the lock, so the lock check
 of both runs had nothing to compare (not applicable). The same files passed
 it in both record runs, and ``signoff lock`` passed on the working copy
