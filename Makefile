@@ -252,7 +252,7 @@ reports-bad: $(LAYOUT_DONE)
 # ------------------------------------------------------------------------------
 # Verification
 # ------------------------------------------------------------------------------
-SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_CONFIG = signoff/$(TOP)_two_lane.toml
 SIGNOFF_OUT    = build/signoff
 
 .PHONY: model model-selftest cases-check bench mutants coverage equiv early signoff signoff-run ci
@@ -299,16 +299,10 @@ early: place
 # RELEASE=1 applies the release bars, under which an open item fails.
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-spares check-outline scan-flush reset-x \
-                reset-x-netlist abstract-route model-check check-lef-pins
+                reset-x-netlist abstract-route model-check
 
 signoff-run: $(LAYOUT_DONE)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release) --out $(SIGNOFF_OUT)/full
-
-# The ECO's layout follows the base's; its own checks add the wiring against
-# the base and views equal to the base's, and read the base's floorplan
-ECO2_OWN_CHECKS = eco2-wiring-check $(OWN_CHECKS) eco2-views
-ECO2_SIGNOFF    = $(ECO2_MAKE) LAYOUT_DONE=eco2-finish FLOORPLAN_DONE= FLOORPLAN_DEF=build/$(TOP)/floorplan.def \
-                    SPARES_USED=$(ECO2_CHANGES)
 
 signoff: finish
 	@passed=0; failed=0; \
@@ -316,14 +310,6 @@ signoff: finish
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
-	done; \
-	echo "=== eco2-finish"; \
-	if $(MAKE) --no-print-directory eco2-finish THREADS=$(THREADS); then passed=$$((passed + 1)); \
-	else failed=$$((failed + 1)); echo "=== eco2-finish failed"; fi; \
-	for step in signoff-run $(ECO2_OWN_CHECKS); do \
-	  echo "=== eco2 $$step"; \
-	  if $(ECO2_SIGNOFF) $$step THREADS=$(THREADS); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== eco2 $$step failed"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -334,9 +320,8 @@ signoff: finish
 CI_DIR         = build/ci
 CI_JOBS       ?= 4
 CI_FLOW        = ci-flow check-floorplan-bad early equiv equiv-bad
-CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad \
-                 eco2-cases-check eco2-bench eco2-mutants eco2-coverage
-CI_STEPS       = eco2-src $(CI_FLOW) $(CI_INDEPENDENT)
+CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad
+CI_STEPS       = $(CI_FLOW) $(CI_INDEPENDENT)
 
 ci-step-%:
 	@echo "=== $* started"
@@ -346,10 +331,8 @@ ci-step-%:
 ci-lane-flow:
 	@for step in $(CI_FLOW); do $(MAKE) --no-print-directory ci-step-$$step; done
 
-# The ECO's copy is made once, ahead of the lanes that read it
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-step-eco2-src
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) ci-lane-flow $(addprefix ci-step-,$(CI_INDEPENDENT))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -551,251 +534,3 @@ model-check-bad: handoff
 	  echo "model-check-bad: failed for another reason"; exit 1; }
 	@grep -E '^model vs flat: FAIL' $(MODEL_CHECK_DIR)/bad.log
 	@echo "model-check-bad: failed as expected"
-
-# ------------------------------------------------------------------------------
-# Pins of the abstract against release 1.2's
-# ------------------------------------------------------------------------------
-# The views of this release drop in where release 1.2's sit: the abstract's
-# size, pins, pin shapes and pin order equal those of the 1.2 abstract, whose
-# pins tests/fixtures/release_1.2_pins.lef holds (written from the 1.2
-# release run's abstract by scripts/compare_lef_pins.py --extract).
-.PHONY: check-lef-pins check-lef-pins-bad
-
-LEF_PINS_START = tests/fixtures/release_1.2_pins.lef
-
-check-lef-pins: handoff
-	$(call report,lef_pins,python3 scripts/compare_lef_pins.py $(LEF_PINS_START) $(HANDOFF_DIR)/$(TOP).lef)
-
-# The check must fail on an abstract with one pin moved by 1 nm
-check-lef-pins-bad: handoff
-	python3 tests/cases/move_lef_pin.py $(HANDOFF_DIR)/$(TOP).lef 'hit_data[0]' $(BUILD)/bad_pins.lef
-	$(call expect_failure,bad_lef_pins,python3 scripts/compare_lef_pins.py $(LEF_PINS_START) $(BUILD)/bad_pins.lef)
-
-# ------------------------------------------------------------------------------
-# Metal-only ECO 2 on the routed 1.4 database
-# ------------------------------------------------------------------------------
-# The RTL, bench, model and vectors of 1.4 stay as they are. The patch goes
-# into a copy, which synthesis reads with the unchanged script; the copy's
-# design description points its bench at the copy's vectors. The targets
-# eco2-synth, eco2-bench, eco2-mutants and eco2-coverage run synth, bench,
-# mutants and coverage of this Makefile on the copy.
-.PHONY: eco2-src eco2-synth eco2-bench eco2-mutants eco2-coverage eco2-cases-check
-
-ECO2_BUILD   = build/$(TOP)_eco2
-ECO2_SRC     = $(ECO2_BUILD)/src
-ECO2_PATCH   = eco/halt_on_error.patch
-ECO2_COPIED  = rtl tb model tests/cases design.json doc/interface.rst doc/specification.rst
-ECO2_SOURCES = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort) \
-               design.json doc/interface.rst doc/specification.rst
-ECO2_MAKE    = $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) DESIGN_JSON=$(ECO2_BUILD)/design.json \
-                 SIGNOFF_CONFIG=signoff/$(TOP)_eco2.toml SIGNOFF_OUT=build/signoff/eco2
-
-# The patch must apply exactly, with no fuzz
-eco2-src: BUILD = $(ECO2_BUILD)
-eco2-src:
-	$(call stage,eco2_src,$(ECO2_PATCH) scripts/eco_design.py $(ECO2_SOURCES),\
-	  rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) && cp -r --parents $(ECO2_COPIED) $(ECO2_SRC)/ && \
-	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) < $(ECO2_PATCH) > $(ECO2_BUILD)/eco2_src.log 2>&1 && \
-	  python3 scripts/eco_design.py $(ECO2_SRC) $(ECO2_BUILD)/design.json >> $(ECO2_BUILD)/eco2_src.log 2>&1)
-
-eco2-synth: eco2-src
-	@$(ECO2_MAKE) synth
-
-eco2-bench eco2-mutants eco2-coverage: eco2-src
-	@$(ECO2_MAKE) $(subst eco2-,,$@)
-
-# The copy's generator, run in a folder of its own, writes the vectors that
-# the patch holds
-ECO2_CASES = $(ECO2_BUILD)/cases_check
-
-eco2-cases-check: eco2-src
-	rm -rf $(ECO2_CASES) && mkdir -p $(ECO2_CASES)/tests/cases && cp -r $(ECO2_SRC)/model $(ECO2_CASES)/
-	python3 $(ECO2_CASES)/model/gen_cases.py
-	@written=0; for file in $(ECO2_CASES)/tests/cases/*; do \
-	  cmp $$file $(ECO2_SRC)/tests/cases/$$(basename $$file) || exit 1; written=$$((written + 1)); done; \
-	  copied=$$(ls $(ECO2_SRC)/tests/cases/*.hex | wc -l); \
-	  test $$written -gt 0 && echo "eco2-cases-check: $$written files as the patch has them ($$copied vector files in the copy)"
-
-# ------------------------------------------------------------------------------
-# ECO 2 logic on the spare cells of the routed 1.4 database
-# ------------------------------------------------------------------------------
-# The registers whose logic the RTL change reaches, by reading the patch; the
-# script stops if the netlists show others. Each register's new logic is
-# written in the spare kinds, proved against the patched synthesis with z3,
-# and mapped onto the nearest free spares; the change list names every pin
-# that is reconnected, and the nets renamed after the RTL's registers.
-.PHONY: eco2-logic eco2-logic-bad
-
-ECO2_START     ?= build/$(TOP)
-ECO2_CHANGES   ?= $(ECO2_BUILD)/eco2_changes.json
-ECO2_LIBS       = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-                  $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT SLVT,\
-                    $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
-ECO2_REGISTERS  = 'u_intake.hit_ready_register$$_DFF_P_' 'u_regs.access_rdata[3]$$_DFFE_PP_' \
-                  'u_regs.access_rdata[8]$$_DFFE_PP_' 'u_regs.halt_on_error$$_DFFE_PP_' \
-                  'u_reg_cdc.held_wdata[3]$$_DFFE_PP_' 'u_reg_cdc.access_wdata[3]$$_DFFE_PP_'
-ECO2_SPARES     = python3 scripts/eco_spares.py --liberty $(ECO2_LIBS) --lef $(KIT_LEFS) --expect $(ECO2_REGISTERS)
-
-eco2-logic: BUILD = $(ECO2_BUILD)
-eco2-logic: eco2-synth
-	$(call stage,eco2_logic,$(ECO2_START)/final.v $(ECO2_START)/final.def $(ECO2_BUILD)/synth.v scripts/eco_spares.py \
-	  scripts/spare_logic.py scripts/eco_patch.py,\
-	  $(ECO2_SPARES) --old $(ECO2_START)/final.v --def $(ECO2_START)/final.def --new $(BUILD)/synth.v \
-	    --json $(ECO2_CHANGES) --report $(BUILD)/eco2_logic.rpt > $(BUILD)/eco2_logic.log 2>&1)
-
-# The mapping must fail when the spare buffers near the reg_wdata[3] pin are
-# gone from the base (the two within 20 by 10 um of the south-west corner),
-# since the port buffer may lie at most 12 um from the pin
-ECO2_BAD        = $(ECO2_BUILD)/bad
-ECO2_BAD_WINDOW = 0,0,20,10
-
-eco2-logic-bad: BUILD = $(ECO2_BUILD)
-eco2-logic-bad: eco2-synth
-	@mkdir -p $(ECO2_BAD)
-	python3 tests/cases/take_spares.py buffer $(ECO2_BAD_WINDOW) $(ECO2_START)/final.v $(ECO2_START)/final.def \
-	  $(ECO2_BAD)/no_buffer.v
-	$(call expect_failure,eco2_bad_logic,$(ECO2_SPARES) --old $(ECO2_BAD)/no_buffer.v --def $(ECO2_START)/final.def \
-	  --new $(BUILD)/synth.v --json $(ECO2_BAD)/changes.json --report $(ECO2_BAD)/logic.rpt)
-
-# ------------------------------------------------------------------------------
-# ECO 2 wiring on the routed 1.4 database
-# ------------------------------------------------------------------------------
-# The change list only reconnects pins of existing cells. A net that loses a
-# pin loses the wire branch that served only that pin, cut below M5; a net
-# that gains a pin keeps its wiring and is joined from its nearest segment on
-# M2 to M4; new nets are routed. The router works in a scratch session in
-# which every other net is special wiring, so that it can move none of them,
-# and the new wiring is spliced into the start's DEF.
-.PHONY: eco2-wiring eco2-finish eco2-wiring-check eco2-wiring-bad
-
-ECO2_WIRING   = python3 scripts/eco2_wiring.py
-ECO2_LAYERS   = M1,M2,M3,M4,V1,V2,V3,V4
-ECO2_FROZEN   = M5-Pad
-GDS_XOR       = $(PYTHON_EXE) scripts/gds_xor.py --layer-names $(PLATFORM)/KLayout/asap7.lyp --threads $(THREADS)
-# The DEF's pins reach the GDS on the pin purpose alone (datatype 251), so a
-# via landing inside a pin shows on the drawn metal only
-ECO2_PIN_DATATYPE = 251
-
-# Router markers of the start, against which every round is judged
-ECO2_DRC_START = $(call stage,eco2_drc_start,$(ECO2_START)/final.def scripts/eco2_drc.tcl $(SETTINGS),\
-	  ECO2_DRC_DEF=$(ECO2_START)/final.def ECO2_DRC_REPORT=$(BUILD)/eco2_drc_start.rpt \
-	    $(OPENROAD) scripts/eco2_drc.tcl > $(BUILD)/eco2_drc_start.log 2>&1)
-
-# One round: the scratch session routes against the held nets and the
-# keep-outs, and the spliced layout is checked whole. A marker beyond the
-# start's becomes a keep-out for the next round.
-ECO2_ROUNDS = 1 2 3 4 5
-define eco2_round
-$(ECO2_WIRING) hold --patched $(BUILD)/eco2_patched.def --plan $(BUILD)/eco2_plan.json --lef $(KIT_LEFS) \
-  --blockages $(BUILD)/eco2_keepouts.txt --out $(BUILD)/eco2_scratch.def >> $(BUILD)/eco2_wiring.log 2>&1 && \
-$(OPENROAD) flow/eco2.tcl > $(BUILD)/eco2_round$${round}.log 2>&1 && \
-$(ECO2_WIRING) splice --patched $(BUILD)/eco2_patched.def --plan $(BUILD)/eco2_plan.json --lef $(KIT_LEFS) \
-  --routed $(BUILD)/eco2_routed.def --out $(BUILD)/eco2.def >> $(BUILD)/eco2_wiring.log 2>&1 && \
-ECO2_DRC_DEF=$(BUILD)/eco2.def ECO2_DRC_REPORT=$(BUILD)/eco2_round$${round}_drc.rpt \
-  $(OPENROAD) scripts/eco2_drc.tcl > $(BUILD)/eco2_round$${round}_drc.log 2>&1
-endef
-
-eco2-wiring: BUILD = $(ECO2_BUILD)
-eco2-wiring: eco2-logic
-	$(ECO2_DRC_START)
-	$(call stage,eco2_wiring,$(ECO2_START)/final.def $(ECO2_CHANGES) scripts/eco2_wiring.py flow/eco2.tcl \
-	  scripts/eco2_drc.tcl $(SETTINGS) $(BUILD)/eco2_drc_start.rpt,\
-	  $(ECO2_WIRING) patch --start $(ECO2_START)/final.def --changes $(ECO2_CHANGES) --lef $(KIT_LEFS) \
-	    --out $(BUILD)/eco2_patched.def --plan $(BUILD)/eco2_plan.json --changed $(BUILD)/eco2_changed.txt \
-	    > $(BUILD)/eco2_wiring.log 2>&1 && rm -f $(BUILD)/eco2_keepouts.txt && touch $(BUILD)/eco2_keepouts.txt && \
-	  ( for round in $(ECO2_ROUNDS); do \
-	      echo "eco wiring: round $$round" >> $(BUILD)/eco2_wiring.log; \
-	      { $(eco2_round); } || exit 1; \
-	      if $(ECO2_WIRING) markers --start $(BUILD)/eco2_drc_start.rpt --eco $(BUILD)/eco2_round$${round}_drc.rpt \
-	        >> $(BUILD)/eco2_wiring.log 2>&1; then exit 0; fi; \
-	      $(ECO2_WIRING) block --start $(BUILD)/eco2_drc_start.rpt --eco $(BUILD)/eco2_round$${round}_drc.rpt \
-	        --plan $(BUILD)/eco2_plan.json --blockages $(BUILD)/eco2_keepouts.txt --append \
-	        >> $(BUILD)/eco2_wiring.log 2>&1 || exit 1; \
-	    done; exit 1 ))
-
-# Database, netlist and parasitics as the flow's finish stage writes them,
-# and the GDS as make's merge writes it; the supply pins are read last, as
-# the flow made them, so that the abstract lists the pins in the base's order
-eco2-finish: BUILD = $(ECO2_BUILD)
-eco2-finish: eco2-wiring
-	$(call stage,eco2_finish,$(BUILD)/eco2.def scripts/def_pin_order.py flow/eco2_finish.tcl flow/merge_gds.py \
-	  $(SETTINGS) $(SDC),python3 scripts/def_pin_order.py $(BUILD)/eco2.def $(BUILD)/eco2_pins.def > $(BUILD)/eco2_pins.log && \
-	  $(call LAYOUT,eco2_finish) && $(MERGE_GDS))
-
-# Wiring against the start (every other net, the clock nets, the supply grid,
-# cells and pins as they were, nothing cut or added on M5 and above), router
-# markers beyond the start's in both checks (that of the rounds and that of
-# the finish stage, which also finds dead ends), and the layers whose merged
-# shapes differ
-eco2-wiring-check: BUILD = $(ECO2_BUILD)
-eco2-wiring-check: eco2-finish
-	$(call report,eco2_compare,python3 scripts/compare_wiring.py --start $(ECO2_START)/final.def \
-	  --eco $(BUILD)/final.def --changed $(BUILD)/eco2_changed.txt --hold-others \
-	  --frozen-layers $(ECO2_FROZEN) --lef $(KIT_LEFS))
-	$(call report,eco2_drc,ECO2_DRC_DEF=$(BUILD)/final.def ECO2_DRC_REPORT=$(BUILD)/eco2_drc.rpt \
-	  $(OPENROAD) scripts/eco2_drc.tcl > $(BUILD)/eco2_drc_run.log 2>&1 && grep '^eco drc' $(BUILD)/eco2_drc_run.log && \
-	  $(ECO2_WIRING) markers --start $(BUILD)/eco2_drc_start.rpt --eco $(BUILD)/eco2_drc.rpt)
-	$(call report,eco2_finish_markers,$(ECO2_WIRING) markers --start $(ECO2_START)/final_drc.rpt --eco $(BUILD)/final_drc.rpt)
-	$(call report,eco2_xor_drawn,$(GDS_XOR) --start $(ECO2_START)/$(TOP).gds --eco $(BUILD)/$(TOP).gds)
-	$(call report,eco2_xor,$(GDS_XOR) --start $(ECO2_START)/$(TOP).gds --eco $(BUILD)/$(TOP).gds \
-	  --pins-as-drawing $(ECO2_PIN_DATATYPE) --allowed $(ECO2_LAYERS))
-
-# The abstract and the chain table of the ECO's views as the base's, byte
-# for byte, since the ECO changes nothing at the pins or in the chains
-.PHONY: eco2-handoff eco2-views
-ECO2_VIEWS = $(TOP).lef $(TOP)_chains.rpt
-
-eco2-handoff:
-	@$(ECO2_SIGNOFF) handoff
-
-eco2-views: eco2-handoff
-	@for view in $(ECO2_VIEWS); do \
-	  cmp build/$(TOP)/handoff/$$view $(ECO2_BUILD)/handoff/$$view || { echo "eco2-views: FAIL, $$view differs"; exit 1; }; \
-	  echo "eco2-views: $$view equal to the base's"; \
-	done
-
-# Each check must fail on a bad input: a cut that needs M1 when only M2 to M4
-# may be cut, new wiring allowed on M1 only, an ECO DEF with an M5 wire
-# added to a changed net, with another net changed, with a cell moved, with an
-# M2 wire of a changed net half a track off, a GDS with an M6 shape added, and
-# the base layout with the change list's spares taken as used
-
-eco2-wiring-bad: BUILD = $(ECO2_BUILD)
-eco2-wiring-bad: eco2-finish
-	@mkdir -p $(ECO2_BAD)
-	$(call expect_failure,eco2_bad_cut,$(ECO2_WIRING) patch --start $(ECO2_START)/final.def --changes $(ECO2_CHANGES) \
-	  --lef $(KIT_LEFS) --cut-layers M2-M4 --out $(ECO2_BAD)/patched.def --plan $(ECO2_BAD)/plan.json \
-	  --changed $(ECO2_BAD)/changed.txt)
-	@grep -qE 'stays joined by|has wiring outside' $(BUILD)/eco2_bad_cut.log || { echo "eco2_bad_cut: failed for another reason"; exit 1; }
-	$(call expect_failure,eco2_bad_layers,$(ECO2_WIRING) splice --patched $(BUILD)/eco2_patched.def \
-	  --plan $(BUILD)/eco2_plan.json --lef $(KIT_LEFS) --routed $(BUILD)/eco2_routed.def --new-layers M1-M1 \
-	  --out $(ECO2_BAD)/eco2.def)
-	@grep -qE 'reaches (M[2-9]|V[1-9])' $(BUILD)/eco2_bad_layers.log || { echo "eco2_bad_layers: failed for another reason"; exit 1; }
-	@for mode in frozen other move; do \
-	  python3 tests/cases/damage_eco_def.py $$mode $(BUILD)/final.def $(BUILD)/eco2_changed.txt $(ECO2_BAD)/$$mode.def || exit 1; \
-	done
-	$(call expect_failure,eco2_bad_frozen,python3 scripts/compare_wiring.py --start $(ECO2_START)/final.def \
-	  --eco $(ECO2_BAD)/frozen.def --changed $(BUILD)/eco2_changed.txt --hold-others --frozen-layers $(ECO2_FROZEN) \
-	  --lef $(KIT_LEFS))
-	@grep -q 'added M5 .* on M5' $(BUILD)/eco2_bad_frozen.log || { echo "eco2_bad_frozen: failed for another reason"; exit 1; }
-	$(call expect_failure,eco2_bad_other,python3 scripts/compare_wiring.py --start $(ECO2_START)/final.def \
-	  --eco $(ECO2_BAD)/other.def --changed $(BUILD)/eco2_changed.txt --hold-others)
-	@grep -q 'not in the change list differs' $(BUILD)/eco2_bad_other.log || \
-	  { echo "eco2_bad_other: failed for another reason"; exit 1; }
-	$(call expect_failure,eco2_bad_move,python3 scripts/compare_wiring.py --start $(ECO2_START)/final.def \
-	  --eco $(ECO2_BAD)/move.def --changed $(BUILD)/eco2_changed.txt --hold-others)
-	@grep -q 'lines outside the nets differ' $(BUILD)/eco2_bad_move.log || \
-	  { echo "eco2_bad_move: failed for another reason"; exit 1; }
-	python3 tests/cases/damage_eco_def.py shift $(BUILD)/final.def $(BUILD)/eco2_changed.txt $(ECO2_BAD)/shift.def
-	$(call expect_failure,eco2_bad_markers,ECO2_DRC_DEF=$(ECO2_BAD)/shift.def ECO2_DRC_REPORT=$(ECO2_BAD)/shift_drc.rpt \
-	  $(OPENROAD) scripts/eco2_drc.tcl && \
-	  $(ECO2_WIRING) markers --start $(BUILD)/eco2_drc_start.rpt --eco $(ECO2_BAD)/shift_drc.rpt)
-	@grep -q 'router markers that the start layout does not have' $(BUILD)/eco2_bad_markers.log || \
-	  { echo "eco2_bad_markers: failed for another reason"; exit 1; }
-	$(PYTHON_EXE) tests/cases/add_gds_shape.py $(BUILD)/$(TOP).gds 60/0 20,100,22,100.032 $(ECO2_BAD)/$(TOP).gds
-	$(call expect_failure,eco2_bad_xor,$(GDS_XOR) --start $(ECO2_START)/$(TOP).gds --eco $(ECO2_BAD)/$(TOP).gds \
-	  --pins-as-drawing $(ECO2_PIN_DATATYPE) --allowed $(ECO2_LAYERS))
-	@grep -q 'outside .* differ: M6' $(BUILD)/eco2_bad_xor.log || { echo "eco2_bad_xor: failed for another reason"; exit 1; }
-	$(call expect_failure,eco2_bad_spares,$(SPARES) --def $(ECO2_START)/final.def --used $(ECO2_CHANGES))
-	@grep -q 'listed as used, but every pin is on its ties' $(BUILD)/eco2_bad_spares.log || \
-	  { echo "eco2_bad_spares: failed for another reason"; exit 1; }

@@ -35,9 +35,9 @@ lacks only the ``halt_on_error`` setting of section 9, and version 1 lacks the
 ``probe_disable`` setting of section 5 as well. Release 1.3 keeps version 2
 and its register interface, and gives each SRAM macro a clock gate of its own
 (sections 8, 12.5 and 13.4). Release 1.5 is version 3, made by a metal-only
-ECO on the routed database of release 1.4, which is version 2. The RTL,
-testbench, model and vectors of this repository are those of version 2, and
-the patch in ``eco/`` makes version 3 from them in a copy (section 14).
+ECO on the routed database of release 1.4, which is version 2. This copy's
+RTL, testbench, model and vectors are those of version 3, made by the patch
+in ``eco/`` from those of version 2 in the main line (section 14).
 
 2 Interfaces
 ============
@@ -893,16 +893,20 @@ probe_disable   ``CONTROL.probe_disable`` set: workload equal to the model,
                 and core reset alone with the bit set; flush with the bit set
 =============== ==============================================================
 
-Version 3 is verified on a copy of the RTL, bench, model, vectors and these
-documents with the patch in ``eco/`` applied (``make eco2-src``). The copy's
-bench reads the copy's vectors, whose ``registers.hex`` holds CONTROL as read
-after a write of each value from 0 to 15, and checks ``halt_on_error`` from
-the ports against the cycles of the interface description, section 6.3.
-``make eco2-bench``, ``eco2-mutants`` and ``eco2-coverage`` run the bench,
-mutant and coverage checks of sign-off on the copy, and
-``make eco2-cases-check`` checks that the copy's generator writes the copy's
-vectors. The model's ``intake_accepts`` gives the edges at which hits are
-taken under a halt, and its self-test checks them.
+The ``registers`` vectors hold CONTROL as read after a write of each value
+from 0 to 15, and the bench checks ``halt_on_error`` from the ports against the
+cycles of the interface description, section 6.3. The model's
+``intake_accepts`` gives the edges at which hits are taken under a halt, and
+its self-test checks them.
+
+The ``refill`` run holds the output stalled while filler hits fill the
+pipeline, so that the pin hits sent after them stay queued in dispatch and
+keep their slots pinned. The filler count is the pipeline's capacity at three
+lanes, the largest lane count that the RTL accepts, plus one hit that stays
+queued. The output stage holds two micro-triangles (output register and skid)
+and the dispatch head one. Each lane holds four: one in the lane's registers,
+one in the interpolator's output register and two in its five stages. Three
+lanes therefore hold 15, and the generator writes 16 fillers.
 
 The Murphi models of section 11 check the block-fetch protocol and the
 ancestor-cache pipeline. Their counterexamples that a bench run reaches are

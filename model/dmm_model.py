@@ -399,12 +399,16 @@ def hit_output(hit_value, memory):
 # =============================================================================
 
 IDENTIFICATION_CODE = 0x444D
-VERSION = 2
+VERSION = 3
 
 CONTROL_ENABLE = 1 << 0
 CONTROL_FLUSH = 1 << 1
 CONTROL_PROBE_DISABLE = 1 << 2
+CONTROL_HALT_ON_ERROR = 1 << 3
 CONTROL_RESET = CONTROL_ENABLE
+
+ERROR_STRAY_BEAT = 1 << 0
+ERROR_MALFORMED = 1 << 1
 
 
 def identification(lanes):
@@ -413,7 +417,29 @@ def identification(lanes):
 
 def control_read(written):
     # Flush is a strobe and reads 0
-    return written & (CONTROL_ENABLE | CONTROL_PROBE_DISABLE)
+    return written & (CONTROL_ENABLE | CONTROL_PROBE_DISABLE | CONTROL_HALT_ON_ERROR)
+
+
+def halted(control, error):
+    # hit_ready is held low while halt_on_error and any ERROR bit are 1
+    return bool(control & CONTROL_HALT_ON_ERROR) and bool(error & (ERROR_STRAY_BEAT | ERROR_MALFORMED))
+
+
+def intake_accepts(valid, halt):
+    # Edges at which the intake takes a hit, away from resets and with a free
+    # context: valid[n] is hit_valid at edge n, and halt[n] is halted() on the
+    # registers as they stand after edge n. hit_ready is loaded at each edge
+    # from the halt before that edge and is low for one cycle after a hit is
+    # taken, so a halt that starts at edge E still lets a hit in at E + 1.
+    accepted = []
+    ready = True
+    for edge, hit_valid in enumerate(valid):
+        taken = ready and hit_valid
+        if taken:
+            accepted.append(edge)
+        halt_before = edge > 0 and halt[edge - 1]
+        ready = not taken and not halt_before
+    return accepted
 
 
 def probes(hit_value):
@@ -620,12 +646,32 @@ def self_test():
     check(abs(bits_float(expected_a) - 2.0) < 1e-6, "flat vertex value")
 
     # Registers
-    check(identification(1) == 0x444D0201, "ID with one lane")
-    check(identification(3) >> 8 == 0x444D02, "ID version")
+    check(identification(1) == 0x444D0301, "ID with one lane")
+    check(identification(3) >> 8 == 0x444D03, "ID version")
     check(control_read(CONTROL_RESET) == 0x1, "CONTROL reset value")
     check(control_read(0x7) == 0x5, "CONTROL flush reads 0, probe_disable kept")
     check(control_read(0x3) == 0x1, "CONTROL flush with probe_disable clear")
-    check(control_read(0xFFFFFFFF) == 0x5, "CONTROL unused bits read 0")
+    check(control_read(0xB) == 0x9, "CONTROL flush reads 0, halt_on_error kept")
+    check(control_read(0xFFFFFFFF) == 0xD, "CONTROL unused bits read 0")
+
+    # Intake halt
+    check(not halted(CONTROL_RESET, ERROR_MALFORMED), "no halt with the setting clear")
+    check(not halted(CONTROL_HALT_ON_ERROR, 0), "no halt without an error")
+    check(halted(CONTROL_HALT_ON_ERROR, ERROR_MALFORMED), "halt on malformed")
+    check(halted(CONTROL_HALT_ON_ERROR | CONTROL_ENABLE, ERROR_STRAY_BEAT), "halt on stray beat")
+    check(not halted(CONTROL_HALT_ON_ERROR, 0xFFFFFFFC), "unused ERROR bits")
+    always = [True] * 20
+    check(intake_accepts(always, [False] * 20) == list(range(0, 20, 2)), "one hit every two cycles")
+    for rise in range(3, 9):
+        halt = [edge >= rise for edge in range(20)]
+        accepts = intake_accepts(always, halt)
+        check(accepts[-1] in (rise, rise + 1), "last hit at the rise or the edge after, rise %d" % rise)
+        check(rise + 1 in accepts or rise in accepts, "a hit near the rise %d" % rise)
+    halt = [edge >= 6 for edge in range(20)]
+    check(intake_accepts([edge == 7 for edge in range(20)], halt) == [7], "the one hit after the rise")
+    check(intake_accepts([edge == 8 for edge in range(20)], halt) == [], "no hit two edges after the rise")
+    halt = [6 <= edge < 12 for edge in range(20)]
+    check(intake_accepts([edge >= 8 for edge in range(20)], halt) == [14, 16, 18], "hits again after the clear")
     format1 = pack_hit(1, 5, 1, 0x10, attributes)
     format2 = pack_hit(2, 5, 2, 0x10, attributes)
     format3 = pack_hit(3, 5, 3, 0x10, attributes)

@@ -50,6 +50,15 @@ GROUPS = {
     "probe": [name for name in LISTS if name.startswith("probe")],
 }
 
+# Refill run fillers: with the output stalled they fill every lane's pipeline
+# at the largest lane count that the RTL accepts, and one more stays queued
+# in dispatch ahead of the pin hits, so that no pin hit reaches a lane
+MAX_LANES       = 3
+OUTPUT_HOLD     = 2
+DISPATCH_HOLD   = 1
+LANE_HOLD       = 4
+REFILL_FILLERS  = OUTPUT_HOLD + DISPATCH_HOLD + MAX_LANES * LANE_HOLD + 1
+
 GENERATION_ANY = 1
 GENERATION_OLD = 2
 GENERATION_NEW = 3
@@ -406,8 +415,8 @@ def build(generator):
     lists["refill_load"] = loads
     lists["refill_sibling"] = [hit(c.block, sibling(c.index, (c.index + 1 + generator.randrange(3)) & 3)) for c in loads]
     news = [hit(refill_blocks[k], sibling(c.index, generator.randrange(4))) for k, c in enumerate(loads)]
-    lists["refill_filler"] = [hit(loads[31].block, sibling(loads[31].index, generator.randrange(4))) for _ in range(8)]
-    lists["refill_filler_last"] = [hit(news[0].block, sibling(news[0].index, generator.randrange(4))) for _ in range(8)]
+    lists["refill_filler"] = [hit(loads[31].block, sibling(loads[31].index, generator.randrange(4))) for _ in range(REFILL_FILLERS)]
+    lists["refill_filler_last"] = [hit(news[0].block, sibling(news[0].index, generator.randrange(4))) for _ in range(REFILL_FILLERS)]
     lists["refill_pin"] = [hit(c.block, sibling(c.index, (c.index + 1 + generator.randrange(3)) & 3)) for c in news]
     lists["refill_new"] = news
 
@@ -513,9 +522,9 @@ def main():
         probe_lines.append("%04x  // %s" % (model.probe_count(values), name))
     write_file("probes.hex", "ancestor-cache probes of each list, in the testbench's list order", probe_lines)
 
-    # Register values: ID bits 31:8, then CONTROL read after a write of 0 to 7
+    # Register values: ID bits 31:8, then CONTROL read after a write of 0 to 15
     register_lines = ["%06x  // ID bits 31:8" % (model.identification(0) >> 8)]
-    for written in range(8):
+    for written in range(16):
         register_lines.append("%06x  // CONTROL after a write of %d" % (model.control_read(written), written))
     write_file("registers.hex", "register values from the reference model", register_lines)
 

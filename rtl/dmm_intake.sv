@@ -10,6 +10,7 @@ module dmm_intake
   input  logic                     scan_en,
 
   input  logic                     enable,
+  input  logic                     halt,
   input  logic                     init_done,
 
   input  logic                     hit_valid,
@@ -81,7 +82,7 @@ module dmm_intake
       hit_ready_register <= 1'b0;
     end else begin
       intake_full        <= intake_full_next;
-      hit_ready_register <= enable & init_done & ~intake_full_next;
+      hit_ready_register <= enable & init_done & ~intake_full_next & ~halt;
     end
   end
 

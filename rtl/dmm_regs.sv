@@ -17,6 +17,7 @@ module dmm_regs #(
 
   output logic        enable,
   output logic        probe_disable,
+  output logic        intake_halt,
   output logic        flush_request,
   input  logic        flush_done,
 
@@ -49,7 +50,7 @@ module dmm_regs #(
   localparam logic [15:0] ADDRESS_PROBE_MISS = 16'h0020;
 
   localparam logic [15:0] ID_MAGIC   = 16'h444D;
-  localparam logic [7:0]  ID_VERSION = 8'd2;
+  localparam logic [7:0]  ID_VERSION = 8'd3;
 
   // ===========================================================================
   // Decode
@@ -90,17 +91,20 @@ module dmm_regs #(
   // ===========================================================================
 
   logic flush_waiting;
+  logic halt_on_error;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       enable        <= 1'b1;
       probe_disable <= 1'b0;
+      halt_on_error <= 1'b0;
       flush_request <= 1'b0;
       flush_waiting <= 1'b0;
     end else begin
       if (write_control) begin
         enable        <= access_wdata[0];
         probe_disable <= access_wdata[2];
+        halt_on_error <= access_wdata[3];
       end
 
       flush_request <= start_flush;
@@ -130,6 +134,9 @@ module dmm_regs #(
       error_malformed_flag <= (error_malformed_flag & ~(write_error & access_wdata[1])) | error_malformed;
     end
   end
+
+  // Intake halt
+  assign intake_halt = halt_on_error & (error_stray_flag | error_malformed_flag);
 
   // ===========================================================================
   // Event counters
@@ -174,7 +181,7 @@ module dmm_regs #(
   logic [31:0] read_value;
 
   assign read_value = ({32{select_id}}         & {ID_MAGIC, ID_VERSION, 8'(NUM_LANES)})
-                    | ({32{select_control}}    & {29'd0, probe_disable, 1'b0, enable})
+                    | ({32{select_control}}    & {28'd0, halt_on_error, probe_disable, 1'b0, enable})
                     | ({32{select_status}}     & {17'd0, contexts_in_use, 6'd0, scrub_active, busy})
                     | ({32{select_error}}      & {30'd0, error_malformed_flag, error_stray_flag})
                     | ({32{select_hits}}       & count_hits)

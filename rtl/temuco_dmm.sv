@@ -5,7 +5,7 @@
 module temuco_dmm
   import dmm_pkg::*;
 #(
-  parameter int NUM_LANES = 1
+  parameter int NUM_LANES = 2
 ) (
   input  logic         hit_valid,
   output logic         hit_ready,
@@ -83,6 +83,7 @@ module temuco_dmm
   logic [31:0] access_rdata;
   logic        enable;
   logic        probe_disable;
+  logic        intake_halt;
   logic        flush_request;
   logic        flush_done;
   logic        busy;
@@ -131,6 +132,7 @@ module temuco_dmm
     .access_rdata     (access_rdata),
     .enable           (enable),
     .probe_disable    (probe_disable),
+    .intake_halt      (intake_halt),
     .flush_request    (flush_request),
     .flush_done       (flush_done),
     .busy             (busy),
@@ -175,6 +177,7 @@ module temuco_dmm
     .reset                 (reset),
     .scan_en               (scan_en),
     .enable                (enable),
+    .halt                  (intake_halt),
     .init_done             (init_done),
     .hit_valid             (hit_valid),
     .hit_ready             (hit_ready),

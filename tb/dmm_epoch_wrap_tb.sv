@@ -427,7 +427,8 @@ module dmm_epoch_wrap_tb;
     // -------------------------------------------------------------------------
 
     initial begin
-        int errors;
+        int    errors;
+        string vectors;
 
         $timeformat(-9, 3, " ns", 0);
         for (int tag = 0; tag < 65536; tag++)
@@ -436,8 +437,10 @@ module dmm_epoch_wrap_tb;
             list_table[list] = '0;
         for (int slot = 0; slot < SLOTS; slot++)
             wrap_count[slot] = 0;
-        $readmemh("tests/cases/lists.hex",     list_table);
-        $readmemh("tests/cases/hits_wrap.hex", hits);
+        if (!$value$plusargs("vectors=%s", vectors))
+            vectors = "tests/cases";
+        $readmemh({vectors, "/lists.hex"},     list_table);
+        $readmemh({vectors, "/hits_wrap.hex"}, hits);
 
         rst_core_n = 1'b0;
         rst_reg_n = 1'b0;
@@ -448,7 +451,7 @@ module dmm_epoch_wrap_tb;
         hit_valid_register = 1'b0;
         hit_data_register = '0;
         if (list_table[LIST_COUNT] == '0 || list_count(LIST_WRAP_FILL) != SLOTS - 1)
-            fail("tests/cases/lists.hex missing or out of date");
+            fail({vectors, "/lists.hex missing or out of date"});
 
         run_wrap();
         wait_cycles(20);

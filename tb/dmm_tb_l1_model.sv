@@ -61,9 +61,13 @@ module dmm_tb_l1_model (
     assign response_data  = data_register;
 
     initial begin
+        string vectors;
+        if (!$value$plusargs("vectors=%s", vectors))
+            vectors = "tests/cases";
+
         for (int line = 0; line < IMAGE_LINES; line++)
             image[line] = '0;
-        $readmemh("tests/cases/l1_image.hex", image);
+        $readmemh({vectors, "/l1_image.hex"}, image);
         image_lines = 0;
         for (int line = 0; line < IMAGE_LINES; line++)
             if (image[line][559:556] != 4'd0)

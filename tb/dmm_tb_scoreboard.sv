@@ -41,6 +41,10 @@ module dmm_tb_scoreboard (
 
     // Expected outputs, one file per group
     initial begin
+        string vectors;
+        if (!$value$plusargs("vectors=%s", vectors))
+            vectors = "tests/cases";
+
         for (int tag = 0; tag < TAGS; tag++) begin
             expected[tag] = '0;
             state[tag] = STATE_IDLE;
@@ -48,18 +52,18 @@ module dmm_tb_scoreboard (
             first_valid_cycle[tag] = -1;
             done_cycle[tag] = -1;
         end
-        $readmemh("tests/cases/expect_workload.hex",  expected);
-        $readmemh("tests/cases/expect_latency.hex",   expected);
-        $readmemh("tests/cases/expect_mixed.hex",     expected);
-        $readmemh("tests/cases/expect_reset.hex",     expected);
-        $readmemh("tests/cases/expect_registers.hex", expected);
-        $readmemh("tests/cases/expect_malformed.hex", expected);
-        $readmemh("tests/cases/expect_storm.hex",     expected);
-        $readmemh("tests/cases/expect_flush.hex",     expected);
-        $readmemh("tests/cases/expect_race.hex",      expected);
-        $readmemh("tests/cases/expect_refill.hex",    expected);
-        $readmemh("tests/cases/expect_wrap.hex",      expected);
-        $readmemh("tests/cases/expect_probe.hex",     expected);
+        $readmemh({vectors, "/expect_workload.hex"},  expected);
+        $readmemh({vectors, "/expect_latency.hex"},   expected);
+        $readmemh({vectors, "/expect_mixed.hex"},     expected);
+        $readmemh({vectors, "/expect_reset.hex"},     expected);
+        $readmemh({vectors, "/expect_registers.hex"}, expected);
+        $readmemh({vectors, "/expect_malformed.hex"}, expected);
+        $readmemh({vectors, "/expect_storm.hex"},     expected);
+        $readmemh({vectors, "/expect_flush.hex"},     expected);
+        $readmemh({vectors, "/expect_race.hex"},      expected);
+        $readmemh({vectors, "/expect_refill.hex"},    expected);
+        $readmemh({vectors, "/expect_wrap.hex"},      expected);
+        $readmemh({vectors, "/expect_probe.hex"},     expected);
         cycle = 0;
         accepted_count = 0;
         output_count = 0;
