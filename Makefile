@@ -51,7 +51,7 @@ synth:
 # Layout
 # ------------------------------------------------------------------------------
 floorplan: synth
-	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl $(SETTINGS) $(SDC),$(call LAYOUT,floorplan))
+	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/pins_release_1.tcl $(SETTINGS) $(SDC),$(call LAYOUT,floorplan))
 
 scan: floorplan
 	$(call stage,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS),$(call LAYOUT,scan))

@@ -509,22 +509,26 @@ lane copies on the RTL itself.
 ------------
 
 The outline is a rectangle 1.5 times as tall as wide, with its origin at the
-kit's track origin. It was computed from the netlist of run 02 D (12,062 um2
-of cells and 7,421 um2 of macros) at a starting utilization of 56% and frozen
-at RTL freeze: 152.280 um wide and 228.420 um tall. Utilization is the
-synthesized standard-cell area without padding, plus the macro area, over the
-core area, the rows' extent.
+kit's track origin. Utilization is the synthesized standard-cell area without
+padding, plus the macro area, over the core area, the rows' extent. The
+floorplan stage computes the outline from the netlist at a starting
+utilization of 56% until RTL freeze, and the frozen outline then holds.
+
+The two-lane netlist of the first synthesis has 140,030 cells of 18,777.1 um2
+and the ten macros 7,421.4 um2. At 56% the core needs 46,783 um2, so the die
+is 176.580 um wide (654 sites of 0.270 um) and 264.870 um tall (981 rows of
+0.270 um), 46,770.7 um2. The plan's estimate of 186 x 279 um assumed 21,700
+um2 of cells. The one-lane block (releases 1.0 to 1.5) was 152.280 x 228.420
+um.
 
 The core fills the die's width but leaves the first and last placement row of
-the die empty: 152.280 x 227.880 um, from y = 0.270 to 228.150 um, at 56.14%.
-Release 1.3 keeps this outline; its netlist, synthesized at high effort, has
-12,143 um2 of cells and gives 56.38% (runs, record 18). A cell's layout
-reaches 22 nm past its row (gate cut) and 9 nm (M1), and the rails and their
-via stacks are centred on the row edges, so rows that fill the die put shapes
-past its north and south edges, where an abutted neighbour lies. Rows, rails
-and the grid stay inside the core; only the edge pins reach the die edge.
-Every shape of the merged GDS must lie inside the outline (``make
-check-outline``, and the hand-off stops on a miss).
+the die empty. A cell's layout reaches 22 nm past its row (gate cut) and 9 nm
+(M1), and the rails and their via stacks are centred on the row edges, so
+rows that fill the die put shapes past its north and south edges, where an
+abutted neighbour lies. Rows, rails and the grid stay inside the core; only
+the edge pins reach the die edge. Every shape of the merged GDS must lie
+inside the outline (``make check-outline``, and the hand-off stops on a
+miss).
 
 12.2 Macros and pins
 --------------------
@@ -538,15 +542,26 @@ and south die edges, which leaves the edge pins room to reach the logic.
   then data ways 2 and 3, under the L1 pins, so that the probe's four-way
   compare sits between the tag and data macros.
 - South row: the request-context pair under the intake on the west, the
-  block-buffer pair east of it, beside the lane.
+  block-buffer pair at the east end.
 
 The logic fills the band between the rows, from the hit pins on the west
 edge (on M4, between the rows, off the reserved tracks) to the output pins on
-the east edge. The L1 pins lie on the north edge and the register port, clocks,
-resets and scan on the south edge. The hit pins are spread by the floorplan
-stage itself; the other edge pins keep the places that the pin placer gave
-them in release 1.0, read from a table generated from that release's
-floorplan, since the chip floorplan depends on them.
+the east edge. The block buffer's read data is valid for one cycle and lies
+on the parent-hit path, which has no spare cycle, so the block copy and
+extract stage of each lane are held in a box of 36 x 30 um directly above
+the block-buffer pair, the two lanes side by side and lane 0 to the west.
+The rest of each lane, its interpolator and the output stage are placed
+freely. The registered probe result travels from the north row to the lanes
+with about 180 ps of slack at placement.
+
+The L1 pins lie on the north edge, and the register port, clocks, resets and
+scan on the south edge, all on M5. The output pins lie on the east edge on
+M4, between the macro rows. Each of these edges keeps the order that the pin
+placer gave its pins in release 1.0, whose table the floorplan stage reads,
+and the pins are spread evenly over the edge: the north and south pins from
+2 um inside each corner, on M5 tracks at least 0.1 um clear of the M5
+straps, and the east pins over the band between the macro rows. Section 3 of
+the integration notes gives the pin table of the derivative.
 
 12.3 Manufacturability rules
 ----------------------------

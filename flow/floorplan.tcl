@@ -228,10 +228,88 @@ foreach pin $hit_pins {
 
 # Other interfaces by edge: tri_ east between the macro rows, where M4 is free
 # of macro blockages, l1_ north, clocks, resets, register port and scan
-# south, all on M4 and M5 clear of the M5 straps. The pin placer chose their
-# places in release 1.0; the chip floorplan depends on them, so they are
-# read back from that release's table (scripts/pin_table.py).
-source $flow_dir/pins.tcl
+# south on M5. Each edge keeps the order that the pin placer gave its pins in
+# release 1.0 (flow/pins_release_1.tcl), and the pins are spread evenly over
+# the edge's span, on free tracks clear of the M5 straps.
+set release_1_pins {}
+set table [open $flow_dir/pins_release_1.tcl]
+foreach line [split [read $table] "\n"] {
+  if {[regexp {^place_pin -pin_name \{(\S+)\} -layer (\w+) -location \{(\S+) (\S+)\}} $line -> pin layer x y]} {
+    lappend release_1_pins [list $pin $layer $x $y]
+  }
+}
+close $table
+
+proc edge_of {x y} {
+  # Release 1.0's outline, 152.280 x 228.420 um
+  if {$y < 1.0} { return south }
+  if {$y > 227.0} { return north }
+  if {$x > 151.0} { return east }
+  return west
+}
+
+# A track of the layer's grid across the edge, nearest the target and off
+# the M5 straps, which the power grid stage draws at the core's pitch
+proc edge_track {layer_name target} {
+  set layer  [[ord::get_db_tech] findLayer $layer_name]
+  set grid   [$::block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    set tracks [$grid getGridX]
+  } else {
+    set tracks [$grid getGridY]
+  }
+  set origin [lindex $tracks 0]
+  set pitch  [expr {[lindex $tracks 1] - $origin}]
+  set index  [expr {round(($target * $::dbu - $origin) / double($pitch))}]
+  set step   1
+  while 1 {
+    set position [expr {($origin + $index * $pitch) / double($::dbu)}]
+    set phase    [expr {fmod($position - $::m5_pitch / 2, $::m5_pitch)}]
+    if {$phase < 0} { set phase [expr {$phase + $::m5_pitch}] }
+    set clear    [expr {min($phase, $::m5_pitch - $phase) > $::m5_width / 2 + $::pin_strap_clearance}]
+    if {$layer_name ne "M5" || $clear} {
+      return $position
+    }
+    set index [expr {$index + $step}]
+    set step  [expr {$step > 0 ? -$step - 1 : -$step + 1}]
+  }
+}
+
+proc spread_edge {edge pins low high} {
+  set step [expr {($high - $low) / [llength $pins]}]
+  set index 0
+  foreach entry $pins {
+    lassign $entry pin layer
+    set width  [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($::dbu)}]
+    set depth  [expr {4 * $width}]
+    set along  [edge_track $layer [expr {$low + ($index + 0.5) * $step}]]
+    switch $edge {
+      north { set location [list $along [expr {$::core_height - $depth / 2}]]; set size [list $width $depth] }
+      south { set location [list $along [expr {$depth / 2}]];                   set size [list $width $depth] }
+      east  { set location [list [expr {$::core_width - $depth / 2}] $along];   set size [list $depth $width] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size
+    incr index
+  }
+  puts [format "pins: %d on the %s edge, %.3f um apart" [llength $pins] $edge $step]
+}
+
+foreach edge {north south east} {
+  set pins {}
+  foreach entry $release_1_pins {
+    lassign $entry pin layer x y
+    if {[edge_of $x $y] eq $edge} {
+      lappend pins [list $pin $layer [expr {$edge eq "east" ? $y : $x}]]
+    }
+  }
+  set pins [lsort -real -index 2 $pins]
+  if {$edge eq "east"} {
+    spread_edge $edge $pins $band_low $band_high
+  } else {
+    spread_edge $edge $pins $pin_edge_margin [expr {$core_width - $pin_edge_margin}]
+  }
+}
+
 set placed 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -23,6 +23,49 @@ protect_spares 0
 write_spare_list
 
 # ------------------------------------------------------------------------------
+# Lane regions
+# ------------------------------------------------------------------------------
+# The block buffer's read data is valid for one cycle and lies on the
+# parent-hit path, so each lane's block copy and extract stage stand in a box
+# of their own above the block-buffer pair, the lanes side by side, lane 0 to
+# the west. Other cells may share the boxes.
+set buffer_top  0
+set buffer_west Inf
+foreach inst [$block getInsts] {
+  if {[regexp {^u_block_fetch\.u_buffer_\w+\.macro$} [$inst getName]]} {
+    set buffer_top  [expr {max($buffer_top, [[$inst getBBox] yMax])}]
+    set buffer_west [expr {min($buffer_west, [[$inst getBBox] xMin])}]
+  }
+}
+set core       [$block getCoreArea]
+set dbu        [$block getDbUnitsPerMicron]
+set lane_count 0
+set lane_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.u_decode_lane\.(g_word|extract_fields)} [$inst getName] -> lane]} {
+    dict lappend lane_cells $lane $inst
+    set lane_count [expr {max($lane_count, $lane + 1)}]
+  }
+}
+lassign $lane_region_size region_width region_height
+set region_width  [expr {round($region_width * $dbu)}]
+set region_height [expr {round($region_height * $dbu)}]
+set region_bottom [expr {$buffer_top + round(2 * $macro_halo * $dbu)}]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  set region_east [expr {[$core xMax] - ($lane_count - 1 - $lane) * $region_width}]
+  set region [odb::dbRegion_create $block lane_${lane}_copy]
+  odb::dbBox_create $region [expr {$region_east - $region_width}] $region_bottom $region_east \
+    [expr {$region_bottom + $region_height}]
+  foreach inst [dict get $lane_cells $lane] {
+    $region addInst $inst
+  }
+  puts [format "place: lane %d block copy and extract stage, %d registers, in x %.1f to %.1f, y %.1f to %.1f um" \
+    $lane [llength [dict get $lane_cells $lane]] [expr {($region_east - $region_width) / double($dbu)}] \
+    [expr {$region_east / double($dbu)}] [expr {$region_bottom / double($dbu)}] \
+    [expr {($region_bottom + $region_height) / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density
@@ -85,6 +128,63 @@ proc clock_of {inst} {
   }
   return ""
 }
+
+# Register-clock spares: the group nearest each clk_reg register takes its
+# flip-flop onto clk_reg, so that an ECO of the register crossing finds one
+# within a pitch wherever placement put that logic. The tree and the chains
+# are built after this, so neither sees a change.
+set register_net [[$block findBTerm $spare_register_clock] getNet]
+set core_flops {}
+foreach inst [spare_cells] {
+  if {[[$inst getMaster] isSequential] && [[[$inst findITerm CLK] getNet] getName] ne [$register_net getName]} {
+    lappend core_flops $inst
+  }
+}
+set moved     {}
+set registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} continue
+  if {[string match spare_* [$inst getName]] || [clock_of $inst] ne $spare_register_clock} continue
+  lassign [$inst getLocation] x y
+  lappend registers [list $x $y]
+  set nearest ""
+  set best    Inf
+  foreach spare $core_flops {
+    lassign [$spare getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best} {
+      set best    $distance
+      set nearest $spare
+    }
+  }
+  if {$nearest ne "" && $nearest ni $moved} {
+    lappend moved $nearest
+  }
+}
+foreach inst $moved {
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $register_net
+}
+set register_spares [lmap inst [spare_cells] {
+  if {![[$inst getMaster] isSequential]} continue
+  if {[[[$inst findITerm CLK] getNet] getName] ne [$register_net getName]} continue
+  $inst getLocation
+}]
+set farthest 0
+foreach register $registers {
+  lassign $register x y
+  set best Inf
+  foreach spare $register_spares {
+    lassign $spare spare_x spare_y
+    set best [expr {min($best, abs($spare_x - $x) + abs($spare_y - $y))}]
+  }
+  set farthest [expr {max($farthest, $best)}]
+}
+puts [format "place: %d spare flip-flops moved onto %s beside its registers; %d %s spares in all, the farthest of %d registers %.1f um from one" \
+  [llength $moved] $spare_register_clock [llength $register_spares] $spare_register_clock [llength $registers] \
+  [expr {$farthest / double($dbu)}]]
+write_spare_list
 
 # Scan flip-flops by clock port
 set scan_flops [dict create]

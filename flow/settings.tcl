@@ -37,9 +37,9 @@ set func_sdc    $project_dir/constraints/func.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 set utilization     0.56
-# Outline fixed at RTL freeze, from the synthesized area of the frozen RTL:
-# 12,061.7 um2 of cells and 7,421.4 um2 of macros at 56%
-set frozen_outline  {152.280 228.420}
+# Outline fixed at RTL freeze, from the synthesized area of the frozen RTL;
+# empty until then, so that the outline follows the netlist
+set frozen_outline  {}
 set aspect_ratio    1.5
 set site_name       asap7sc7p5t
 # Empty rows at the north and south edges of the die
@@ -69,6 +69,10 @@ set padding_signal_pins  5
 # ------------------------------------------------------------------------------
 # Hit pins on M4 only: M6 edge pins drew pin-access faults (runs, record 03)
 set hit_layers      {M4}
+# North and south pins keep this far from the corners, and this far from an
+# M5 strap's edge
+set pin_edge_margin     2.0
+set pin_strap_clearance 0.1
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -115,6 +119,9 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 # Placement
 # ------------------------------------------------------------------------------
 set place_density   0.70
+# Box of each lane's block copy and extract stage, width and height in um,
+# above the block-buffer pair
+set lane_region_size {36.0 30.0}
 set scan_en_fanout  24
 # Margin for the clock tree and routing, which the placed estimate leaves out
 set place_setup_margin 20
