@@ -35,6 +35,8 @@ module dmm_block_fetch
   output logic [5:0]                     resident_origin_j,
   output logic                           resident_upright,
   output logic [9:0]                     resident_row_base,
+  output logic [29:0]                    resident_offsets,
+  output logic [5:0]                     resident_classes,
 
   output logic                           wake_valid,
   output logic [5:0]                     wake_context,
@@ -48,11 +50,14 @@ module dmm_block_fetch
   output logic                           wrap_valid,
   output logic [4:0]                     wrap_slot,
 
+  input  logic [NUM_LANES-1:0]           lane_start,
+
   input  logic [NUM_LANES-1:0]           unpin_valid,
   input  logic [NUM_LANES*5-1:0]         unpin_slot,
 
   input  logic [NUM_LANES*2-1:0]         read_valid,
   input  logic [NUM_LANES*2-1:0]         read_urgent,
+  input  logic [NUM_LANES*2-1:0]         read_bound,
   input  logic [NUM_LANES*6-1:0]         read_row,
   input  logic [NUM_LANES*5-1:0]         read_slot,
   input  logic [NUM_LANES*12-1:0]        read_epoch,
@@ -418,13 +423,30 @@ module dmm_block_fetch
   // Path decode for the first dispatch
   // ===========================================================================
 
-  logic [9:0] lookup_row_base;
+  // The offsets of a resident token are formed here, a cycle ahead of the
+  // probe stage that takes them, which then has only its own to compute
+  logic [9:0]  lookup_row_base;
+  logic [29:0] lookup_offsets;
+  logic [5:0]  lookup_classes;
+  logic [3:0]  lookup_width;
 
   dmm_path_row_base u_row_base (
     .format   (lookup_q_format),
     .depth    ((lookup_q_format == 2'd3) ? 3'd4 : 3'd3),
     .origin_j (lookup_q_origin_j[3:0]),
     .row_base (lookup_row_base)
+  );
+
+  dmm_path_offsets u_offsets (
+    .format   (lookup_q_format),
+    .level    ((lookup_q_format == 2'd1) ? 3'd3 : (lookup_q_format == 2'd2) ? 3'd4 : 3'd5),
+    .origin_i (lookup_q_origin_i),
+    .origin_j (lookup_q_origin_j),
+    .upright  (lookup_q_upright),
+    .row_base (lookup_row_base),
+    .offsets  (lookup_offsets),
+    .classes  (lookup_classes),
+    .width    (lookup_width)
   );
 
   always_ff @(posedge clk) begin
@@ -445,6 +467,8 @@ module dmm_block_fetch
       resident_origin_j <= lookup_q_origin_j;
       resident_upright  <= lookup_q_upright;
       resident_row_base <= lookup_row_base;
+      resident_offsets  <= lookup_offsets;
+      resident_classes  <= lookup_classes;
     end
   end
 
@@ -815,47 +839,71 @@ module dmm_block_fetch
   // Block buffer ports
   // ===========================================================================
 
-  // A fill beat takes both macros for two cycles; lane reads go to the first
-  // urgent request, else to the first background request of each parity.
+  // A fill beat takes both macros for two cycles. Each parity goes to the
+  // lane with the highest class of request (bound, urgent, background), and
+  // among equals to the lane that started its request first, so that two
+  // parent hits in two lanes each keep their latency bound. A lane that
+  // starts in this cycle is already the youngest.
+  logic [NUM_LANES-1:0] lane_older [NUM_LANES];
+  logic [NUM_LANES-1:0] read_older [NUM_LANES];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_older[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        for (int other = 0; other < NUM_LANES; other++) begin
+          if (lane_start[lane]) begin
+            lane_older[lane][other] <= 1'b0;
+          end else if (lane_start[other]) begin
+            lane_older[lane][other] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   logic [1:0]           port_read;
   logic [7:0]           read_address [2];
   logic [4:0]           read_port_slot [2];
   logic [2:0]           read_port_row  [2];
   logic [11:0]          read_port_epoch [2];
-  logic [NUM_LANES-1:0] parity_grant    [2];
-  logic [NUM_LANES-1:0] parity_valid  [2];
-  logic [NUM_LANES-1:0] parity_urgent [2];
+  logic [NUM_LANES-1:0] parity_valid [2];
+  logic [NUM_LANES-1:0] parity_grant [2];
+  logic [1:0]           read_class [2][NUM_LANES];
 
   always_comb begin
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      for (int other = 0; other < NUM_LANES; other++) begin
+        read_older[lane][other] = ~lane_start[lane] & (lane_start[other] | lane_older[lane][other]);
+      end
+    end
     for (int parity = 0; parity < 2; parity++) begin
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        parity_valid[parity][lane]  = read_valid[lane*2 + parity];
-        parity_urgent[parity][lane] = read_valid[lane*2 + parity] & read_urgent[lane*2 + parity];
+        parity_valid[parity][lane] = read_valid[lane*2 + parity];
+        read_class[parity][lane]   = {read_bound[lane*2 + parity], read_urgent[lane*2 + parity] & ~read_bound[lane*2 + parity]};
+      end
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        parity_grant[parity][lane] = read_valid[lane*2 + parity] & ~beat_valid;
+        for (int other = 0; other < NUM_LANES; other++) begin
+          if (other != lane && read_valid[other*2 + parity]
+              && ((read_class[parity][other] > read_class[parity][lane])
+                  || ((read_class[parity][other] == read_class[parity][lane]) && read_older[other][lane]))) begin
+            parity_grant[parity][lane] = 1'b0;
+          end
+        end
       end
       read_port_slot[parity]  = '0;
       read_port_row[parity]   = '0;
       read_port_epoch[parity] = '0;
-      parity_grant[parity]    = '0;
-      for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
-        if (parity_valid[parity][lane] && parity_urgent[parity] == '0) begin
-          read_port_slot[parity]  = read_slot[lane*5 +: 5];
-          read_port_row[parity]   = read_row[(lane*2 + parity)*3 +: 3];
-          read_port_epoch[parity] = read_epoch[lane*12 +: 12];
-          parity_grant[parity]    = NUM_LANES'(1) << lane;
-        end
-      end
-      for (int lane = NUM_LANES - 1; lane >= 0; lane--) begin
-        if (parity_urgent[parity][lane]) begin
-          read_port_slot[parity]  = read_slot[lane*5 +: 5];
-          read_port_row[parity]   = read_row[(lane*2 + parity)*3 +: 3];
-          read_port_epoch[parity] = read_epoch[lane*12 +: 12];
-          parity_grant[parity]    = NUM_LANES'(1) << lane;
-        end
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        read_port_slot[parity]  = read_port_slot[parity]  | ({5{parity_grant[parity][lane]}} & read_slot[lane*5 +: 5]);
+        read_port_row[parity]   = read_port_row[parity]   | ({3{parity_grant[parity][lane]}} & read_row[(lane*2 + parity)*3 +: 3]);
+        read_port_epoch[parity] = read_port_epoch[parity] | ({12{parity_grant[parity][lane]}} & read_epoch[lane*12 +: 12]);
       end
       port_read[parity]    = ~beat_valid & (parity_valid[parity] != '0);
-      if (beat_valid) begin
-        parity_grant[parity] = '0;
-      end
       read_address[parity] = {read_port_slot[parity], read_port_row[parity]};
     end
   end

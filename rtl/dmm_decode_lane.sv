@@ -35,6 +35,7 @@ module dmm_decode_lane
 
   output logic [1:0]                 read_valid,
   output logic [1:0]                 read_urgent,
+  output logic [1:0]                 read_bound,
   output logic [5:0]                 read_row,
   output logic [4:0]                 read_slot,
   output logic [EPOCH_WIDTH-1:0]     read_epoch,
@@ -168,6 +169,7 @@ module dmm_decode_lane
   logic [15:0] arriving_mask;
   logic [15:0] capture_word;
   logic [3:0]  arriving_word [2];
+  logic        copy_match;
   logic        copy_retag;
 
   always_comb begin
@@ -232,7 +234,8 @@ module dmm_decode_lane
     assign copy_word[word] = word_data;
   end
 
-  assign copy_retag = start & ~(copy_valid & (copy_slot == dispatch_slot) & (copy_epoch == dispatch_epoch));
+  assign copy_match = copy_valid & (copy_slot == dispatch_slot) & (copy_epoch == dispatch_epoch);
+  assign copy_retag = start & ~copy_match;
 
   // A wrapped epoch may name the old block again, so copies of that slot go
   always_ff @(posedge lane_clock) begin
@@ -325,12 +328,6 @@ module dmm_decode_lane
   logic [1:0] dispatch_first_code;
   logic [1:0] dispatch_second_code;
   logic [1:0] feed_code;
-  logic [5:0] from_origin_i;
-  logic [5:0] from_origin_j;
-  logic       from_upright;
-  logic [1:0] from_code;
-  logic [1:0] row_format;
-  logic [2:0] row_depth;
 
   always_comb begin
     case (dispatch_format)
@@ -348,39 +345,54 @@ module dmm_decode_lane
   end
 
   // Each level steps the origin once: double it and add the child's offset
-  // with the sign of the orientation. A start steps from the level-1 child.
-  always_comb begin
-    if (start) begin
-      from_origin_i = {5'd0, (dispatch_first_code == 2'd1) | (dispatch_first_code == 2'd3)};
-      from_origin_j = {5'd0, (dispatch_first_code == 2'd1) | (dispatch_first_code == 2'd2)};
-      from_upright  = dispatch_first_code != 2'd1;
-      from_code     = dispatch_second_code;
-    end else begin
-      from_origin_i = locate_origin_i;
-      from_origin_j = locate_origin_j;
-      from_upright  = locate_upright;
-      from_code     = feed_code;
-    end
-    next_origin_i = {from_origin_i[4:0], 1'b0};
-    next_origin_j = {from_origin_j[4:0], 1'b0};
-    if ((from_code == 2'd1) | (from_code == 2'd3)) begin
-      next_origin_i = from_upright ? next_origin_i + 6'd1 : next_origin_i - 6'd1;
-    end
-    if ((from_code == 2'd1) | (from_code == 2'd2)) begin
-      next_origin_j = from_upright ? next_origin_j + 6'd1 : next_origin_j - 6'd1;
-    end
-    next_upright = from_upright ^ (from_code == 2'd1);
-  end
+  // with the sign of the orientation
+  function automatic logic [12:0] origin_step(input logic [5:0] origin_i, input logic [5:0] origin_j,
+                                              input logic upright, input logic [1:0] code);
+    logic [5:0] step_i;
+    logic [5:0] step_j;
 
-  assign row_format = start ? dispatch_format : request_format;
-  assign row_depth  = start ? 3'd2 : walk_feed;
+    step_i = {origin_i[4:0], 1'b0};
+    step_j = {origin_j[4:0], 1'b0};
+    if ((code == 2'd1) | (code == 2'd3)) begin
+      step_i = upright ? step_i + 6'd1 : step_i - 6'd1;
+    end
+    if ((code == 2'd1) | (code == 2'd2)) begin
+      step_j = upright ? step_j + 6'd1 : step_j - 6'd1;
+    end
+    origin_step = {upright ^ (code == 2'd1), step_j, step_i};
+  endfunction
 
-  dmm_path_row_base u_row_base (
-    .format   (row_format),
-    .depth    (row_depth),
-    .origin_j (next_origin_j[3:0]),
-    .row_base (next_row_base)
+  // A start steps from the level-1 child. The start and the walk each have
+  // their own row base, so that the start, which comes late from the lane
+  // choice, selects only between the results.
+  logic [12:0] start_next;
+  logic [12:0] walk_next;
+  logic [9:0]  start_row_base;
+  logic [9:0]  walk_row_base;
+
+  assign start_next = origin_step({5'd0, (dispatch_first_code == 2'd1) | (dispatch_first_code == 2'd3)},
+                                  {5'd0, (dispatch_first_code == 2'd1) | (dispatch_first_code == 2'd2)},
+                                  dispatch_first_code != 2'd1, dispatch_second_code);
+  assign walk_next  = origin_step(locate_origin_i, locate_origin_j, locate_upright, feed_code);
+
+  dmm_path_row_base u_start_row_base (
+    .format   (dispatch_format),
+    .depth    (3'd2),
+    .origin_j (start_next[9:6]),
+    .row_base (start_row_base)
   );
+
+  dmm_path_row_base u_walk_row_base (
+    .format   (request_format),
+    .depth    (walk_feed),
+    .origin_j (walk_next[9:6]),
+    .row_base (walk_row_base)
+  );
+
+  assign next_origin_i = start ? start_next[5:0] : walk_next[5:0];
+  assign next_origin_j = start ? start_next[11:6] : walk_next[11:6];
+  assign next_upright  = start ? start_next[12] : walk_next[12];
+  assign next_row_base = start ? start_row_base : walk_row_base;
 
   // Level-2 corrections of the four level-1 children, at 66 + index * width
   function automatic logic [35:0] level_two(input logic [1:0] field_format, input logic [1:0] code);
@@ -450,23 +462,25 @@ module dmm_decode_lane
                       & ~((address_kind == ENTRY_WALK) & kill_walk);
 
   // A field needs its first word, and the next one when it crosses over
-  logic [3:0] first_word;
-  logic [6:0] field_end;
+  function automatic logic [15:0] words_needed(input logic [29:0] offsets, input logic [3:0] field_width,
+                                               input logic shifts);
+    logic [3:0] first_word;
+    logic [6:0] field_end;
 
-  always_comb begin
-    address_needed = '0;
+    words_needed = '0;
     for (int field = 0; field < 3; field++) begin
-      first_word = address_offsets[field*10 + 6 +: 4];
-      field_end  = 7'(address_offsets[field*10 +: 6]) + 7'(address_width) - 7'd1;
-      address_needed[first_word] = 1'b1;
+      first_word = offsets[field*10 + 6 +: 4];
+      field_end  = 7'(offsets[field*10 +: 6]) + 7'(field_width) - 7'd1;
+      words_needed[first_word] = 1'b1;
       if (field_end[6]) begin
-        address_needed[first_word + 4'd1] = 1'b1;
+        words_needed[first_word + 4'd1] = 1'b1;
       end
     end
-    if (address_kind != ENTRY_LOAD && address_level >= 3'd2) begin
-      address_needed[15] = 1'b1;
-    end
-  end
+    words_needed[15] = words_needed[15] | shifts;
+  endfunction
+
+  assign address_needed = words_needed(address_offsets, address_width,
+                                       (address_kind != ENTRY_LOAD) & (address_level >= 3'd2));
 
   assign address_ready = address_live & ((address_needed & ~(word_valid | own_mask)) == 16'd0);
 
@@ -757,19 +771,56 @@ module dmm_decode_lane
   // Block reads
   // ===========================================================================
 
+  // Words of a parent-hit or load entry are bound by the latency limit and
+  // go before the walk's, so the anchors that a pending probe may still need
+  // take only a round that the entry leaves free.
   logic [15:0] missing;
+  logic [15:0] bound;
   logic [15:0] urgent;
   logic [15:0] background;
   logic        reading;
 
   assign reading    = request_valid & ~walk_done;
   assign missing    = ~(word_valid | own_mask) & ((request_format == 2'd1) ? 16'h00FF : 16'hFFFF);
-  assign urgent     = ((address_live ? address_needed : 16'd0) | (first_pending ? 16'h0003 : 16'd0)) & missing;
+  assign bound      = ((address_live & (address_kind != ENTRY_WALK)) ? address_needed : 16'd0) & missing;
+  assign urgent     = (((address_live & (address_kind == ENTRY_WALK)) ? address_needed : 16'd0)
+                    | (first_pending ? 16'h0003 : 16'd0)) & missing;
   assign background = missing;
+
+  // First round in the start cycle, from the dispatched entry itself. A lane
+  // that keeps its copy skips the words that the copy holds. Dispatch goes
+  // only to an idle lane, which reads nothing of its own, so the read takes
+  // dispatch_valid alone and not the start's wider cone.
+  logic [15:0] start_needed;
+  logic [15:0] start_missing;
+  logic [3:0]  start_width;
+  logic        start_entry;
+  logic [1:0]  start_any;
+  logic [5:0]  start_row;
+
+  assign start_width   = (dispatch_format == 2'd2) ? 4'd5 : (dispatch_format == 2'd3) ? 4'd1 : 4'd11;
+  assign start_entry   = ~start_walk;
+  assign start_needed  = words_needed(dispatch_offsets, start_width, dispatch_format != 2'd1)
+                       & ((dispatch_format == 2'd1) ? 16'h00FF : 16'hFFFF);
+  assign start_missing = start_needed & ~(copy_match ? word_valid | own_mask : 16'd0);
+
+  always_comb begin
+    start_any = '0;
+    start_row = '0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int row = 7; row >= 0; row--) begin
+        if (start_missing[row*2 + parity]) begin
+          start_any[parity]          = start_entry;
+          start_row[parity*3 +: 3]   = 3'(row);
+        end
+      end
+    end
+  end
 
   always_comb begin
     read_valid  = '0;
     read_urgent = '0;
+    read_bound  = '0;
     read_row    = '0;
     for (int parity = 0; parity < 2; parity++) begin
       for (int row = 7; row >= 0; row--) begin
@@ -784,11 +835,24 @@ module dmm_decode_lane
           read_row[parity*3 +: 3]   = 3'(row);
         end
       end
+      for (int row = 7; row >= 0; row--) begin
+        if (bound[row*2 + parity]) begin
+          read_urgent[parity]       = reading;
+          read_bound[parity]        = reading;
+          read_row[parity*3 +: 3]   = 3'(row);
+        end
+      end
+    end
+    if (dispatch_valid) begin
+      read_valid  = start_any;
+      read_urgent = start_any;
+      read_bound  = start_any;
+      read_row    = start_row;
     end
   end
 
-  assign read_slot  = request_slot;
-  assign read_epoch = request_epoch;
+  assign read_slot  = dispatch_valid ? dispatch_slot : request_slot;
+  assign read_epoch = dispatch_valid ? dispatch_epoch : request_epoch;
   assign unpin_slot = request_slot;
 
   // ===========================================================================

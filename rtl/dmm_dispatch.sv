@@ -20,6 +20,8 @@ module dmm_dispatch
   input  logic [5:0]                   resident_origin_j,
   input  logic                         resident_upright,
   input  logic [9:0]                   resident_row_base,
+  input  logic [29:0]                  resident_offsets,
+  input  logic [5:0]                   resident_classes,
 
   input  logic                         wake_valid,
   input  logic [5:0]                   wake_context,
@@ -298,16 +300,13 @@ module dmm_dispatch
   assign probe_level       = (stage_format == 2'd3) ? 3'd4 : 3'd3;
   assign probe_subtriangle = stage_index[9:2];
 
-  // The registered stage and a resident token each have their own offset
-  // logic, so the choice between them comes after it
+  // A resident token brings its offsets from the block fetch, so the choice
+  // between it and the registered stage comes after the offset logic
   logic [29:0] stage_offsets;
   logic [5:0]  stage_classes;
   logic [29:0] register_offsets;
   logic [5:0]  register_classes;
   logic [3:0]  register_width;
-  logic [29:0] resident_offsets;
-  logic [5:0]  resident_classes;
-  logic [3:0]  resident_width;
 
   dmm_path_offsets u_register_offsets (
     .format   (probe_stage_format),
@@ -321,18 +320,6 @@ module dmm_dispatch
     .width    (register_width)
   );
 
-  dmm_path_offsets u_resident_offsets (
-    .format   (resident_format),
-    .level    ((resident_format == 2'd1) ? 3'd3 : (resident_format == 2'd2) ? 3'd4 : 3'd5),
-    .origin_i (resident_origin_i),
-    .origin_j (resident_origin_j),
-    .upright  (resident_upright),
-    .row_base (resident_row_base),
-    .offsets  (resident_offsets),
-    .classes  (resident_classes),
-    .width    (resident_width)
-  );
-
   assign stage_offsets = probe_stage_valid ? register_offsets : resident_offsets;
   assign stage_classes = probe_stage_valid ? register_classes : resident_classes;
 
@@ -342,17 +329,20 @@ module dmm_dispatch
 
   // The probe result comes in the head's second cycle; a head sent in its
   // first cycle leaves the result to the lane, which takes it a cycle later.
-  logic        head_first;
-  logic [5:0]  head_context;
-  logic [4:0]  head_slot;
-  logic [9:0]  head_index;
-  logic [1:0]  head_format;
-  logic [29:0] head_offsets;
-  logic [5:0]  head_classes;
-  logic        head_known;
-  logic        head_hit;
-  logic [32:0] head_data;
-  logic        head_result;
+  // The head keeps its slot's epoch from the probe stage, since the pin that
+  // the hit holds stops the slot from being refilled.
+  logic                   head_first;
+  logic [5:0]             head_context;
+  logic [4:0]             head_slot;
+  logic [EPOCH_WIDTH-1:0] head_epoch;
+  logic [9:0]             head_index;
+  logic [1:0]             head_format;
+  logic [29:0]            head_offsets;
+  logic [5:0]             head_classes;
+  logic                   head_known;
+  logic                   head_hit;
+  logic [32:0]            head_data;
+  logic                   head_result;
 
   assign head_result = head_valid & ~head_first & ~head_known & probe_result_valid;
 
@@ -376,6 +366,7 @@ module dmm_dispatch
     if (stage_move) begin
       head_context <= stage_context;
       head_slot    <= stage_slot;
+      head_epoch   <= probe_epoch;
       head_index   <= stage_index;
       head_format  <= stage_format;
       head_offsets <= stage_offsets;
@@ -391,11 +382,8 @@ module dmm_dispatch
   // Lane choice
   // ===========================================================================
 
-  logic [EPOCH_WIDTH-1:0] head_epoch;
-  logic [NUM_LANES-1:0]   lane_affine;
-  logic [NUM_LANES-1:0]   lane_choice;
-
-  assign head_epoch = slot_epochs[head_slot*EPOCH_WIDTH +: EPOCH_WIDTH];
+  logic [NUM_LANES-1:0] lane_affine;
+  logic [NUM_LANES-1:0] lane_choice;
 
   // A free lane that already holds the block is taken first
   always_comb begin

@@ -219,6 +219,8 @@ module temuco_dmm
   logic [5:0]                   resident_origin_j;
   logic                         resident_upright;
   logic [9:0]                   resident_row_base;
+  logic [29:0]                  resident_offsets;
+  logic [5:0]                   resident_classes;
   logic                         wake_valid;
   logic [5:0]                   wake_context;
   logic [5:0]                   table_context;
@@ -232,10 +234,12 @@ module temuco_dmm
   logic [NUM_LANES*5-1:0]       unpin_slot;
   logic [NUM_LANES*2-1:0]       read_valid;
   logic [NUM_LANES*2-1:0]       read_urgent;
+  logic [NUM_LANES*2-1:0]       read_bound;
   logic [NUM_LANES*6-1:0]       read_row;
   logic [NUM_LANES*5-1:0]       read_slot;
   logic [NUM_LANES*12-1:0]      read_epoch;
   logic [NUM_LANES*2-1:0]       read_grant;
+  logic [NUM_LANES-1:0]         dispatch_valid;
   logic [1:0]                   buffer_valid;
   logic [9:0]                   buffer_slot;
   logic [2*EPOCH_WIDTH-1:0]     buffer_epoch;
@@ -271,6 +275,8 @@ module temuco_dmm
     .resident_origin_j (resident_origin_j),
     .resident_upright  (resident_upright),
     .resident_row_base (resident_row_base),
+    .resident_offsets  (resident_offsets),
+    .resident_classes  (resident_classes),
     .wake_valid        (wake_valid),
     .wake_context      (wake_context),
     .table_context     (table_context),
@@ -280,10 +286,12 @@ module temuco_dmm
     .slot_epochs       (slot_epochs),
     .wrap_valid        (wrap_valid),
     .wrap_slot         (wrap_slot),
+    .lane_start        (dispatch_valid),
     .unpin_valid       (unpin_valid),
     .unpin_slot        (unpin_slot),
     .read_valid        (read_valid),
     .read_urgent       (read_urgent),
+    .read_bound        (read_bound),
     .read_row          (read_row),
     .read_slot         (read_slot),
     .read_epoch        (read_epoch),
@@ -321,7 +329,6 @@ module temuco_dmm
   logic [NUM_LANES-1:0]    lane_copy_valid;
   logic [NUM_LANES*5-1:0]  lane_copy_slot;
   logic [NUM_LANES*12-1:0] lane_copy_epoch;
-  logic [NUM_LANES-1:0]    dispatch_valid;
   logic [5:0]              dispatch_context;
   logic [4:0]              dispatch_slot;
   logic [EPOCH_WIDTH-1:0]  dispatch_epoch;
@@ -359,6 +366,8 @@ module temuco_dmm
     .resident_origin_j     (resident_origin_j),
     .resident_upright      (resident_upright),
     .resident_row_base     (resident_row_base),
+    .resident_offsets      (resident_offsets),
+    .resident_classes      (resident_classes),
     .wake_valid            (wake_valid),
     .wake_context          (wake_context),
     .table_context         (table_context),
@@ -478,6 +487,7 @@ module temuco_dmm
       .wrap_slot            (wrap_slot),
       .read_valid           (read_valid[lane*2 +: 2]),
       .read_urgent          (read_urgent[lane*2 +: 2]),
+      .read_bound           (read_bound[lane*2 +: 2]),
       .read_row             (read_row[lane*6 +: 6]),
       .read_slot            (read_slot[lane*5 +: 5]),
       .read_epoch           (read_epoch[lane*12 +: 12]),
