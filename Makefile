@@ -264,9 +264,10 @@ model:
 model-selftest:
 	python3 model/dmm_model.py --self-test
 
-# The committed vectors are what the generator writes
+# The committed vectors are what the generators write
 cases-check:
 	python3 model/gen_cases.py
+	python3 model/gen_two_lane_cases.py
 	git diff --exit-code --stat tests/cases
 
 # Cores for each simulation step

@@ -291,3 +291,18 @@ fails = "bench:run/test=malformed"
 [[fault]]
 patch = "tests/cases/halt_on_error_fault_halt_sticky.patch"
 fails = "bench:run/test=malformed"
+
+# ------------------------------------------------------------------------------
+# Two-lane hazards
+# ------------------------------------------------------------------------------
+# Directed cases on the hazards of two lanes, with vectors written by
+# model/gen_two_lane_cases.py from the reference model.
+
+[[extra_bench]]
+top       = "dmm_two_lane_tb"
+files     = ["tb/dmm_tb_l1_model.sv", "tb/dmm_tb_reg_master.sv", "tb/dmm_tb_scoreboard.sv",
+             "tb/two_lane/dmm_two_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=d1_latency", "+test=unpin", "+test=fill_key", "+test=macro_share", "+test=round_robin",
+             "+test=flush", "+test=scrub", "+test=reset_core", "+test=reset_reg", "+test=fill_latency",
+             "+test=probe_wait_latency"]
