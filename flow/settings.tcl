@@ -121,7 +121,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_L
 set place_density   0.70
 # Box of each lane's block copy and extract stage, width and height in um,
 # above the block-buffer pair
-set lane_region_size {36.0 30.0}
+set lane_region_size {36.0 18.0}
 set scan_en_fanout  24
 # Margin for the clock tree and routing, which the placed estimate leaves out
 set place_setup_margin 20
