@@ -72,6 +72,8 @@ module dmm_ancestor_cache
   // Probe issue
   // ===========================================================================
 
+  // A probe always takes the macros; a fill in flight waits for a cycle
+  // without one, so the parent-hit path never loses a cycle to a fill
   logic                 write_pending;
   logic                 data_pending;
   logic                 probe_fire;
@@ -79,8 +81,8 @@ module dmm_ancestor_cache
   logic [7:0]           probe_set;
   logic [KEY_WIDTH-1:0] probe_key;
 
-  assign probe_ready = ~write_pending & ~data_pending;
-  assign probe_fire  = probe_valid & probe_ready;
+  assign probe_ready = 1'b1;
+  assign probe_fire  = probe_valid;
   assign probe_read  = probe_fire & ~scrub_active;
   assign probe_set   = probe_subtriangle ^ {probe_slot, 3'd0};
   assign probe_key   = {probe_subtriangle, probe_level, probe_epoch, probe_slot};
@@ -89,8 +91,9 @@ module dmm_ancestor_cache
   // Fill grant and reread
   // ===========================================================================
 
-  // Fills are granted in cycles without a probe and dropped during a scrub.
-  // A fill whose epoch is no longer the slot's is dropped at its grant.
+  // One fill is in flight at a time. It is granted in a cycle without a
+  // probe and dropped during a scrub, and a fill whose epoch is no longer
+  // the slot's is dropped at its grant.
   logic [NUM_LANES-1:0] fill_grant;
   logic                 fill_reread;
   logic [KEY_WIDTH-1:0] grant_key;
@@ -152,24 +155,24 @@ module dmm_ancestor_cache
   logic        write_commit;
   logic [1:0]  victim_way;
   logic [1:0]  data_way;
+  logic        update_write;
   logic        tag_enable;
   logic        tag_write_enable;
   logic [7:0]  tag_address;
+  logic [7:0]  fill_address;
 
-  // The tag words are written back in every write cycle, unchanged for a
-  // dropped fill, so the macro enable does not wait for the compare
-  assign tag_enable       = scrub_active | write_pending | probe_read | fill_reread;
-  assign tag_write_enable = scrub_active | write_pending;
+  assign update_write     = data_pending & ~probe_valid & ~scrub_active;
+  assign tag_enable       = scrub_active | probe_read | fill_reread | update_write;
+  assign tag_write_enable = scrub_active | update_write;
+  assign fill_address     = data_pending ? write_set : grant_set;
 
   always_comb begin
     if (scrub_active) begin
       tag_address = scrub_address;
-    end else if (write_pending) begin
-      tag_address = write_set;
-    end else if (probe_read) begin
+    end else if (probe_valid) begin
       tag_address = probe_set;
     end else begin
-      tag_address = grant_set;
+      tag_address = fill_address;
     end
   end
 
@@ -199,7 +202,7 @@ module dmm_ancestor_cache
     logic data_write;
     logic data_enable;
 
-    assign data_write  = data_pending & (data_way == 2'(way));
+    assign data_write  = update_write & (data_way == 2'(way));
     assign data_enable = probe_read | data_write;
 
     sram_256x34 u_data (
@@ -208,7 +211,7 @@ module dmm_ancestor_cache
       .test_enable  (scan_en),
       .enable       (data_enable),
       .write        (data_write),
-      .address      (data_pending ? write_set : probe_set),
+      .address      (probe_valid ? probe_set : write_set),
       .write_data   (write_data),
       .read_data    (data_read[way])
     );
@@ -220,6 +223,7 @@ module dmm_ancestor_cache
 
   // The tag words read in the cycle before are the only source of the
   // other ways, so two fills of one set in a row cannot lose an entry.
+  // Nothing else writes the set until the update is written or dropped.
   logic [31:0] way_word [4];
   logic [3:0]  fill_present;
   logic [31:0] way_new  [4];
@@ -239,21 +243,22 @@ module dmm_ancestor_cache
   end
 
   assign write_commit = write_pending & ~scrub_active & ~write_stale & (fill_present == 4'd0);
-  assign tag_write[0] = write_commit ? {way_new[1], way_new[0]} : tag_read[0];
-  assign tag_write[1] = write_commit ? {way_new[3], way_new[2]} : tag_read[1];
 
-  // The data word follows its tag a cycle later; probes wait for both
+  // Tag words and data word are written together, so a probe sees the
+  // entry whole or not at all
   always_ff @(posedge clk) begin
     if (reset) begin
       data_pending <= 1'b0;
     end else begin
-      data_pending <= write_commit;
+      data_pending <= write_commit | (data_pending & ~update_write & ~scrub_active);
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_commit) begin
-      data_way <= victim_way;
+      tag_write[0] <= {way_new[1], way_new[0]};
+      tag_write[1] <= {way_new[3], way_new[2]};
+      data_way     <= victim_way;
     end
   end
 
@@ -263,8 +268,11 @@ module dmm_ancestor_cache
 
   logic                 compare_valid;
   logic                 compare_read;
+  logic                 compare_forward;
+  logic                 forward_armed;
   logic [KEY_WIDTH-1:0] compare_key;
   logic [3:0]           compare_match;
+  logic                 compare_hit;
   logic [32:0]          compare_data;
 
   always_ff @(posedge clk) begin
@@ -277,6 +285,19 @@ module dmm_ancestor_cache
     end
   end
 
+  // A probe of the key that the fill in flight is writing takes the fill's
+  // data, as it would have found it had it waited for the write. The fill's
+  // key and data hold until the next grant, which comes after the compare.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward_armed <= 1'b0;
+    end else begin
+      forward_armed <= probe_read & ~probe_disable & (write_pending | data_pending) & ~write_stale;
+    end
+  end
+
+  assign compare_forward = forward_armed & (compare_key == write_key);
+
   always_ff @(posedge clk) begin
     if (probe_fire) begin
       compare_key <= probe_key;
@@ -284,7 +305,7 @@ module dmm_ancestor_cache
   end
 
   always_comb begin
-    compare_data = '0;
+    compare_data = {33{compare_forward}} & write_data[32:0];
     for (int way = 0; way < 4; way++) begin
       compare_match[way] = compare_read & way_word[way][0] & (way_word[way][28:1] == compare_key);
       compare_data       = compare_data | ({33{compare_match[way]}} & data_read[way][32:0]);
@@ -299,11 +320,13 @@ module dmm_ancestor_cache
       event_probe_miss   <= 1'b0;
     end else begin
       probe_result_valid <= compare_valid;
-      probe_hit          <= compare_match != 4'd0;
-      event_probe_hit    <= compare_valid & (compare_match != 4'd0);
-      event_probe_miss   <= compare_valid & (compare_match == 4'd0);
+      probe_hit          <= compare_hit;
+      event_probe_hit    <= compare_valid & compare_hit;
+      event_probe_miss   <= compare_valid & ~compare_hit;
     end
   end
+
+  assign compare_hit = compare_forward | (compare_match != 4'd0);
 
   always_ff @(posedge clk) begin
     if (compare_valid) begin

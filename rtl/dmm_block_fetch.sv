@@ -727,8 +727,8 @@ module dmm_block_fetch
   // L1 response
   // ===========================================================================
 
-  // Beats are matched to requests as they are accepted; the beat register
-  // keeps the slot and row of its beat for the two write cycles.
+  // Beats are matched to requests as they are accepted. Two beat registers
+  // hold a beat's slot, row and data until both of its write cycles are done.
   logic [2:0]   accept_pointer;
   logic [1:0]   accept_number;
   logic [3:0]   miss_awaiting;
@@ -738,54 +738,94 @@ module dmm_block_fetch
   logic         beat_take;
   logic         beat_valid;
   logic         beat_phase;
+  logic         beat_write;
+  logic         beat_done;
+  logic [1:0]   beat_count;
+  logic         beat_head;
+  logic         beat_tail;
+  logic [3:0]   beat_wait;
+  logic         beat_aged;
   logic [1:0]   beat_number;
   logic         beat_final;
   logic [4:0]   beat_slot;
   logic [255:0] beat_data;
-  logic         beat_clock;
+  logic         entry_reading;
+
 
   assign beat_accept   = l1_rsp_valid & l1_rsp_ready;
   assign beat_expected = miss_awaiting != 4'd0;
   assign beat_take     = beat_accept & beat_expected;
   assign accept_last   = accept_number == (miss_size[accept_pointer] ? 2'd3 : 2'd1);
-  assign fill_end      = beat_valid & beat_phase & beat_final;
-  assign fill_slot     = beat_slot;
 
-  clock_gate u_beat_gate (
-    .clk         (clk),
-    .enable      (beat_take | reset),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clock)
-  );
+  for (genvar entry = 0; entry < 2; entry++) begin : g_held
+    logic         held_clock;
+    logic [255:0] held_data;
+    logic [4:0]   held_slot;
+    logic [1:0]   held_number;
+    logic         held_final;
 
-  always_ff @(posedge beat_clock) begin
-    beat_data   <= l1_rsp_data;
-    beat_slot   <= miss_slot[accept_pointer];
-    beat_number <= accept_number;
-    beat_final  <= accept_last;
+    clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      ((beat_take & (beat_tail == 1'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      held_data   <= l1_rsp_data;
+      held_slot   <= miss_slot[accept_pointer];
+      held_number <= accept_number;
+      held_final  <= accept_last;
+    end
   end
 
-  // A beat is taken in the second write cycle of the one before, so beats
-  // can arrive every other cycle
+  assign beat_valid  = beat_count != 2'd0;
+  assign beat_data   = beat_head ? g_held[1].held_data : g_held[0].held_data;
+  assign beat_slot   = beat_head ? g_held[1].held_slot : g_held[0].held_slot;
+  assign beat_number = beat_head ? g_held[1].held_number : g_held[0].held_number;
+  assign beat_final  = beat_head ? g_held[1].held_final : g_held[0].held_final;
+
+  // An entry-word read of a parent hit or load entry holds the beat's write
+  // for that cycle, so its latency bound survives a fill. A write held for
+  // eight cycles in a row goes ahead of every read, so fills cannot starve.
+  assign entry_reading = read_bound != '0;
+  assign beat_aged     = beat_wait == 4'd8;
+  assign beat_write    = beat_valid & (~entry_reading | beat_aged);
+  assign beat_done     = beat_write & beat_phase;
+
+  // l1_rsp_ready is a register. It rises only when at most one beat is held
+  // after its edge, not counting a write in this cycle, so a beat taken
+  // while it is high always finds a free register.
   always_ff @(posedge clk) begin
     if (reset) begin
-      beat_valid       <= 1'b0;
+      beat_count       <= '0;
+      beat_head        <= 1'b0;
+      beat_tail        <= 1'b0;
       beat_phase       <= 1'b0;
+      beat_wait        <= '0;
+      fill_end         <= 1'b0;
+      fill_slot        <= '0;
       accept_pointer   <= '0;
       accept_number    <= '0;
       l1_rsp_ready     <= 1'b0;
       error_stray_beat <= 1'b0;
     end else begin
-      l1_rsp_ready     <= init_done & ~beat_take;
+      l1_rsp_ready     <= init_done & ((beat_count == 2'd0) | ((beat_count == 2'd1) & ~beat_take));
       error_stray_beat <= beat_accept & ~beat_expected;
+      beat_count       <= beat_count + 2'(beat_take) - 2'(beat_done);
+      fill_end         <= beat_done & beat_final;
+      fill_slot        <= beat_slot;
       if (beat_take) begin
-        beat_valid     <= 1'b1;
-        beat_phase     <= 1'b0;
+        beat_tail      <= ~beat_tail;
         accept_number  <= accept_last ? 2'd0 : accept_number + 2'd1;
         accept_pointer <= accept_last ? accept_pointer + 3'd1 : accept_pointer;
+      end
+      if (beat_write) begin
+        beat_phase <= ~beat_phase;
+        beat_head  <= beat_head ^ beat_phase;
+        beat_wait  <= '0;
       end else if (beat_valid) begin
-        beat_valid <= ~beat_phase;
-        beat_phase <= 1'b1;
+        beat_wait  <= beat_wait + 4'd1;
       end
     end
   end
@@ -839,11 +879,11 @@ module dmm_block_fetch
   // Block buffer ports
   // ===========================================================================
 
-  // A fill beat takes both macros for two cycles. Each parity goes to the
-  // lane with the highest class of request (bound, urgent, background), and
-  // among equals to the lane that started its request first, so that two
-  // parent hits in two lanes each keep their latency bound. A lane that
-  // starts in this cycle is already the youngest.
+  // A beat's write takes both macros in each of its two cycles. Each parity
+  // goes to the lane with the highest class of request (bound, urgent,
+  // background), and among equals to the lane that started its request
+  // first, so that two parent hits in two lanes each keep their latency
+  // bound. A lane that starts in this cycle is already the youngest.
   logic [NUM_LANES-1:0] lane_older [NUM_LANES];
   logic [NUM_LANES-1:0] read_older [NUM_LANES];
 
@@ -886,7 +926,7 @@ module dmm_block_fetch
         read_class[parity][lane]   = {read_bound[lane*2 + parity], read_urgent[lane*2 + parity] & ~read_bound[lane*2 + parity]};
       end
       for (int lane = 0; lane < NUM_LANES; lane++) begin
-        parity_grant[parity][lane] = read_valid[lane*2 + parity] & ~beat_valid;
+        parity_grant[parity][lane] = read_valid[lane*2 + parity] & ~beat_write;
         for (int other = 0; other < NUM_LANES; other++) begin
           if (other != lane && read_valid[other*2 + parity]
               && ((read_class[parity][other] > read_class[parity][lane])
@@ -903,7 +943,7 @@ module dmm_block_fetch
         read_port_row[parity]   = read_port_row[parity]   | ({3{parity_grant[parity][lane]}} & read_row[(lane*2 + parity)*3 +: 3]);
         read_port_epoch[parity] = read_port_epoch[parity] | ({12{parity_grant[parity][lane]}} & read_epoch[lane*12 +: 12]);
       end
-      port_read[parity]    = ~beat_valid & (parity_valid[parity] != '0);
+      port_read[parity]    = ~beat_write & (parity_valid[parity] != '0);
       read_address[parity] = {read_port_slot[parity], read_port_row[parity]};
     end
   end
@@ -917,20 +957,20 @@ module dmm_block_fetch
 
   logic [7:0] fill_address;
 
-  assign fill_address = {fill_slot, beat_number, beat_phase};
+  assign fill_address = {beat_slot, beat_number, beat_phase};
 
   // Each bank is enabled for a fill beat and for its own read port
   logic [1:0] bank_enable;
 
-  assign bank_enable = {beat_valid | port_read[1], beat_valid | port_read[0]};
+  assign bank_enable = {beat_write | port_read[1], beat_write | port_read[0]};
 
   sram_256x64 u_buffer_even (
     .clk          (clk),
     .clock_enable (bank_enable[0]),
     .test_enable  (scan_en),
     .enable       (bank_enable[0]),
-    .write        (beat_valid),
-    .address      (beat_valid ? fill_address : read_address[0]),
+    .write        (beat_write),
+    .address      (beat_write ? fill_address : read_address[0]),
     .write_data   (beat_phase ? beat_data[191:128] : beat_data[63:0]),
     .read_data    (buffer_data[63:0])
   );
@@ -940,8 +980,8 @@ module dmm_block_fetch
     .clock_enable (bank_enable[1]),
     .test_enable  (scan_en),
     .enable       (bank_enable[1]),
-    .write        (beat_valid),
-    .address      (beat_valid ? fill_address : read_address[1]),
+    .write        (beat_write),
+    .address      (beat_write ? fill_address : read_address[1]),
     .write_data   (beat_phase ? beat_data[255:192] : beat_data[127:64]),
     .read_data    (buffer_data[127:64])
   );

@@ -20,6 +20,7 @@ module dmm_decode_lane
   input  logic                       dispatch_probe_known,
   input  logic                       dispatch_probe_hit,
   input  logic [32:0]                dispatch_probe_data,
+  input  logic                       dispatch_bound,
   output logic                       idle,
 
   output logic                       copy_valid,
@@ -447,6 +448,7 @@ module dmm_decode_lane
 
   logic        address_valid;
   logic [1:0]  address_kind;
+  logic        address_bound;
   logic [2:0]  address_level;
   logic [29:0] address_offsets;
   logic [5:0]  address_classes;
@@ -733,6 +735,7 @@ module dmm_decode_lane
   always_ff @(posedge lane_clock) begin
     if (start) begin
       address_level   <= start_walk ? 3'd2 : dispatch_level;
+      address_bound   <= dispatch_bound & ~start_walk;
       address_kind    <= (dispatch_format == 2'd1) ? ENTRY_LOAD : start_walk ? ENTRY_WALK : ENTRY_HIT;
       address_offsets <= start_walk ? start_level_two[29:0] : dispatch_offsets;
       address_classes <= start_walk ? start_level_two[35:30] : dispatch_classes;
@@ -740,6 +743,7 @@ module dmm_decode_lane
                        : (dispatch_format == 2'd2) ? 4'd5 : (dispatch_format == 2'd3) ? 4'd1 : 4'd11;
     end else if (walk_feed_now) begin
       address_level   <= walk_feed;
+      address_bound   <= 1'b0;
       address_kind    <= ENTRY_WALK;
       address_offsets <= (walk_feed == 3'd2) ? feed_level_two[29:0] : walk_offsets;
       address_classes <= (walk_feed == 3'd2) ? feed_level_two[35:30] : walk_classes;
@@ -771,9 +775,10 @@ module dmm_decode_lane
   // Block reads
   // ===========================================================================
 
-  // Words of a parent-hit or load entry are bound by the latency limit and
-  // go before the walk's, so the anchors that a pending probe may still need
-  // take only a round that the entry leaves free.
+  // Words of a parent-hit or load entry of the resident path are bound by
+  // the latency limit and go before the walk's, so the anchors that a
+  // pending probe may still need take only a round that the entry leaves
+  // free.
   logic [15:0] missing;
   logic [15:0] bound;
   logic [15:0] urgent;
@@ -782,8 +787,8 @@ module dmm_decode_lane
 
   assign reading    = request_valid & ~walk_done;
   assign missing    = ~(word_valid | own_mask) & ((request_format == 2'd1) ? 16'h00FF : 16'hFFFF);
-  assign bound      = ((address_live & (address_kind != ENTRY_WALK)) ? address_needed : 16'd0) & missing;
-  assign urgent     = (((address_live & (address_kind == ENTRY_WALK)) ? address_needed : 16'd0)
+  assign bound      = ((address_live & address_bound) ? address_needed : 16'd0) & missing;
+  assign urgent     = (((address_live & ~address_bound) ? address_needed : 16'd0)
                     | (first_pending ? 16'h0003 : 16'd0)) & missing;
   assign background = missing;
 
@@ -846,7 +851,7 @@ module dmm_decode_lane
     if (dispatch_valid) begin
       read_valid  = start_any;
       read_urgent = start_any;
-      read_bound  = start_any;
+      read_bound  = dispatch_bound ? start_any : 2'b00;
       read_row    = start_row;
     end
   end

@@ -60,6 +60,7 @@ module dmm_dispatch
   output logic                         dispatch_probe_known,
   output logic                         dispatch_probe_hit,
   output logic [32:0]                  dispatch_probe_data,
+  output logic                         dispatch_bound,
 
   input  logic [NUM_LANES-1:0]         context_request,
   input  logic [NUM_LANES*6-1:0]       context_index,
@@ -78,6 +79,7 @@ module dmm_dispatch
 
   // Holds every context at most once, so 64 entries never overflow
   logic [5:0] queue_context [CONTEXTS];
+  logic       queue_resident [CONTEXTS];
   logic [5:0] queue_read;
   logic [5:0] queue_write;
   logic [6:0] queue_count;
@@ -105,6 +107,7 @@ module dmm_dispatch
     logic       write_wake;
     logic       entry_clock;
     logic [5:0] entry_context;
+    logic       entry_resident;
 
     assign write_resident = push_resident & (queue_write == 6'(entry));
     assign write_wake     = wake_valid & (wake_position == 6'(entry));
@@ -117,10 +120,12 @@ module dmm_dispatch
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_context <= write_resident ? resident_context : wake_context;
+      entry_context  <= write_resident ? resident_context : wake_context;
+      entry_resident <= write_resident;
     end
 
-    assign queue_context[entry] = entry_context;
+    assign queue_context[entry]  = entry_context;
+    assign queue_resident[entry] = entry_resident;
   end
 
   // ===========================================================================
@@ -132,6 +137,7 @@ module dmm_dispatch
   logic [4:0] table_stage_slot;
   logic [9:0] table_stage_index;
   logic [1:0] table_stage_format;
+  logic       table_stage_resident;
   logic       table_move;
 
   assign table_context = queue_context[queue_read];
@@ -147,7 +153,8 @@ module dmm_dispatch
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
-      table_stage_context <= table_context;
+      table_stage_context  <= table_context;
+      table_stage_resident <= queue_resident[queue_read];
       table_stage_slot    <= table_slot;
       table_stage_index   <= table_index;
       table_stage_format  <= table_format;
@@ -176,6 +183,7 @@ module dmm_dispatch
   logic [4:0] origin_slot;
   logic [9:0] origin_index;
   logic [1:0] origin_format;
+  logic       origin_resident;
   logic [5:0] origin_i;
   logic [5:0] origin_j;
   logic       origin_upright;
@@ -199,6 +207,7 @@ module dmm_dispatch
       origin_slot    <= table_stage_slot;
       origin_index   <= table_stage_index;
       origin_format  <= table_stage_format;
+      origin_resident <= table_stage_resident;
       origin_i       <= table_origin_i;
       origin_j       <= table_origin_j;
       origin_upright <= table_upright;
@@ -218,9 +227,19 @@ module dmm_dispatch
   // Probe stage
   // ===========================================================================
 
-  // A resident token with nothing older waiting is the probe stage itself
-  // in its first cycle, and is registered there only if it cannot move on.
+  // A resident token with no older resident waiting is the probe stage
+  // itself in its first cycle, ahead of woken tokens, and is registered there
+  // only if it cannot move on. A woken token passed over in the probe stage
+  // goes first next time, so it waits for one resident token at most.
+  // Only a token of the resident path reads its entry words in the bound
+  // class, since a woken token is already past its bound.
   logic       probe_stage_valid;
+  logic       probe_stage_passed;
+  logic       probe_stage_resident;
+  logic       probe_stage_bound;
+  logic [6:0] resident_waiting;
+  logic       resident_older;
+  logic       resident_leaving;
   logic [5:0] probe_stage_context;
   logic [4:0] probe_stage_slot;
   logic [9:0] probe_stage_index;
@@ -229,9 +248,12 @@ module dmm_dispatch
   logic [5:0] probe_stage_origin_j;
   logic       probe_stage_upright;
   logic [9:0] probe_stage_row_base;
-  logic       resident_first;
+  logic       head_free;
+  logic       resident_pick;
   logic       resident_direct;
+  logic       stage_resident;
   logic       stage_valid;
+  logic       stage_bound;
   logic [5:0] stage_context;
   logic [4:0] stage_slot;
   logic [9:0] stage_index;
@@ -245,33 +267,52 @@ module dmm_dispatch
   logic       head_valid;
   logic       head_dispatch;
 
-  assign resident_first  = resident_valid & ~origin_valid & ~table_valid & (queue_count == 7'd0);
-  assign resident_direct = resident_first & ~probe_stage_valid;
+  // The token select comes from registers only, since the probe fields
+  // drive the cache macro addresses; the free head gates just the move
+  assign resident_pick   = resident_valid & ~resident_older & ~(probe_stage_valid & probe_stage_passed);
+  assign stage_resident  = resident_pick | ~probe_stage_valid;
+  assign head_free       = (~head_valid | head_dispatch) & probe_ready;
+  assign resident_direct = resident_pick & head_free;
   assign stage_valid     = probe_stage_valid | resident_direct;
-  assign stage_context   = probe_stage_valid ? probe_stage_context  : resident_context;
-  assign stage_slot      = probe_stage_valid ? probe_stage_slot     : resident_slot;
-  assign stage_index     = probe_stage_valid ? probe_stage_index    : resident_index;
-  assign stage_format    = probe_stage_valid ? probe_stage_format   : resident_format;
-  assign stage_origin_i  = probe_stage_valid ? probe_stage_origin_i : resident_origin_i;
-  assign stage_origin_j  = probe_stage_valid ? probe_stage_origin_j : resident_origin_j;
-  assign stage_upright   = probe_stage_valid ? probe_stage_upright  : resident_upright;
-  assign stage_row_base  = probe_stage_valid ? probe_stage_row_base : resident_row_base;
+  assign stage_bound     = stage_resident | probe_stage_bound;
+  assign stage_context   = stage_resident ? resident_context  : probe_stage_context;
+  assign stage_slot      = stage_resident ? resident_slot     : probe_stage_slot;
+  assign stage_index     = stage_resident ? resident_index    : probe_stage_index;
+  assign stage_format    = stage_resident ? resident_format   : probe_stage_format;
+  assign stage_origin_i  = stage_resident ? resident_origin_i : probe_stage_origin_i;
+  assign stage_origin_j  = stage_resident ? resident_origin_j : probe_stage_origin_j;
+  assign stage_upright   = stage_resident ? resident_upright  : probe_stage_upright;
+  assign stage_row_base  = stage_resident ? resident_row_base : probe_stage_row_base;
 
-  assign stage_move        = stage_valid & (~head_valid | head_dispatch) & ((stage_format == 2'd1) | probe_ready);
-  assign origin_move       = origin_valid & (~probe_stage_valid | stage_move);
-  assign resident_register = resident_first & (probe_stage_valid ? stage_move : ~stage_move);
-  assign push_resident     = resident_valid & ~(resident_first & (~probe_stage_valid | stage_move));
+  logic probe_stage_move;
+  logic probe_stage_free;
+
+  assign stage_move        = stage_valid & head_free;
+  assign probe_stage_move  = probe_stage_valid & head_free & ~resident_direct;
+  assign probe_stage_free  = ~probe_stage_valid | probe_stage_move;
+  assign resident_older    = resident_waiting != 7'd0;
+  assign resident_leaving  = probe_stage_move & probe_stage_resident;
+  assign resident_register = resident_valid & ~resident_direct & probe_stage_free & ~origin_valid
+                           & (resident_waiting == 7'(resident_leaving));
+  assign origin_move       = origin_valid & probe_stage_free;
+  assign push_resident     = resident_valid & ~resident_direct & ~resident_register;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      probe_stage_valid <= 1'b0;
+      probe_stage_valid  <= 1'b0;
+      probe_stage_passed <= 1'b0;
+      resident_waiting   <= '0;
     end else begin
-      probe_stage_valid <= (probe_stage_valid & ~stage_move) | origin_move | resident_register;
+      probe_stage_valid  <= (probe_stage_valid & ~probe_stage_move) | origin_move | resident_register;
+      probe_stage_passed <= probe_stage_valid & ~probe_stage_move & (probe_stage_passed | resident_direct);
+      resident_waiting   <= resident_waiting + 7'(push_resident) + 7'(resident_register) - 7'(resident_leaving);
     end
   end
 
   always_ff @(posedge clk) begin
     if (origin_move) begin
+      probe_stage_resident <= origin_resident;
+      probe_stage_bound    <= 1'b0;
       probe_stage_context  <= origin_context;
       probe_stage_slot     <= origin_slot;
       probe_stage_index    <= origin_index;
@@ -281,6 +322,8 @@ module dmm_dispatch
       probe_stage_upright  <= origin_upright;
       probe_stage_row_base <= origin_row_base;
     end else if (resident_register) begin
+      probe_stage_resident <= 1'b1;
+      probe_stage_bound    <= 1'b1;
       probe_stage_context  <= resident_context;
       probe_stage_slot     <= resident_slot;
       probe_stage_index    <= resident_index;
@@ -320,8 +363,8 @@ module dmm_dispatch
     .width    (register_width)
   );
 
-  assign stage_offsets = probe_stage_valid ? register_offsets : resident_offsets;
-  assign stage_classes = probe_stage_valid ? register_classes : resident_classes;
+  assign stage_offsets = stage_resident ? resident_offsets : register_offsets;
+  assign stage_classes = stage_resident ? resident_classes : register_classes;
 
   // ===========================================================================
   // Head stage
@@ -332,6 +375,7 @@ module dmm_dispatch
   // The head keeps its slot's epoch from the probe stage, since the pin that
   // the hit holds stops the slot from being refilled.
   logic                   head_first;
+  logic                   head_bound;
   logic [5:0]             head_context;
   logic [4:0]             head_slot;
   logic [EPOCH_WIDTH-1:0] head_epoch;
@@ -365,6 +409,7 @@ module dmm_dispatch
   always_ff @(posedge clk) begin
     if (stage_move) begin
       head_context <= stage_context;
+      head_bound   <= stage_bound;
       head_slot    <= stage_slot;
       head_epoch   <= probe_epoch;
       head_index   <= stage_index;
@@ -407,6 +452,7 @@ module dmm_dispatch
 
   assign head_dispatch        = head_valid & (lane_idle != '0);
   assign dispatch_valid       = head_valid ? lane_choice : '0;
+  assign dispatch_bound       = head_bound;
   assign dispatch_context     = head_context;
   assign dispatch_slot        = head_slot;
   assign dispatch_epoch       = head_epoch;

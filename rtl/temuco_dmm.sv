@@ -339,6 +339,7 @@ module temuco_dmm
   logic                    dispatch_probe_known;
   logic                    dispatch_probe_hit;
   logic [32:0]             dispatch_probe_data;
+  logic                    dispatch_bound;
   logic [NUM_LANES-1:0]    context_request;
   logic [NUM_LANES*6-1:0]  context_index;
   logic [NUM_LANES-1:0]    context_grant;
@@ -399,6 +400,7 @@ module temuco_dmm
     .dispatch_probe_known  (dispatch_probe_known),
     .dispatch_probe_hit    (dispatch_probe_hit),
     .dispatch_probe_data   (dispatch_probe_data),
+    .dispatch_bound        (dispatch_bound),
     .context_request       (context_request),
     .context_index         (context_index),
     .context_grant         (context_grant),
@@ -476,6 +478,7 @@ module temuco_dmm
       .dispatch_probe_known (dispatch_probe_known),
       .dispatch_probe_hit   (dispatch_probe_hit),
       .dispatch_probe_data  (dispatch_probe_data),
+      .dispatch_bound       (dispatch_bound),
       .idle                 (lane_idle[lane]),
       .copy_valid           (lane_copy_valid[lane]),
       .copy_slot            (lane_copy_slot[lane*5 +: 5]),
