@@ -37,9 +37,9 @@ set func_sdc    $project_dir/constraints/func.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 set utilization     0.56
-# Outline fixed at RTL freeze, from the synthesized area of the frozen RTL;
-# empty until then, so that the outline follows the netlist
-set frozen_outline  {}
+# Outline fixed at RTL freeze, from the synthesized area of the frozen RTL:
+# 19,112.7 um2 of cells and 7,421.4 um2 of macros at 56%
+set frozen_outline  {177.714 266.490}
 set aspect_ratio    1.5
 set site_name       asap7sc7p5t
 # Empty rows at the north and south edges of the die

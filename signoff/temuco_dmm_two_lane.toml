@@ -167,6 +167,16 @@ stage  = "layout"
 reason = "scan flip-flops and chains are stitched by the flow after placement"
 
 # ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+# 177.714 x 266.490 um, from the frozen netlist at 56% (specification, section
+# on the outline); a change needs a run record with its cause
+[[goal]]
+figure = "die_area_um2"
+min    = 47358.9
+max    = 47359.1
+
+# ------------------------------------------------------------------------------
 # Energy goal of the release
 # ------------------------------------------------------------------------------
 # Power in the workload times its cycles per micro-triangle and the period.
