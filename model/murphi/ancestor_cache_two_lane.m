@@ -12,7 +12,8 @@ const
   LANE_MASKS          : 4;
   SKIP_WRAP_SCRUB     : false;
   SKIP_PRESENT_CHECK  : false;
-  PROBE_IGNORES_DATA  : false;
+  SPLIT_DATA_WRITE    : false;
+  SKIP_FORWARD        : false;
 
 type
   Set       : 0..SET_COUNT - 1;
@@ -25,7 +26,6 @@ type
   Word      : 0..1;
   Half      : 0..1;
   Way       : 0..3;
-  WaitCount : 0..2;
 
   ReadOwner : enum { NoRead, ProbeRead, FillRead };
   LaneState : enum { LaneIdle, LaneWalking };
@@ -59,10 +59,14 @@ type
     key   : Key;
   end;
 
+  -- expect is a check only: the key was in the tags or in the fill in
+  -- flight when the probe read the macros
   Compare : record
-    valid : boolean;
-    read  : boolean;
-    key   : Key;
+    valid   : boolean;
+    read    : boolean;
+    forward : boolean;
+    expect  : boolean;
+    key     : Key;
   end;
 
   LaneEntry : record
@@ -76,15 +80,23 @@ type
     corners : Corners;
   end;
 
-  WriteStage : record
-    valid   : boolean;
+  -- Key, data, set and epoch check of the granted fill, held until the
+  -- next grant
+  Held : record
     set     : Set;
     key     : Key;
     corners : Corners;
     stale   : boolean;
   end;
 
-  DataStage : record
+  Update : record
+    valid   : boolean;
+    set     : Set;
+    way     : Way;
+    word    : array[Word] of TagWord;
+  end;
+
+  LateData : record
     valid   : boolean;
     set     : Set;
     way     : Way;
@@ -100,12 +112,13 @@ var
   data_output    : array[Way] of Corners;
 
   probe_request  : Request;
-  probe_wait     : WaitCount;
   compare        : Compare;
   lane           : array[Lane] of LaneEntry;
   fill_register  : array[Lane] of Fill;
-  write_stage    : WriteStage;
-  data_stage     : DataStage;
+  write_pending  : boolean;
+  held           : Held;
+  update         : Update;
+  late_data      : LateData;
 
   scrub_active   : boolean;
   scrub_set      : Set;
@@ -155,6 +168,17 @@ begin
        | exists index: Lane do LaneHoldsSlot(index, slot) endexists;
 end;
 
+function KeyInTags(key: Key): boolean;
+var set: Set;
+begin
+  set := SetOf(key);
+  return exists way: Way do
+    !isundefined(tag_macro[way / 2][set].way[way % 2].valid)
+  & tag_macro[way / 2][set].way[way % 2].valid
+  & SameKey(tag_macro[way / 2][set].way[way % 2].key, key)
+  endexists;
+end;
+
 procedure ClearRequest(var request: Request);
 begin
   request.valid := false;
@@ -165,6 +189,8 @@ procedure ClearCompare(var stage: Compare);
 begin
   stage.valid := false;
   undefine stage.read;
+  undefine stage.forward;
+  undefine stage.expect;
   undefine stage.key;
 end;
 
@@ -181,21 +207,20 @@ begin
   undefine fill.corners;
 end;
 
-procedure ClearWrite();
+procedure ClearUpdate();
 begin
-  write_stage.valid := false;
-  undefine write_stage.set;
-  undefine write_stage.key;
-  undefine write_stage.corners;
-  undefine write_stage.stale;
+  update.valid := false;
+  undefine update.set;
+  undefine update.way;
+  undefine update.word;
 end;
 
-procedure ClearData();
+procedure ClearLate();
 begin
-  data_stage.valid := false;
-  undefine data_stage.set;
-  undefine data_stage.way;
-  undefine data_stage.corners;
+  late_data.valid := false;
+  undefine late_data.set;
+  undefine late_data.way;
+  undefine late_data.corners;
 end;
 
 procedure ClaimPort(var port_busy: boolean);
@@ -222,14 +247,15 @@ end;
 procedure ResetCore();
 begin
   ClearRequest(probe_request);
-  probe_wait := 0;
   ClearCompare(compare);
   for index: Lane do
     ClearLane(index);
     ClearFill(fill_register[index]);
   endfor;
-  ClearWrite();
-  ClearData();
+  write_pending := false;
+  undefine held;
+  ClearUpdate();
+  ClearLate();
   wrap_pending := false;
 
   -- The block slots empty, but the macros keep their contents.
@@ -247,6 +273,19 @@ begin
   StartScrub();
 end;
 
+-- The set's other ways must come back as they are in the macro
+procedure CheckOtherWays(set: Set; victim: Way; word: array[Word] of TagWord);
+begin
+  for way: Way do
+    if way != victim then
+      assert word[way / 2].way[way % 2].valid = tag_macro[way / 2][set].way[way % 2].valid
+           & (!tag_macro[way / 2][set].way[way % 2].valid
+              | SameKey(word[way / 2].way[way % 2].key, tag_macro[way / 2][set].way[way % 2].key))
+             "fill rewrites another way's tag";
+    endif;
+  endfor;
+end;
+
 -- =============================================================================
 -- Clock cycle
 -- =============================================================================
@@ -255,8 +294,9 @@ procedure Pipeline(finishing: LaneMask; flush_now: boolean);
 var scrubbing   : boolean;
     port_busy   : boolean;
     data_busy   : boolean;
-    write_now   : WriteStage;
-    data_now    : DataStage;
+    pending_now : boolean;
+    update_now  : Update;
+    late_now    : LateData;
     request_now : Request;
     compare_now : Compare;
     fill_now    : array[Lane] of Fill;
@@ -268,14 +308,17 @@ var scrubbing   : boolean;
     victim      : Way;
     hit         : boolean;
     hit_way     : Way;
+    forward     : boolean;
     present     : boolean;
     commit      : boolean;
     word        : array[Word] of TagWord;
     found       : boolean;
+    keep_held   : boolean;
 begin
   scrubbing   := scrub_active;
-  write_now   := write_stage;
-  data_now    := data_stage;
+  pending_now := write_pending;
+  update_now  := update;
+  late_now    := late_data;
   request_now := probe_request;
   compare_now := compare;
   fill_now    := fill_register;
@@ -283,8 +326,9 @@ begin
   port_busy   := false;
   data_busy   := false;
   next_owner  := NoRead;
+  keep_held   := false;
 
-  assert !(write_now.valid & compare_now.valid) "fill write and probe compare share a read";
+  assert !(pending_now & compare_now.valid) "fill reread and probe compare share a read";
 
   -- scrub write
   if scrubbing then
@@ -303,58 +347,10 @@ begin
     ClaimPort(port_busy);
   endif;
 
-  -- tag write from the reread, unchanged for a dropped fill
-  ClearWrite();
-  ClearData();
-  if write_now.valid & !scrubbing then
-    set := write_now.set;
-    assert read_owner = FillRead & read_set = set "fill write without its reread";
+  -- ===========================================================================
+  -- Probe compare on the read of the cycle before
+  -- ===========================================================================
 
-    present := exists way: Way do
-      tag_output[way / 2].way[way % 2].valid
-    & SameKey(tag_output[way / 2].way[way % 2].key, write_now.key)
-    endexists;
-    if SKIP_PRESENT_CHECK then
-      present := false;
-    endif;
-    commit := !write_now.stale & !present;
-
-    word[0] := tag_output[0];
-    word[1] := tag_output[1];
-    if commit then
-      victim := tag_output[0].pointer;
-      word[victim / 2].way[victim % 2].valid := true;
-      word[victim / 2].way[victim % 2].key   := write_now.key;
-      word[0].pointer                        := (victim + 1) % 4;
-
-      data_stage.valid   := true;
-      data_stage.set     := set;
-      data_stage.way     := victim;
-      data_stage.corners := write_now.corners;
-      accepted_fills[set] := (accepted_fills[set] + 1) % 4;
-    endif;
-
-    for way: Way do
-      if !commit | way != victim then
-        assert word[way / 2].way[way % 2].valid = tag_macro[way / 2][set].way[way % 2].valid
-             & (!tag_macro[way / 2][set].way[way % 2].valid
-                | SameKey(word[way / 2].way[way % 2].key, tag_macro[way / 2][set].way[way % 2].key))
-               "fill rewrites another way's tag";
-      endif;
-    endfor;
-
-    tag_macro[0][set] := word[0];
-    tag_macro[1][set] := word[1];
-    ClaimPort(port_busy);
-  endif;
-
-  -- data write a cycle after its tag
-  if data_now.valid then
-    data_macro[data_now.way][data_now.set] := data_now.corners;
-    ClaimPort(data_busy);
-  endif;
-
-  -- probe compare on the read of the cycle before
   ClearCompare(compare);
   if compare_now.valid then
     hit := false;
@@ -370,11 +366,25 @@ begin
         endif;
       endfor;
       if hit then
-        assert SameKey(data_output[hit_way].key, compare_now.key)
+        assert !isundefined(data_output[hit_way].stale)
+             & SameKey(data_output[hit_way].key, compare_now.key)
              & !data_output[hit_way].stale
                "probe hit returns corners of another key";
       endif;
     endif;
+
+    -- the fill in flight, forwarded on its key
+    forward := compare_now.forward & !SKIP_FORWARD;
+    if forward then
+      forward := SameKey(held.key, compare_now.key);
+    endif;
+    if forward then
+      assert SameKey(held.corners.key, compare_now.key) & !held.corners.stale
+             "forwarded corners of another key";
+    endif;
+    hit := hit | forward;
+
+    assert !compare_now.expect | hit "probe of a held or in-flight key misses";
 
     -- A miss walks in the lowest free lane. A hit reads nothing more from
     -- the cache, so its lane is left out.
@@ -391,7 +401,10 @@ begin
     endif;
   endif;
 
-  -- lanes that finish, a walk filling its parent
+  -- ===========================================================================
+  -- Lanes that finish, a walk filling its parent
+  -- ===========================================================================
+
   for index: Lane do
     if LaneBit(finishing, index) then
       assert lane[index].state = LaneWalking "idle lane finishes";
@@ -405,51 +418,140 @@ begin
     endif;
   endfor;
 
-  -- The probe is offered only while a lane is free for its result, and
-  -- waits behind a fill's tag write and data write
+  -- The dispatch head offers the probe while a lane is free for its result
+  -- after this cycle's dispatch, and the cache always takes it.
   probe_valid := request_now.valid
                & exists index: Lane do lane[index].state = LaneIdle endexists;
-  if !probe_valid then
-    probe_wait := 0;
-  endif;
-  if probe_valid then
-    if !write_now.valid & (PROBE_IGNORES_DATA | !data_now.valid) then
-      compare.valid := true;
-      compare.read  := !scrubbing;
-      compare.key   := request_now.key;
-      if !scrubbing then
-        next_owner := ProbeRead;
-        next_set   := SetOf(request_now.key);
-        ClaimPort(port_busy);
-        ClaimPort(data_busy);
-      endif;
-      ClearRequest(probe_request);
-      probe_wait := 0;
-    else
-      assert probe_wait < 2 "probe waits a third cycle";
-      probe_wait := probe_wait + 1;
+
+  -- ===========================================================================
+  -- Fill: tag reread result, registered update, update write
+  -- ===========================================================================
+
+  write_pending := false;
+  if pending_now & !scrubbing then
+    set := held.set;
+    assert read_owner = FillRead & read_set = set "fill update without its reread";
+
+    present := exists way: Way do
+      tag_output[way / 2].way[way % 2].valid
+    & SameKey(tag_output[way / 2].way[way % 2].key, held.key)
+    endexists;
+    if SKIP_PRESENT_CHECK then
+      present := false;
+    endif;
+    commit := !held.stale & !present;
+
+    if commit then
+      word[0] := tag_output[0];
+      word[1] := tag_output[1];
+      victim  := tag_output[0].pointer;
+      word[victim / 2].way[victim % 2].valid := true;
+      word[victim / 2].way[victim % 2].key   := held.key;
+      word[0].pointer                        := (victim + 1) % 4;
+      update.valid := true;
+      update.set   := set;
+      update.way   := victim;
+      update.word  := word;
     endif;
   endif;
 
-  -- fill grant, lowest lane first, in a cycle without a probe
-  if !write_now.valid & !data_now.valid & !probe_valid then
+  -- Tags and data are written together in a cycle without a probe. A scrub
+  -- drops the update.
+  if update_now.valid then
+    if scrubbing then
+      ClearUpdate();
+    elsif !probe_valid then
+      set := update_now.set;
+      CheckOtherWays(set, update_now.way, update_now.word);
+      tag_macro[0][set] := update_now.word[0];
+      tag_macro[1][set] := update_now.word[1];
+      ClaimPort(port_busy);
+      if SPLIT_DATA_WRITE then
+        late_data.valid   := true;
+        late_data.set     := set;
+        late_data.way     := update_now.way;
+        late_data.corners := held.corners;
+      else
+        data_macro[update_now.way][set] := held.corners;
+        ClaimPort(data_busy);
+      endif;
+      accepted_fills[set] := (accepted_fills[set] + 1) % 4;
+      ClearUpdate();
+    else
+      keep_held := true;
+    endif;
+  endif;
+
+  -- data a cycle after its tag, in a cycle without a probe (fault variant)
+  if late_now.valid then
+    if scrubbing then
+      ClearLate();
+    elsif !probe_valid then
+      data_macro[late_now.way][late_now.set] := late_now.corners;
+      ClaimPort(data_busy);
+      ClearLate();
+    endif;
+  endif;
+
+  -- ===========================================================================
+  -- Probe issue
+  -- ===========================================================================
+
+  if probe_valid then
+    compare.valid   := true;
+    compare.read    := !scrubbing;
+    compare.key     := request_now.key;
+    compare.forward := false;
+    compare.expect  := false;
+    if !scrubbing then
+      compare.expect := KeyInTags(request_now.key);
+      if pending_now | update_now.valid then
+        compare.forward := !held.stale;
+        compare.expect  := compare.expect | (!held.stale & SameKey(held.key, request_now.key));
+      endif;
+    endif;
+    if compare.forward then
+      keep_held := true;
+    endif;
+    if !scrubbing then
+      next_owner := ProbeRead;
+      next_set   := SetOf(request_now.key);
+      ClaimPort(port_busy);
+      ClaimPort(data_busy);
+    endif;
+    ClearRequest(probe_request);
+  endif;
+
+  -- ===========================================================================
+  -- Fill grant, lowest lane first, one fill in flight
+  -- ===========================================================================
+
+  if !pending_now & !update_now.valid & !late_now.valid & !probe_valid then
     found := false;
     for index: Lane do
       if !found & fill_now[index].valid then
         found := true;
         if !scrubbing then
-          next_owner           := FillRead;
-          next_set             := SetOf(fill_now[index].key);
-          write_stage.valid    := true;
-          write_stage.set      := next_set;
-          write_stage.key      := fill_now[index].key;
-          write_stage.corners  := fill_now[index].corners;
-          write_stage.stale    := fill_now[index].key.epoch != slot_epoch[fill_now[index].key.slot];
+          next_owner    := FillRead;
+          next_set      := SetOf(fill_now[index].key);
+          write_pending := true;
+          held.set      := next_set;
+          held.key      := fill_now[index].key;
+          held.corners  := fill_now[index].corners;
+          held.stale    := fill_now[index].key.epoch != slot_epoch[fill_now[index].key.slot];
+          keep_held     := true;
           ClaimPort(port_busy);
         endif;
         ClearFill(fill_register[index]);
       endif;
     endfor;
+  endif;
+
+  if update.valid then
+    keep_held := true;
+  endif;
+  if !keep_held then
+    undefine held;
   endif;
 
   -- a scrub drops every waiting fill
@@ -523,11 +625,9 @@ begin
       MarkStale(fill_register[index].corners, slot);
     endif;
   endfor;
-  if write_stage.valid then
-    MarkStale(write_stage.corners, slot);
-  endif;
-  if data_stage.valid then
-    MarkStale(data_stage.corners, slot);
+  MarkStale(held.corners, slot);
+  if late_data.valid then
+    MarkStale(late_data.corners, slot);
   endif;
 
   wrap_pending := slot_epoch[slot] = 0;
@@ -643,24 +743,17 @@ endruleset;
 -- Properties
 -- =============================================================================
 
-function DataPendingFor(set: Set; way: Way): boolean;
-begin
-  return data_stage.valid & data_stage.set = set & data_stage.way = way;
-end;
-
--- A core reset drops a data write whose tag is written, so the check waits
--- for the scrub.
+-- A core reset can leave tags whose data write it dropped, so the check
+-- waits for the scrub.
 invariant "valid tags and corners agree"
   scrub_active
+| late_data.valid
 | forall set: Set do
     forall way: Way do
       !isundefined(tag_macro[way / 2][set].way[way % 2].valid)
     & tag_macro[way / 2][set].way[way % 2].valid
-      -> (DataPendingFor(set, way)
-          & SameKey(data_stage.corners.key, tag_macro[way / 2][set].way[way % 2].key))
-       | (!DataPendingFor(set, way)
-          & !isundefined(data_macro[way][set].stale)
-          & SameKey(data_macro[way][set].key, tag_macro[way / 2][set].way[way % 2].key))
+      -> !isundefined(data_macro[way][set].stale)
+       & SameKey(data_macro[way][set].key, tag_macro[way / 2][set].way[way % 2].key)
     endforall
   endforall;
 
@@ -688,8 +781,9 @@ liveness "pipeline drains"
   disturbances
 | (  !probe_request.valid
    & !compare.valid
-   & !write_stage.valid
-   & !data_stage.valid
+   & !write_pending
+   & !update.valid
+   & !late_data.valid
    & !scrub_active
    & forall index: Lane do
        lane[index].state = LaneIdle & !fill_register[index].valid

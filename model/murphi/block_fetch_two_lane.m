@@ -1,16 +1,19 @@
 -- =============================================================================
--- block_fetch_two_lane.m     Block slots, pins and buffer reads, two lanes
+-- block_fetch_two_lane.m     Block slots, pins, fills and buffer reads, two lanes
 -- =============================================================================
 
 const
-  SLOT_COUNT      : 2;
-  QUEUE_DEPTH     : 2;
-  CONTEXT_COUNT   : 3;
-  BLOCK_COUNT     : 3;
-  EPOCH_COUNT     : 2;
-  LANE_COUNT      : 2;
-  WORD_COUNT      : 2;
+  SLOT_COUNT        : 2;
+  QUEUE_DEPTH       : 2;
+  DRAIN_RUN         : false;
+  CONTEXT_COUNT     : DRAIN_RUN ? 2 : 3;
+  BLOCK_COUNT       : 3;
+  EPOCH_COUNT       : 2;
+  LANE_COUNT        : 2;
+  WORD_COUNT        : 2;
+  BEAT_AGE          : 1;
   UNPIN_ONE_A_CYCLE : false;
+  SKIP_BEAT_FORCE   : false;
 
 type
   Slot       : 0..SLOT_COUNT - 1;
@@ -26,9 +29,14 @@ type
   QueueIndex : 0..QUEUE_DEPTH - 1;
   ListCount  : 0..CONTEXT_COUNT;
   ListIndex  : 0..CONTEXT_COUNT - 1;
+  BeatCount  : 0..2;
+  BeatIndex  : 0..1;
+  BeatNumber : 0..1;
+  WaitCount  : 0..BEAT_AGE;
+  ReadClass  : 0..3;
 
-  -- Each slot holds one word in each block-buffer macro, and a word holds
-  -- the block that the fill wrote there.
+  -- Each slot holds one word in each block-buffer macro. It stands for all
+  -- rows of the block and is written by the last write of the last beat.
   Phase : enum { Idle, Retry, WaitFill, Ready, InLane };
 
   SlotEntry : record
@@ -41,12 +49,16 @@ type
     word        : array[Parity] of Block;
   end;
 
+  -- resident marks a token of the resident path; rank counts the resident
+  -- tokens ahead of it in dispatch (a check only)
   ContextEntry : record
-    phase : Phase;
-    block : Block;
-    slot  : Slot;
-    epoch : Epoch;
-    need  : Need;
+    phase    : Phase;
+    block    : Block;
+    slot     : Slot;
+    epoch    : Epoch;
+    need     : Need;
+    resident : boolean;
+    rank     : ListIndex;
   end;
 
   Victim : record
@@ -70,9 +82,17 @@ type
     data  : Block;
   end;
 
+  Token : record
+    valid   : boolean;
+    context : Context;
+    bound   : boolean;
+    passed  : boolean;
+  end;
+
   LaneEntry : record
     busy        : boolean;
     context     : Context;
+    bound       : boolean;
     own_pending : array[Parity] of boolean;
     unpin_valid : boolean;
     unpin_slot  : Slot;
@@ -80,22 +100,36 @@ type
     copy        : Copy;
   end;
 
+  Beat : record
+    slot  : Slot;
+    final : boolean;
+  end;
+
 var
-  slot_table   : array[Slot] of SlotEntry;
-  context_table: array[Context] of ContextEntry;
-  retry_queue  : array[ListIndex] of Context;
-  retry_count  : ListCount;
-  ready_queue  : array[ListIndex] of Context;
-  ready_count  : ListCount;
-  miss_queue   : array[QueueIndex] of Slot;
-  miss_count   : QueueCount;
-  beat_valid   : boolean;
-  victim_low   : Victim;
-  victim_high  : Victim;
-  touched      : Victim;
-  wrap         : Victim;
-  buffer_read  : array[Parity] of Broadcast;
-  lane         : array[Lane] of LaneEntry;
+  slot_table     : array[Slot] of SlotEntry;
+  context_table  : array[Context] of ContextEntry;
+  retry_queue    : array[ListIndex] of Context;
+  retry_count    : ListCount;
+  ready_queue    : array[ListIndex] of Context;
+  ready_count    : ListCount;
+  probe_stage    : Token;
+  miss_queue     : array[QueueIndex] of Slot;
+  miss_count     : QueueCount;
+  accept_entry   : QueueCount;
+  accept_number  : BeatNumber;
+  rsp_ready      : boolean;
+  beat           : array[BeatIndex] of Beat;
+  beat_count     : BeatCount;
+  beat_phase     : Parity;
+  beat_wait      : WaitCount;
+  fill_end       : Victim;
+  victim_low     : Victim;
+  victim_high    : Victim;
+  touched        : Victim;
+  wrap           : Victim;
+  buffer_read    : array[Parity] of Broadcast;
+  lane           : array[Lane] of LaneEntry;
+  lane_older     : array[Lane] of array[Lane] of boolean;
 
 -- =============================================================================
 -- Helpers
@@ -104,6 +138,12 @@ var
 function NeedsWord(need: Need; parity: Parity): boolean;
 begin
   return parity = 0 ? need != 2 : need != 1;
+end;
+
+-- Every fill is one beat here; the one-lane model counts two and four.
+function BeatsOf(block: Block): BeatCount;
+begin
+  return 1;
 end;
 
 function Matches(slot: Slot; block: Block): boolean;
@@ -179,10 +219,38 @@ begin
   return count;
 end;
 
+-- Resident tokens in the queue or the probe stage
+function ResidentWaiting(): ListCount;
+var count: ListCount;
+begin
+  count := 0;
+  for index: ListIndex do
+    if index < ready_count then
+      if context_table[ready_queue[index]].resident then
+        count := count + 1;
+      endif;
+    endif;
+  endfor;
+  if probe_stage.valid then
+    if context_table[probe_stage.context].resident then
+      count := count + 1;
+    endif;
+  endif;
+  return count;
+end;
+
 procedure ClearVictim(var victim: Victim);
 begin
   victim.valid := false;
   undefine victim.slot;
+end;
+
+procedure ClearToken(var token: Token);
+begin
+  token.valid := false;
+  undefine token.context;
+  undefine token.bound;
+  undefine token.passed;
 end;
 
 procedure ClearBroadcast(var read: Broadcast);
@@ -212,13 +280,15 @@ begin
   undefine context_table[context].slot;
   undefine context_table[context].epoch;
   undefine context_table[context].need;
+  undefine context_table[context].resident;
+  undefine context_table[context].rank;
+  undefine context_table[context].resident;
 end;
 
 procedure PushReady(context: Context);
 begin
-  context_table[context].phase := Ready;
-  ready_queue[ready_count]     := context;
-  ready_count                  := ready_count + 1;
+  ready_queue[ready_count] := context;
+  ready_count              := ready_count + 1;
 end;
 
 procedure PopReady();
@@ -240,7 +310,6 @@ begin
   retry_count                  := retry_count + 1;
 end;
 
--- A retry that fails again goes back in front
 procedure PopRetry();
 begin
   for index: ListIndex do
@@ -265,6 +334,44 @@ begin
   miss_count := miss_count - 1;
 end;
 
+procedure PopBeat();
+begin
+  beat[0] := beat[1];
+  undefine beat[1];
+  beat_count := beat_count - 1;
+  if beat_count = 0 then
+    undefine beat[0];
+  endif;
+end;
+
+-- A token enters dispatch. A resident token counts the resident tokens
+-- ahead of it.
+procedure EnterDispatch(context: Context; resident: boolean);
+begin
+  context_table[context].phase    := Ready;
+  context_table[context].resident := resident;
+  if resident then
+    context_table[context].rank := ResidentWaiting();
+  endif;
+end;
+
+-- A token leaves for the head stage
+procedure LeaveForHead(context: Context);
+begin
+  if context_table[context].resident then
+    assert context_table[context].rank = 0 "resident tokens leave out of order";
+    for other: Context do
+      if other != context & context_table[other].phase = Ready then
+        if context_table[other].resident & context_table[other].rank > 0 then
+          context_table[other].rank := context_table[other].rank - 1;
+        endif;
+      endif;
+    endfor;
+  endif;
+  undefine context_table[context].rank;
+  undefine context_table[context].resident;
+end;
+
 -- =============================================================================
 -- Clock cycle
 -- =============================================================================
@@ -272,52 +379,62 @@ end;
 -- A lookup token is a new request (arriving), else the oldest retry.
 procedure Cycle(arriving: boolean; new_context: Context; new_block: Block; new_need: Need;
                 beat_arrives: boolean);
-var token_valid   : boolean;
-    token         : Context;
-    retried       : boolean;
-    victim_valid  : boolean;
-    victim        : Slot;
-    slot          : Slot;
-    allocate      : boolean;
-    hit           : boolean;
-    fill_end      : boolean;
-    fill_slot     : Slot;
-    unpins        : array[Slot] of UnpinCount;
-    pin_now       : array[Slot] of boolean;
-    candidate_low : Victim;
-    candidate_high: Victim;
-    next_touched  : Victim;
-    next_wrap     : Victim;
-    wrap_now      : Victim;
-    reads_now     : array[Parity] of Broadcast;
-    read_valid    : array[Lane] of array[Parity] of boolean;
-    read_urgent   : array[Lane] of array[Parity] of boolean;
-    grant         : array[Parity] of boolean;
-    granted       : array[Lane] of array[Parity] of boolean;
-    any_urgent    : boolean;
-    context       : Context;
-    ready_words   : boolean;
-    data          : Block;
-    dispatched    : boolean;
-    affine        : boolean;
-    chosen        : Lane;
-    head          : Context;
-    free          : array[Lane] of boolean;
-    copy_now      : array[Lane] of Copy;
-    unpin_now     : array[Lane] of boolean;
-    unpin_slot_now: array[Lane] of Slot;
-    unpinned_now  : array[Lane] of Context;
+var token_valid    : boolean;
+    token          : Context;
+    retried        : boolean;
+    victim_valid   : boolean;
+    victim         : Slot;
+    slot           : Slot;
+    allocate       : boolean;
+    hit            : boolean;
+    end_now        : Victim;
+    unpins         : array[Slot] of UnpinCount;
+    pin_now        : array[Slot] of boolean;
+    candidate_low  : Victim;
+    candidate_high : Victim;
+    next_touched   : Victim;
+    next_wrap      : Victim;
+    wrap_now       : Victim;
+    reads_now      : array[Parity] of Broadcast;
+    read_class     : array[Lane] of array[Parity] of ReadClass;
+    read_older     : array[Lane] of array[Lane] of boolean;
+    start          : array[Lane] of boolean;
+    grant          : array[Lane] of array[Parity] of boolean;
+    grants         : 0..LANE_COUNT;
+    entry_reading  : boolean;
+    beat_write     : boolean;
+    beat_done      : boolean;
+    beat_take      : boolean;
+    count_now      : BeatCount;
+    context        : Context;
+    ready_words    : boolean;
+    data           : Block;
+    dispatched     : boolean;
+    affine         : boolean;
+    chosen         : Lane;
+    free           : array[Lane] of boolean;
+    copy_now       : array[Lane] of Copy;
+    unpin_now      : array[Lane] of boolean;
+    unpin_slot_now : array[Lane] of Slot;
+    unpinned_now   : array[Lane] of Context;
+    resident_valid : boolean;
+    resident       : Context;
+    head_free      : boolean;
+    resident_pick  : boolean;
+    resident_direct: boolean;
+    stage_move     : boolean;
+    stage_leaving  : boolean;
+    moving         : Token;
+    waiting        : ListCount;
 begin
   victim_valid := VictimValid();
   if victim_valid then
     victim := VictimSlot();
   endif;
-  reads_now    := buffer_read;
-  wrap_now     := wrap;
-  fill_end     := beat_valid;
-  if fill_end then
-    fill_slot := miss_queue[0];
-  endif;
+  reads_now := buffer_read;
+  wrap_now  := wrap;
+  end_now   := fill_end;
+  count_now := beat_count;
   for index: Lane do
     free[index]      := !lane[index].busy;
     copy_now[index]  := lane[index].copy;
@@ -349,8 +466,9 @@ begin
   -- Lookup
   -- ===========================================================================
 
-  token_valid := false;
-  retried     := false;
+  token_valid    := false;
+  retried        := false;
+  resident_valid := false;
   if arriving then
     token_valid := true;
     token       := new_context;
@@ -404,11 +522,16 @@ begin
       next_touched.valid         := true;
       next_touched.slot          := slot;
 
-      -- A hit on a slot whose fill ends now is ready at once
-      if slot_table[slot].filling & !(fill_end & fill_slot = slot) then
+      -- A hit on a slot whose fill ends now is not parked. A retry that
+      -- hits takes the wake-up path.
+      if slot_table[slot].filling & !(end_now.valid & end_now.slot = slot) then
         context_table[token].phase := WaitFill;
-      else
+      elsif retried then
+        EnterDispatch(token, false);
         PushReady(token);
+      else
+        resident_valid := true;
+        resident       := token;
       endif;
     else
       if retried then
@@ -428,66 +551,23 @@ begin
   endif;
 
   -- ===========================================================================
-  -- Fill end and wake-up
+  -- Fill end, a cycle after the last write of the last beat, and wake-up
   -- ===========================================================================
 
-  if fill_end then
-    assert slot_table[fill_slot].filling "beat for a slot that is not filling";
-    for parity: Parity do
-      slot_table[fill_slot].word[parity] := slot_table[fill_slot].block;
-    endfor;
-    slot_table[fill_slot].filling := false;
+  if end_now.valid then
+    assert slot_table[end_now.slot].filling & miss_count > 0 & miss_queue[0] = end_now.slot
+      "fill end for a slot that is not filling";
+    slot_table[end_now.slot].filling := false;
     for index: Context do
-      if context_table[index].phase = WaitFill & context_table[index].slot = fill_slot then
+      if context_table[index].phase = WaitFill & context_table[index].slot = end_now.slot then
+        EnterDispatch(index, false);
         PushReady(index);
       endif;
     endfor;
     PopMiss();
+    assert accept_entry > 0 "fill ends before its beats are taken";
+    accept_entry := accept_entry - 1;
   endif;
-  beat_valid := beat_arrives;
-
-  -- ===========================================================================
-  -- Block-buffer reads
-  -- ===========================================================================
-
-  -- A lane reads every word that its copy lacks, urgently those its step
-  -- needs. Reads go to the lowest urgent lane, else the lowest lane, and a
-  -- fill beat takes both macros.
-  for index: Lane do
-    for parity: Parity do
-      read_valid[index][parity]  := false;
-      read_urgent[index][parity] := false;
-      granted[index][parity]     := false;
-      if lane[index].busy then
-        context := lane[index].context;
-        if !lane[index].copy.word_valid[parity] & !lane[index].own_pending[parity] then
-          read_valid[index][parity]  := true;
-          read_urgent[index][parity] := NeedsWord(context_table[context].need, parity);
-        endif;
-      endif;
-    endfor;
-  endfor;
-
-  for parity: Parity do
-    grant[parity] := false;
-    ClearBroadcast(buffer_read[parity]);
-    any_urgent := exists index: Lane do read_urgent[index][parity] endexists;
-    for index: Lane do
-      if !grant[parity] & !fill_end
-       & read_valid[index][parity] & (read_urgent[index][parity] | !any_urgent) then
-        grant[parity]          := true;
-        granted[index][parity] := true;
-        context := lane[index].context;
-        buffer_read[parity].valid := true;
-        buffer_read[parity].slot  := context_table[context].slot;
-        buffer_read[parity].epoch := context_table[context].epoch;
-        buffer_read[parity].data  := slot_table[context_table[context].slot].word[parity];
-        assert !isundefined(buffer_read[parity].data)
-             & buffer_read[parity].data = context_table[context].block
-               "lane reads a word of another block";
-      endif;
-    endfor;
-  endfor;
 
   -- ===========================================================================
   -- Lanes
@@ -534,12 +614,9 @@ begin
         lane[index].unpin_slot  := context_table[context].slot;
         lane[index].unpinned    := context;
         undefine lane[index].context;
+        undefine lane[index].bound;
       endif;
     endif;
-
-    for parity: Parity do
-      lane[index].own_pending[parity] := granted[index][parity];
-    endfor;
 
     -- a wrapped epoch may name an old copy again
     if wrap_now.valid & lane[index].copy.valid then
@@ -553,12 +630,42 @@ begin
   -- Dispatch
   -- ===========================================================================
 
-  -- A free lane that holds the block is taken first, else the lowest free
-  -- lane. A lane is free from the cycle after its level step.
-  if ready_count > 0 & exists index: Lane do free[index] endexists then
-    head := ready_queue[0];
-    slot := context_table[head].slot;
-    assert slot_table[slot].epoch = context_table[head].epoch "dispatch epoch differs from the lookup";
+  -- The probe stage and the dispatch head are one step here: a token that
+  -- moves on goes straight to a free lane.
+  head_free       := exists index: Lane do free[index] endexists;
+  waiting         := ResidentWaiting();
+  resident_pick   := resident_valid & waiting = 0 & !(probe_stage.valid & probe_stage.passed);
+  resident_direct := resident_pick & head_free;
+  stage_move      := probe_stage.valid & head_free & !resident_direct;
+  stage_leaving   := false;
+
+  if resident_valid then
+    EnterDispatch(resident, true);
+  endif;
+
+  ClearToken(moving);
+  if resident_direct then
+    assert !(probe_stage.valid & probe_stage.passed) "woken token passed twice";
+    moving.valid   := true;
+    moving.context := resident;
+    moving.bound   := true;
+  elsif stage_move then
+    moving.valid   := true;
+    moving.context := probe_stage.context;
+    moving.bound   := probe_stage.bound;
+    stage_leaving  := context_table[probe_stage.context].resident;
+  endif;
+
+  -- to a free lane that holds the block, else the lowest free lane; a lane
+  -- is free from the cycle after its level step
+  for index: Lane do
+    start[index] := false;
+  endfor;
+  if moving.valid then
+    LeaveForHead(moving.context);
+    context := moving.context;
+    slot    := context_table[context].slot;
+    assert slot_table[slot].epoch = context_table[context].epoch "dispatch epoch differs from the lookup";
     dispatched := false;
     for index: Lane do
       affine := free[index] & lane[index].copy.valid
@@ -575,19 +682,184 @@ begin
       endif;
     endfor;
 
-    PopReady();
-    context_table[head].phase := InLane;
-    lane[chosen].busy    := true;
-    lane[chosen].context := head;
+    context_table[context].phase := InLane;
+    start[chosen]         := true;
+    lane[chosen].busy     := true;
+    lane[chosen].context  := context;
+    lane[chosen].bound    := moving.bound;
     if !(lane[chosen].copy.valid & lane[chosen].copy.slot = slot
          & lane[chosen].copy.epoch = slot_table[slot].epoch) then
       ClearCopy(lane[chosen].copy);
       lane[chosen].copy.valid := true;
       lane[chosen].copy.slot  := slot;
       lane[chosen].copy.epoch := slot_table[slot].epoch;
-      lane[chosen].copy.block := context_table[head].block;
+      lane[chosen].copy.block := context_table[context].block;
     endif;
   endif;
+
+  -- probe stage: kept, refilled from the queue, or takes the resident token
+  if probe_stage.valid & !stage_move then
+    probe_stage.passed := probe_stage.passed | resident_direct;
+  else
+    ClearToken(probe_stage);
+    if ready_count > 0 then
+      probe_stage.valid   := true;
+      probe_stage.context := ready_queue[0];
+      probe_stage.bound   := false;
+      probe_stage.passed  := false;
+      PopReady();
+    elsif resident_valid & !resident_direct
+        & waiting = (stage_leaving ? 1 : 0) then
+      probe_stage.valid   := true;
+      probe_stage.context := resident;
+      probe_stage.bound   := true;
+      probe_stage.passed  := false;
+    endif;
+  endif;
+
+  if resident_valid & !resident_direct
+   & !(probe_stage.valid & probe_stage.context = resident) then
+    PushReady(resident);
+  endif;
+
+  -- ===========================================================================
+  -- Block-buffer reads and fill writes
+  -- ===========================================================================
+
+  -- A lane asks for every word that its copy lacks: those its step needs in
+  -- the entry class for a token of the resident path, else the walk class,
+  -- and the rest in the background class. A lane that starts now asks only
+  -- for the needed words. Classes are 3, 2, 1, and 0 for no request.
+  entry_reading := false;
+  for index: Lane do
+    for parity: Parity do
+      read_class[index][parity] := 0;
+      if lane[index].busy then
+        context := lane[index].context;
+        if !lane[index].copy.word_valid[parity] & !lane[index].own_pending[parity] then
+          if NeedsWord(context_table[context].need, parity) then
+            read_class[index][parity] := lane[index].bound ? 3 : 2;
+          elsif !start[index] then
+            read_class[index][parity] := 1;
+          endif;
+        endif;
+      endif;
+      if read_class[index][parity] = 3 then
+        entry_reading := true;
+      endif;
+    endfor;
+  endfor;
+
+  -- A beat's write waits while a lane reads entry words, and goes ahead of
+  -- every read once it has waited BEAT_AGE cycles in a row.
+  beat_write := count_now > 0
+              & (!entry_reading | (beat_wait = BEAT_AGE & !SKIP_BEAT_FORCE));
+
+  -- A lane that starts now is the youngest
+  for index: Lane do
+    for other: Lane do
+      read_older[index][other] := !start[index] & (start[other] | lane_older[index][other]);
+    endfor;
+  endfor;
+
+  for parity: Parity do
+    grants := 0;
+    ClearBroadcast(buffer_read[parity]);
+    for index: Lane do
+      grant[index][parity] := read_class[index][parity] > 0 & !beat_write;
+      for other: Lane do
+        if other != index & read_class[other][parity] > 0
+         & (read_class[other][parity] > read_class[index][parity]
+            | (read_class[other][parity] = read_class[index][parity] & read_older[other][index])) then
+          grant[index][parity] := false;
+        endif;
+      endfor;
+      if grant[index][parity] then
+        grants  := grants + 1;
+        context := lane[index].context;
+        buffer_read[parity].valid := true;
+        buffer_read[parity].slot  := context_table[context].slot;
+        buffer_read[parity].epoch := context_table[context].epoch;
+        buffer_read[parity].data  := slot_table[context_table[context].slot].word[parity];
+        assert !isundefined(buffer_read[parity].data)
+             & buffer_read[parity].data = context_table[context].block
+               "lane reads a word of another block";
+      endif;
+    endfor;
+    assert grants <= 1 "two reads of one block-buffer macro";
+  endfor;
+
+  for index: Lane do
+    for parity: Parity do
+      lane[index].own_pending[parity] := grant[index][parity];
+    endfor;
+  endfor;
+
+  for index: Lane do
+    for other: Lane do
+      if start[index] then
+        lane_older[index][other] := false;
+      elsif start[other] then
+        lane_older[index][other] := true;
+      endif;
+    endfor;
+  endfor;
+
+  -- The age of an idle lane is set again when it starts, so the model
+  -- clears it.
+  if exists index: Lane do !lane[index].busy endexists then
+    for index: Lane do
+      for other: Lane do
+        lane_older[index][other] := false;
+      endfor;
+    endfor;
+  endif;
+
+  -- fill write, two cycles a beat
+  beat_done := false;
+  ClearVictim(fill_end);
+  if beat_write then
+    slot := beat[0].slot;
+    assert slot_table[slot].filling "beat for a slot that is not filling";
+    if beat[0].final & beat_phase = 1 then
+      fill_end.valid := true;
+      fill_end.slot  := slot;
+    endif;
+    if beat[0].final & beat_phase = 1 then
+      for parity: Parity do
+        slot_table[slot].word[parity] := slot_table[slot].block;
+      endfor;
+    endif;
+    if beat_phase = 1 then
+      beat_done := true;
+      PopBeat();
+    endif;
+    beat_phase := 1 - beat_phase;
+    beat_wait  := 0;
+  elsif count_now > 0 then
+    assert beat_wait < BEAT_AGE "beat write waits too long";
+    beat_wait := beat_wait + 1;
+  endif;
+
+  -- beat taken from the L1 into a free beat register
+  beat_take := beat_arrives;
+  if beat_take then
+    assert rsp_ready & accept_entry < miss_count "beat without a request";
+    assert beat_count < 2 "beat taken with both beat registers full";
+    slot := miss_queue[accept_entry];
+    beat[beat_count].slot  := slot;
+    beat[beat_count].final := accept_number + 1 = BeatsOf(slot_table[slot].block);
+    beat_count := beat_count + 1;
+    if beat[beat_count - 1].final then
+      accept_entry  := accept_entry + 1;
+      accept_number := 0;
+    else
+      accept_number := accept_number + 1;
+    endif;
+  endif;
+
+  -- ready rises only when at most one beat is held after the edge
+  rsp_ready := count_now = 0 | (count_now = 1 & !beat_take);
 
   -- ===========================================================================
   -- Pins and registers
@@ -646,9 +918,17 @@ begin
   retry_count := 0;
   undefine ready_queue;
   ready_count := 0;
+  ClearToken(probe_stage);
   undefine miss_queue;
-  miss_count := 0;
-  beat_valid := false;
+  miss_count    := 0;
+  accept_entry  := 0;
+  accept_number := 0;
+  rsp_ready     := false;
+  undefine beat;
+  beat_count    := 0;
+  beat_phase    := 0;
+  beat_wait     := 0;
+  ClearVictim(fill_end);
   ClearVictim(victim_low);
   ClearVictim(victim_high);
   ClearVictim(touched);
@@ -659,6 +939,7 @@ begin
   for index: Lane do
     lane[index].busy        := false;
     undefine lane[index].context;
+    undefine lane[index].bound;
     lane[index].unpin_valid := false;
     undefine lane[index].unpin_slot;
     undefine lane[index].unpinned;
@@ -666,6 +947,9 @@ begin
       lane[index].own_pending[parity] := false;
     endfor;
     ClearCopy(lane[index].copy);
+    for other: Lane do
+      lane_older[index][other] := false;
+    endfor;
   endfor;
 end;
 
@@ -673,34 +957,34 @@ end;
 -- Cycle rules
 -- =============================================================================
 
--- The L1 answers the oldest miss; its beats end the fill a cycle later
-function BeatAllowed(beat: boolean): boolean;
+-- The L1 answers the misses in order, a beat at a time while ready is high.
+function BeatAllowed(arrives: boolean): boolean;
 begin
-  return !beat | (!beat_valid & miss_count > 0) | (beat_valid & miss_count > 1);
+  return !arrives | (rsp_ready & accept_entry < miss_count);
 end;
 
 -- Flush is left out of this run; the one-lane model checks it.
-ruleset beat: boolean do
+ruleset arrives: boolean do
 
   rule "clock"
-    BeatAllowed(beat)
+    BeatAllowed(arrives)
   ==>
   var context: Context;
   begin
     undefine context;
-    Cycle(false, context, 0, 1, beat);
+    Cycle(false, context, 0, 1, arrives);
   end;
 
 endruleset;
 
-ruleset context: Context; block: Block; need: Need; beat: boolean do
+ruleset context: Context; block: Block; need: Need; arrives: boolean do
 
   rule "clock with a new request"
-    BeatAllowed(beat)
+    BeatAllowed(arrives)
   & context_table[context].phase = Idle
   ==>
   begin
-    Cycle(true, context, block, need, beat);
+    Cycle(true, context, block, need, arrives);
   end;
 
 endruleset;
@@ -739,7 +1023,10 @@ invariant "lane copies hold words of their block"
        endforall
   endforall;
 
+-- The drain is checked at two contexts only, since at three the liveness
+-- pass alone runs past five minutes.
 liveness "requests drain"
-  forall context: Context do
+  !DRAIN_RUN
+| forall context: Context do
     context_table[context].phase = Idle
   endforall;

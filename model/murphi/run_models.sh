@@ -14,10 +14,13 @@ build_dir=${MODEL_BUILD_DIR:-$root_dir/build/model}
 runs="block_fetch:block_fetch:-
 ancestor_cache:ancestor_cache:-
 block_fetch_two_lane:block_fetch_two_lane:-
+block_fetch_two_lane_drain:block_fetch_two_lane:DRAIN_RUN
 ancestor_cache_two_lane:ancestor_cache_two_lane:-
 two_lane_unpin_bad:block_fetch_two_lane:UNPIN_ONE_A_CYCLE
+two_lane_beat_force_bad:block_fetch_two_lane:SKIP_BEAT_FORCE
 two_lane_present_bad:ancestor_cache_two_lane:SKIP_PRESENT_CHECK
-two_lane_data_wait_bad:ancestor_cache_two_lane:PROBE_IGNORES_DATA"
+two_lane_split_write_bad:ancestor_cache_two_lane:SPLIT_DATA_WRITE
+two_lane_forward_bad:ancestor_cache_two_lane:SKIP_FORWARD"
 threads=4
 time_limit=300
 
