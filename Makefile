@@ -181,6 +181,20 @@ check-floorplan-bad: place
 	else echo "check-floorplan-bad: failed as expected"; fi
 
 # ------------------------------------------------------------------------------
+# Trial reports
+# ------------------------------------------------------------------------------
+# Worst setup paths from the block buffer and the probe result into each lane,
+# and of the block, at placement; the edge-pin map of the floorplan
+.PHONY: placed-paths pin-map
+
+placed-paths: place
+	@PATHS_DEF=$(BUILD)/place.def $(OPENROAD) scripts/placed_paths.tcl > $(BUILD)/placed_paths.log 2>&1; status=$$?; \
+	grep -E '^(placed paths: |  )' $(BUILD)/placed_paths.log; exit $$status
+
+pin-map: floorplan
+	python3 scripts/pin_map.py $(BUILD)/floorplan.def
+
+# ------------------------------------------------------------------------------
 # Reports against the specification's targets
 # ------------------------------------------------------------------------------
 # Each script prints its own PASS or FAIL line and exits 1 on a miss; the log

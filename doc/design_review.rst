@@ -367,3 +367,65 @@ C4    A plain 16 um grid cannot hold every cell    medium   The groups follow th
                                                             any placed cell to the nearest spare of each
                                                             kind, against a bound of 18 um.
 ===== ============================================ ======== ============================================ ==================================
+
+8 Release 2.0 (two-lane derivative)
+===================================
+
+Release 2.0 is the block with two decode lanes and their interpolators, in
+its own outline, with the version-3 function. D1 to D5 are the findings of
+a review of section 14 of the plan, which covers the derivative, read
+against the requirements and the rest of the plan with the project's README,
+specification, RTL and trial-synthesis record, by reading only. D1 and D2
+are of high severity, D3 and D4 of medium and D5 of low. The plan was
+changed to answer each, and the "Fix" column gives the fix as the first
+step of the derivative carries it out (runs, record 20). D6 to D8 are cases
+that the build itself found.
+
+===== ============================================ ======== ============================================ ==================================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==================================
+D1    Two resident parent hits on blocks X and Y,  high     The chosen lane reads the first block-word   Extra bench run ``d1_latency``
+      accepted two cycles apart, go to lanes 0              round of the dispatched entry at dispatch    (12 pairs, each latency printed:
+      and 1. Each reads its words in rounds of              (cycle 4). Each block-buffer macro goes to   worst 18); the locked ``latency``
+      two in its cycles 5 to 8, which alone gives           the highest request class (entry words,      run; fault patch
+      18 in the worst word layout. With both                walk words, background words), and among     ``two_lane_fault_d1_younger_lane_
+      hits' words in one block-buffer macro the             lanes of one class to the oldest request.    first``
+      rounds overlap on the single-port macros,             The worst layout alone leaves at 17, and
+      urgent reads go to the lowest lane, and the           the two hits at 17 and 18. The RTL before
+      second hit leaves at cycle 20. The locked             the change gave 19 for such a hit alone and
+      latency run sends isolated hits only.                 23 with the older hit in lane 1.
+D2    Lane 0 placed toward the north row, far      high     The block copy and extract stage of each     ``scripts/placed_paths.tcl`` on
+      from the block buffer. The read data into             lane stand in a 36 x 18 um box directly      the trial placements (runs, record
+      the extract stage is the tightest macro path          above the block-buffer pair, the lanes side  20); sign-off slack out of each
+      of 1.x and lies on the parent-hit path, so            by side. Left free, the placer put both      block-buffer macro
+      no register can be added.                             copies 130 um north of the buffer.
+D3    The interpolator's output register, the      medium   No register is added there. The output       Locked ``latency`` run; placed
+      round robin and the ``tri_data`` register             stage is placed at the east edge between     and routed slack of the output
+      are one cycle on the parent-hit path, so a            the interpolators' last stages, where the    stage (runs, record 20)
+      register there makes the worst parent hit             placer puts it with the output pins.
+      19 cycles.
+D4    The outline joins no limit at RTL freeze,    medium   At the freeze the configuration gains the    Sign-off goals; own utilization
+      so the die can grow after it with only the            frozen outline as a die-area goal, and the   check
+      project's own utilization script objecting.           floorplan stage holds the frozen outline.
+D5    Chain length and power goal misstated:       low      Chains are balanced from the netlist. The    Own scan-chain check and scan
+      about 19,400 clk_core scan flip-flops give            65.0 mW goal is dropped and the              flush; sign-off power with the
+      about 1,210 a chain, not 1,500; at 236 pJ             configuration sets at most 260 pJ per        energy goal
+      per micro-triangle two lanes draw about 89            micro-triangle in the workload (power x
+      mW, so 65.0 mW cannot hold.                           cycles per micro-triangle x period).
+D6    The bench's ``refill`` run fails at two      medium   The generator derives the filler count from  Locked ``refill`` run at two lanes
+      lanes: its eight filler hits fill one lane's          the pipeline's capacity at three lanes (15)  (passes)
+      pipeline but not two, so the pin hits reach           plus one that stays queued: 16.
+      a lane and unpin their slots.
+D7    A resident parent hit while another block's  high     Entry-class reads go before a beat's write,  Extra bench run ``fill_latency``
+      fill beats arrive waits for the beats,                which waits at most eight cycles; a          (offsets -10 to +11 from the
+      which take both block-buffer macros, and a            resident hit goes ahead of woken requests    first beat, worst printed); fault
+      woken miss dispatched beside it probes                while the dispatch stages are free. Worst    patch ``two_lane_fault_fill_beat_
+      first: 25 cycles.                                     17 in the bench.                             extra_cycle``
+D8    A resident parent hit whose probe comes one  high     The cache takes a probe in every cycle. A    Extra bench run
+      cycle after a cache fill is granted waits             fill rereads its tags in a cycle without a   ``probe_wait_latency`` (worst
+      two cycles for the fill's tag and data                probe, registers the new words, and writes   18); two-lane cache model with
+      writes: 19 cycles. The specification said             tags and data together in a later cycle      its split-write and forwarding
+      a probe waits at most one cycle.                      without a probe; a probe of the key in       variants; fault patch
+                                                            flight is given the fill's data.             ``two_lane_fault_probe_wait_
+                                                                                                         extra_cycle``
+===== ============================================ ======== ============================================ ==================================

@@ -113,7 +113,9 @@ A read request holds the block address in bits 41:0 and the size in bit 42
 requests in order, with two beats for 64 bytes and four for 128, beat k
 holding bytes 32k to 32k+31 with byte 32k in bits 7:0. The block keeps at
 most eight requests outstanding and never requests a block that is resident
-or being filled under the same address and size.
+or being filled under the same address and size. ``l1_rsp_ready`` is low
+while two beats wait to be written into the block, so it can stay low for
+several cycles while the lanes read block words.
 
 rst_core_n also resets the L1's pending responses to this block, since the L1
 and traversal share that reset in the RT core. A beat that arrives with no
@@ -277,6 +279,9 @@ A hit at the edge after an ``ERROR`` bit is    Taken when ``hit_ready`` is high 
 set with halt_on_error at 1                    as usual. It is the last hit until the condition ends.
 An ``ERROR`` event in the cycle of a W1C write The event wins, the bit stays set, and the block stays
 that clears its bit, with halt_on_error at 1   halted.
+A hit whose parent sub-triangle another        The probe may hit or miss. The output is the same either way.
+request is filling in the ancestor cache
+Two lanes filling one ancestor-cache key       The second fill writes nothing; the key is held once.
 A flush while probe_disable is 1               The flush write itself sets probe_disable from its bit 2. With
                                                bit 2 at 1 the cache is scrubbed as with the bit clear and
                                                every probe still misses. Fills made after the scrub are

@@ -261,9 +261,9 @@ Request intake, path decode  ``dmm_intake``                       Intake registe
                                                                   compare
 Block fetch                  ``dmm_block_fetch``                  32 block tags, pins, epochs, miss queue, L1 port,
                                                                   buffer fill, parking and wake-up, 64-entry retry
-                                                                  queue
-Ancestor cache               ``dmm_ancestor_cache``               Probe, shared fill port with tag reread, scrub
-Dispatch                     ``dmm_dispatch``                     Ready queue, lane choice, correction offsets
+                                                                  queue, correction offsets of a resident token
+Ancestor cache               ``dmm_ancestor_cache``               Probe, shared fill port with tag reread and deferred write, scrub
+Dispatch                     ``dmm_dispatch``                     Ready queue with resident tokens first, lane choice
 Decode lane                  ``dmm_decode_lane``                  Block copy, context read, correction extraction,
                                                                   level step
 Path decode                  ``dmm_path_origin``,                 Lattice positions and correction bit offsets of a
@@ -293,9 +293,9 @@ Cycle   Step
 1       Malformed check, context allocated, attributes written, block
         tags compared
 2       Block tag hit resolved from the registered compare, slot
-        chosen, pin count incremented
-3       Cache probe issued, correction offsets computed
-4       Dispatch to the lane
+        chosen, pin count incremented, correction offsets registered
+3       Cache probe issued
+4       Dispatch to the lane, first block-word round of the entry
 5       Context read issued, probe result registered, block words read
         or extracted
 6       Level step
@@ -305,11 +305,39 @@ Cycle   Step
 ======= ==============================================================
 
 The lane reads the block words that its step needs in rounds of two, one
-from each block-buffer macro. Words already in the lane's copy cost nothing,
-and each further round adds one cycle, so a hit whose three corrections and
-shifts lie in the worst places leaves at cycle 18. The intake takes at most
-one hit every two cycles. A context read wins the context macros over an
-intake write, and the intake then holds its write and lowers ``hit_ready``.
+from each block-buffer macro. The first round is read at the dispatch edge
+from the dispatched entry and skips words already in the lane's copy, and
+each further round adds one cycle. The worst layout (format 2, indices 4 to
+7 and 252 to 255: words 7, 9 and 15 in the odd macro and word 8 in the even
+one) takes three rounds, in cycles 4 to 6, and leaves at cycle 17. While the
+probe result is out, the entry's words go before the anchors that a walk
+from them would need. The intake takes at most one hit every two cycles. A
+context read wins the context macros over an intake write, and the intake
+then holds its write and lowers ``hit_ready``.
+
+Each block-buffer macro serves one read a cycle, and it goes to the lane
+whose request has the highest class: the words of a resident parent-hit or
+format-1 entry, its dispatch round included, then the words of a walk step
+with the anchors that a pending probe may need, then background words that
+complete the lane's copy. Among lanes of one class the lane whose request
+started first is served, and a lane that starts in that cycle counts as the
+latest. Two resident parent hits accepted two cycles apart in two lanes
+therefore leave by cycles 17 and 18.
+
+A fill beat is written into both block-buffer macros in two cycles, and the
+block holds up to two beats. The entry-class reads go before a beat's
+write, which waits in every cycle in which a lane reads such words. A write
+that has waited eight cycles in a row goes ahead of every read, so a beat
+waits at most eight cycles for each of its write cycles. A request that a
+fill has woken reads its entry words in the walk class.
+
+Dispatch serves a resident token ahead of woken tokens. A resident token
+with no older resident token waiting enters the probe stage in the cycle
+that it arrives, also while woken tokens wait in the queue, table or origin
+stage. A woken token in the probe stage that a resident token passes goes
+first at the next move, so it waits for one resident token at most.
+Resident tokens keep their order among themselves. The ancestor cache takes
+a probe in every cycle, so a probe never waits for a fill (section 11.2).
 
 The 18-cycle bound applies with ``CONTROL.probe_disable`` clear. While it is
 set, every hit of formats 2 and 3 has the latency of a probe miss, which
@@ -442,8 +470,9 @@ the SRAM clock gates, like the others, are not scan elements.
 =======================================
 
 The block-fetch protocol and the ancestor-cache pipeline were model-checked
-in Murphi (``make model``) before their RTL was written. The models fixed the
-rules below, which the RTL follows.
+in Murphi (``make model``) before their RTL was written, and the two-lane
+runs were brought to the RTL of release 2.0 at its freeze. The rules below
+come from the models, and the RTL follows them.
 
 11.1 Block fetch
 ----------------
@@ -452,9 +481,13 @@ rules below, which the RTL follows.
   occupies two slots.
 - A parked retry takes the lookup ahead of a new request whenever it can go
   on. A new miss never takes a slot while an older retry is parked, and a
-  retry that parks again keeps its place.
+  retry that parks again keeps its place. A retry that hits a valid slot
+  enters dispatch as a woken token.
 - Replacement may take any valid unpinned slot, not only an invalid one;
-  otherwise the lookup deadlocks with all slots valid.
+  otherwise the lookup deadlocks with all slots valid. A pinned or filling
+  slot is never taken.
+- Pins are counted a cycle after the lookup, and two lanes can unpin one
+  slot in one cycle, so the count must take both.
 - A flush clears the match of every slot. A pinned or filling slot serves the
   requests already attached and is freed when its last pin drops. It never
   matches again, also when its fill completes after the flush, and its
@@ -469,38 +502,142 @@ rules below, which the RTL follows.
   Lane copies of other slots keep their words.
 - A core reset sets every epoch to 0, so the scrub after reset and the
   invalidation of the lane copies at reset are both required.
-- Beats are counted against the head entry's own size. The slot becomes
-  valid on its last beat, and every waiting request is woken in that cycle.
+- Beats are counted against the head entry's own size. Each beat is held in
+  one of two beat registers and written into both block-buffer macros in two
+  cycles. ``l1_rsp_ready`` is a register that is high only when at most one
+  beat is held after the edge.
+- A beat's write waits in every cycle in which a lane asks for entry-class
+  words, and goes ahead of every read once it has waited eight cycles in a
+  row. A read that the write displaces is asked again in the next cycle.
+- The slot becomes valid, and every request parked on it is woken, in the
+  cycle after the last write of its last beat. A lookup that hits the slot
+  in that cycle is not parked.
+- Each block-buffer macro serves one read a cycle. It goes to the request
+  of the highest class (entry words of a resident token, then walk words,
+  then background words), and within a class to the lane that started
+  first. A lane that starts in the cycle is the youngest, and its first
+  round is read in that cycle. Woken tokens read in the walk class, and so
+  does a resident token that waited in the ready queue behind other tokens.
+- Dispatch takes a resident token ahead of woken tokens. A woken token in the
+  probe stage is passed by one resident token at most, and resident tokens
+  keep their order.
 
 11.2 Ancestor cache
 -------------------
 
-- A fill rereads both tag words itself and writes both back in the next
-  cycle. The replacement pointer lives in word 0, so both words are written
-  on every accepted fill.
+- A probe is taken in every cycle. A fill is granted in a cycle without a
+  probe and without another fill in flight, lowest lane first, so one fill
+  is in flight at a time. The wait for a grant has no bound, since the
+  probe stage can issue a probe in every cycle; a fill that waits only
+  holds its lane's fill register, and a lane drops a new fill while its
+  register is full.
+- The granted fill rereads both tag words. In the next cycle the new tag
+  words and the victim way are registered. Tags and data are then written
+  together in the first later cycle without a probe, so a probe never sees
+  a tag without its data. The replacement pointer lives in word 0, so both
+  words are written on every accepted fill.
+- Nothing else writes the set while the update waits. A scrub drops it.
 - A fill whose key is already present writes nothing and leaves the pointer.
-- A probe never waits for a pending fill, or the pipeline can lock. A probe
-  waits at most one cycle, in the write cycle after a fill reread.
-- A scrub start drops every fill waiting in a lane register and the fill in
-  its write cycle, and fills made during the scrub are dropped. A probe
-  compare in a scrub cycle misses.
-- A fill carries the epoch read at the block lookup, not the slot's epoch at
-  its write.
+- A fill whose epoch is no longer the slot's is dropped at its grant. A fill
+  carries the epoch read at the block lookup, not the slot's epoch at its
+  write.
+- A probe of the in-flight fill's key, issued while the fill is being
+  reread or waits for its write, is given the fill's data and counts as a
+  hit. A probe of a key that is in the tags, or in the fill in flight, hits.
+- A scrub start drops every fill waiting in a lane register and the update
+  in flight, and fills made during the scrub are dropped. A probe compare
+  in a scrub cycle misses.
 - Each lane has one fill register. A new fill is dropped while it is full, so
   a lane never stalls for the fill port.
 
-11.3 What the models leave out
-------------------------------
+11.3 What the models cover
+--------------------------
 
-The block-fetch model has two slots, a two-entry miss queue, three contexts
-and one lane, with lookup and decode as single steps; flush and lane copies
-are checked in separate runs, since together they did not finish in five
-minutes. The ancestor-cache model has two sets, of which one is used, one key
-for each slot and epoch, and only one slot is refilled. Both use a 2-bit
-epoch. The RTL's epoch is 12 bits and is not a parameter, so no run of the
-sign-off bench reaches a wrap (about 131,000 misses). The epoch-wrap bench of
-section 14 sets a slot's epoch to its last value and checks the scrub and the
-lane copies on the RTL itself.
+There are four models. The one-lane models describe the protocol at the
+level of messages. The two-lane models describe the RTL cycle by cycle, with
+only its own stalls and bypasses. Every run below was made with
+``model/murphi/run_models.sh`` at four threads (runs, record 20).
+
+============================ ============ ============ ======= ============================
+Run                          States       Rules        Time    Checks
+============================ ============ ============ ======= ============================
+block_fetch                  844,736      4,217,374    23 s    one lane, flush, copies
+ancestor_cache               154,030      1,018,725    7 s     one lane, fill port of 1.x
+block_fetch_two_lane         5,705,225    24,309,140   168 s   3 contexts, safety
+block_fetch_two_lane_drain   574,682      1,900,796    56 s    2 contexts, with drain
+ancestor_cache_two_lane      108,194      1,104,669    9 s     two lanes' fills, forwarding
+============================ ============ ============ ======= ============================
+
+The one-lane ancestor-cache model still describes the fill port of releases
+1.0 to 1.5, in which a probe waits behind a fill's tag write and the data
+is written a cycle after its tag. It passes, but it no longer matches the
+RTL at any lane count; the two-lane model checks the frozen fill port.
+
+The two-lane block-fetch model has two slots, a two-entry miss queue, three
+blocks, two lanes and a 1-bit epoch. It checks the following:
+
+- pin counts against the attached requests
+- slot ownership, one slot per block, and no refill while pinned
+- the data of every read and of every lane copy
+- one read a macro a cycle
+- the order of resident tokens, and one pass at most of a woken token
+- the wait of a beat's write
+- the drain, at two contexts only
+
+Its cuts are as follows:
+
+- A slot holds one word in each macro. The word stands for every row and is
+  written by the last write of the last beat.
+- Every fill is one beat of two write cycles. The two- and four-beat count
+  is checked in the one-lane model.
+- The age limit of a beat's write is one cycle, not eight. The model never
+  produces more than two entry-class read cycles in a row, so a limit of
+  two was never reached. The value eight is not checked by the model.
+- The probe stage and the dispatch head are one step, and the table and
+  origin stages are left out.
+- A resident token is taken in its lookup cycle, and woken tokens enter
+  dispatch together in the fill-end cycle.
+- A step needs at most one round, so the three-round worst case is not in
+  the model, and the anchor reads of a pending probe are not either.
+- Flush is left out, since the one-lane run checks it.
+- The drain is checked at two contexts, because at three the liveness pass
+  alone runs past five minutes.
+- The two beat registers never overflow with one-beat fills and two misses,
+  so the ``l1_rsp_ready`` rule is not checked by the model.
+
+The two-lane ancestor-cache model has two sets, of which one is used, one
+key for each slot and epoch, a 1-bit epoch, and one refilled slot. It
+checks the following:
+
+- corners returned on a hit and on a forward
+- one key per set, and the replacement pointer
+- single access to each macro in a cycle, so a probe never waits
+- a hit for every probe of a held or in-flight key
+- the drain after disturbances stop
+
+A core reset is made at power-up only. The fill-grant wait is not bounded.
+
+Each of these fault variants must fail:
+
+- two unpins of one slot counted as one
+- a beat's write without its forced turn
+- a fill without its present check
+- a data word written a cycle after its tag
+- a probe without forwarding
+
+The RTL's epoch is 12 bits and is not a parameter, so no run of the
+sign-off bench reaches a wrap (about 131,000 misses). The epoch-wrap bench
+of section 14 sets a slot's epoch to its last value and checks the scrub and
+the lane copies on the RTL itself.
+
+The models' writer decided the following:
+
+- The pin is counted a cycle late and the victim is chosen a cycle ahead.
+- A woken token is passed by one resident token at most.
+- The block words become readable only after the last write.
+- Forwarding is judged against the hit that the probe would have found had
+  it waited for the write.
+- A probe is offered only when a lane can take its result.
 
 12 Floorplan
 ============
@@ -514,12 +651,16 @@ padding, plus the macro area, over the core area, the rows' extent. The
 floorplan stage computes the outline from the netlist at a starting
 utilization of 56% until RTL freeze, and the frozen outline then holds.
 
-The two-lane netlist of the first synthesis has 140,030 cells of 18,777.1 um2
-and the ten macros 7,421.4 um2. At 56% the core needs 46,783 um2, so the die
-is 176.580 um wide (654 sites of 0.270 um) and 264.870 um tall (981 rows of
-0.270 um), 46,770.7 um2. The plan's estimate of 186 x 279 um assumed 21,700
-um2 of cells. The one-lane block (releases 1.0 to 1.5) was 152.280 x 228.420
-um.
+At RTL freeze (runs, record 20) the two-lane netlist has 142,635 cells of
+19,112.7 um2 and the ten macros 7,421.4 um2. At 56% the core needs 47,382
+um2, so the die is 177.714 um wide (3,291 sites of 0.054 um) and 266.490
+um tall (987 rows of 0.270 um), 47,359.0 um2, at the kit's track origin. The
+core leaves the first and last row empty (177.714 x 265.950 um), and the
+utilization of the frozen floorplan is 56.14% of it. The configuration holds this area as a goal, and a
+later change of the outline needs a run record with its cause. The plan's
+estimate of 186 x 279 um assumed 21,700 um2 of cells, and the first two-lane
+synthesis (140,030 cells, 18,777.1 um2) gave 176.580 x 264.870 um. The
+one-lane block (releases 1.0 to 1.5) was 152.280 x 228.420 um.
 
 The core fills the die's width but leaves the first and last placement row of
 the die empty. A cell's layout reaches 22 nm past its row (gate cut) and 9 nm
@@ -548,11 +689,12 @@ The logic fills the band between the rows, from the hit pins on the west
 edge (on M4, between the rows, off the reserved tracks) to the output pins on
 the east edge. The block buffer's read data is valid for one cycle and lies
 on the parent-hit path, which has no spare cycle, so the block copy and
-extract stage of each lane are held in a box of 36 x 30 um directly above
-the block-buffer pair, the two lanes side by side and lane 0 to the west.
-The rest of each lane, its interpolator and the output stage are placed
-freely. The registered probe result travels from the north row to the lanes
-with about 180 ps of slack at placement.
+extract stage of each lane (1,073 registers) are held in a box of 36 x 18
+um directly above the block-buffer pair, the two lanes side by side and
+lane 0 to the west. The placer keeps every other cell out of such a box, so
+the box is sized for the registers alone, at about 66% density. The rest of
+each lane, its interpolator and the output stage are placed freely. The
+registered probe result travels from the north row to the lanes.
 
 The L1 pins lie on the north edge, and the register port, clocks, resets and
 scan on the south edge, all on M5. The output pins lie on the east edge on
@@ -813,10 +955,17 @@ tielow     123   15.88
 
 The trial synthesis of run 01 gave about 70,000 cells for one lane, 125,600
 for two and 176,100 for three, because each interpolator takes about 42,000
-cells. One lane is nearest the planned 50,000 cells, so ``NUM_LANES`` is 1,
-and the throughput goal is one micro-triangle every 5 cycles. With the RTL
-changes of run 02 D the one-lane design synthesizes to 88,187 cells, and
-the release 1.3 RTL to 87,247 at high effort.
+cells. One lane was nearest the first planned 50,000 cells, so releases 1.0
+to 1.5 set ``NUM_LANES`` to 1 and sustain one micro-triangle every 5 cycles
+(87,237 cells at high effort in release 1.4). The GPU needs one every 3
+cycles, which takes two lanes, so ``NUM_LANES`` is 2 from release 2.0 on.
+
+The plan put the two-lane block at 156,000 cells: 87,237 for one lane and
+about 69,000 for a second lane with its interpolator, scaled from run 01.
+The first two-lane synthesis (runs, record 20) gave 140,030 cells and
+18,777.1 um2, so the second lane adds 52,793 cells, and the planned size is
+corrected to 140,000 cells. The sign-off ceiling of 312,000 cells is twice
+the first plan and is not changed.
 
 13.2 Memory sizes
 -----------------
@@ -867,8 +1016,15 @@ All                          10                 7.535 x 2.851 = 21.5 mW
 ============================ ========= ======== =============================
 
 Release 1.2 drew 74.8 mW in the workload, 28.5 mW of it in the macros'
-clocks, so about 53 mW is expected, plus the gates' own power. The
-release bar is at most 65.0 mW (a goal of the sign-off configuration).
+clocks, and release 1.4 drew 50.71 mW with the gates.
+
+Two lanes draw more power, since they decode more micro-triangles a cycle,
+so the goal is set on energy. A micro-triangle in the workload costs the
+power times the cycles per micro-triangle times the period: release 1.4 ran
+at 50.71 mW x 4.94 x 0.943 ns = 236 pJ. The goal of the two-lane block is at
+most 260 pJ per micro-triangle, which the sign-off configuration computes
+from the power and throughput figures of its workload run. At 2.82 cycles
+per micro-triangle that allows about 98 mW.
 
 14 Verification
 ===============
@@ -927,6 +1083,45 @@ The Murphi models of section 11 check the block-fetch protocol and the
 ancestor-cache pipeline. Their counterexamples that a bench run reaches are
 covered by ``flush``, ``miss_storm``, ``reset_core``, ``cache_race`` and
 ``refill``. A fill held at the port while a scrub starts has no bench run.
+The two-lane runs found no counterexample against the frozen RTL. Three
+cases that their writer named have no directed bench case yet: a beat's
+write held the full eight cycles by back-to-back parent hits in both lanes,
+a beat offered while both beat registers are full (``l1_rsp_ready`` must be
+low), and three parent misses on different keys in consecutive cycles with
+both lanes idle.
+
+An extra bench (``tb/two_lane/dmm_two_lane_tb.sv``, vectors from
+``model/gen_two_lane_cases.py``) holds directed cases of the two-lane
+hazards. The sign-off command runs it under its coverage and mutant checks.
+Every case compares each micro-triangle with the model and checks the
+counters, as in the following table.
+
+=================== ==============================================================
+Run                 Case
+=================== ==============================================================
+d1_latency          Pairs of resident parent hits two cycles apart in the two
+                    lanes on one block-buffer macro; each latency printed, at
+                    most 18
+unpin               Two lanes unpinning one slot in one cycle, then a new miss
+                    that must take that slot
+fill_key            Both lanes' fills of one ancestor-cache key; the key is held
+                    once and its siblings hit
+macro_share         Both lanes reading one block-buffer macro while slots are
+                    refilled
+round_robin         Output round robin under random and long back-pressure; no
+                    hit waits more than 330 cycles
+flush               Flush with both lanes busy, a hit in the first cycle after
+                    the acknowledge
+scrub               Cache scrub after a flush with both lanes busy
+reset_core          ``rst_core_n`` alone with both lanes busy, a held write, a
+                    hit and a register read in the first cycle after
+reset_reg           ``rst_reg_n`` alone with both lanes busy, a waiting read in
+                    the first cycle after
+fill_latency        A resident parent hit at offsets -10 to +11 cycles from
+                    another block's first fill beat; at most 18
+probe_wait_latency  A resident parent hit whose probe follows a cache fill's
+                    grant by -1 to +3 cycles; at most 18
+=================== ==============================================================
 
 An epoch wrap takes about 131,000 misses, and the sign-off bench may not
 reach inside the design, so a bench of its own (``tb/dmm_epoch_wrap_tb.sv``,
