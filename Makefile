@@ -481,6 +481,35 @@ bench-wrap-variant:
 	$(call bench_wrap,$(BENCH_WRAP_NAME),$(BENCH_WRAP_FILES))
 
 # ------------------------------------------------------------------------------
+# Two-lane hazard bench
+# ------------------------------------------------------------------------------
+# The sign-off command runs this bench under its coverage and mutant checks
+# and names no run of it when one fails, so the faults on its cases are
+# judged by this target: it builds the bench once and runs the listed cases,
+# each printing its verdict.
+.PHONY: bench-two-lane
+
+TWO_LANE_DIR   = build/bench_two_lane
+TWO_LANE_TESTS ?= d1_latency unpin fill_key macro_share round_robin flush scrub reset_core reset_reg \
+                  fill_latency probe_wait_latency
+TWO_LANE_BENCH = tb/dmm_tb_l1_model.sv tb/dmm_tb_reg_master.sv tb/dmm_tb_scoreboard.sv tb/two_lane/dmm_two_lane_tb.sv
+
+bench-two-lane:
+	@mkdir -p $(TWO_LANE_DIR)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
+	  --top-module dmm_two_lane_tb -j $(THREADS) --Mdir $(TWO_LANE_DIR)/obj -o bench \
+	  tb/dmm_tb_icg_model.sv $(wildcard rtl/models/*.sv) $(RTL_FILES) $(TWO_LANE_BENCH) \
+	  > $(TWO_LANE_DIR)/build.log 2>&1 || { echo "two-lane bench: not built, see $(TWO_LANE_DIR)/build.log"; exit 1; }
+	@passed=0; failed=0; \
+	for test in $(TWO_LANE_TESTS); do \
+	  $(TWO_LANE_DIR)/obj/bench +test=$$test > $(TWO_LANE_DIR)/$$test.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(TWO_LANE_DIR)/$$test.log; then passed=$$((passed + 1)); echo "two-lane bench: $$test PASS"; \
+	  else failed=$$((failed + 1)); echo "two-lane bench: $$test FAIL"; grep -m2 -E '^(ERROR|FIGURE)' $(TWO_LANE_DIR)/$$test.log; fi; \
+	  grep -E '^FIGURE' $(TWO_LANE_DIR)/$$test.log; \
+	done; \
+	echo "two-lane bench: $$passed of $$((passed + failed)) runs passed"; test $$failed -eq 0
+
+# ------------------------------------------------------------------------------
 # Outline of the merged GDS
 # ------------------------------------------------------------------------------
 # Every shape of the GDS, through the hierarchy, must lie inside the DEF's die

@@ -399,11 +399,12 @@ D2    Lane 0 placed toward the north row, far      high     The block copy and e
       the extract stage is the tightest macro path          above the block-buffer pair, the lanes side  20); sign-off slack out of each
       of 1.x and lies on the parent-hit path, so            by side. Left free, the placer put both      block-buffer macro
       no register can be added.                             copies 130 um north of the buffer.
-D3    The interpolator's output register, the      medium   No register is added there. The output       Locked ``latency`` run; placed
-      round robin and the ``tri_data`` register             stage is placed at the east edge between     and routed slack of the output
-      are one cycle on the parent-hit path, so a            the interpolators' last stages, where the    stage (runs, record 20)
-      register there makes the worst parent hit             placer puts it with the output pins.
-      19 cycles.
+D3    The interpolator's output register, the      medium   No register is added there. The placer puts  Locked ``latency`` run; placed
+      round robin and the ``tri_data`` register             the output registers at the east edge with   and routed slack of the output
+      are one cycle on the parent-hit path, so a            the output pins, beside both interpolators'  stage (runs, record 20)
+      register there makes the worst parent hit             output registers (layout 20 E: x 167 to
+      19 cycles.                                            176 um against 155 to 173 um, over the same
+                                                            rows).
 D4    The outline joins no limit at RTL freeze,    medium   At the freeze the configuration gains the    Sign-off goals; own utilization
       so the die can grow after it with only the            frozen outline as a die-area goal, and the   check
       project's own utilization script objecting.           floorplan stage holds the frozen outline.
