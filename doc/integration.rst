@@ -15,7 +15,9 @@ with ten SRAM macros inside, clk_core at 943 ps and clk_reg at 4 ns. Its
 function, ports and protocols are given in the Temuco-DMM specification and
 the Temuco-DMM interface description. Releases 1.4 and 1.5 add spare cells
 and a metal-only change to the release 1.3 function, and keep its outline,
-pins and abstract (section 11).
+pins and abstract (section 11). The two-lane derivative (release 2.0, not
+yet signed off) has its own outline and pins; section 12 gives them with
+its first figures.
 
 The figures below are from layout run 13 J, the layout of release 1.3, and
 from the sign-off run of that layout. Release 1.3 is a new build of the
@@ -1566,3 +1568,94 @@ checked, or not on layout 13 J.
   synthesized one, and its comparison with the RTL rests on random
   simulation for 600 of 43,575 compare points. All of these compare with
   ``scan_en`` and ``test_mode`` at 0 and leave the scan outputs out.
+
+12 Release 2.0: the two-lane derivative
+=======================================
+
+Release 2.0 is the block with two decode lanes (``NUM_LANES`` = 2), each
+with its own interpolator, for one micro-triangle every 3 cycles, with the
+version-3 function of release 1.5. The ID reads version 3 and lane count 2.
+It has its own outline and pins and does not drop in where a one-lane
+release sits. Its RTL is frozen and its first layout, run 20 E, has been
+routed through GDS and the hand-off views; it is not signed off, and the
+figures below may change with closure. Sections 2 to 11 describe the
+one-lane releases and were not measured on it.
+
+12.1 Outline and pins
+---------------------
+
+The outline is 177.714 x 266.490 um (47,359.0 um2), fixed at RTL freeze,
+with the origin of the kit's track grid at the die origin. The core leaves
+one row of 0.270 um empty at the north and south edges, and every shape of
+the merged GDS lies inside the outline (Own 20 E). The macro rows stand
+5.4 um in from the north and south edges as in the one-lane block.
+
+The ports are those of the one-lane block, on the same edges and layers, and
+each edge keeps the order of release 1.0's pins; the pins are spread evenly
+over the longer edges. All 1,299 signal pins lie at the die edge, 0.024 um
+wide, each centred on a track of its layer. The pin map is given in the
+following table (``make pin-map`` on the floorplan of run 20 E), with the
+span measured from the die origin along the edge.
+
+=================================== ====== ===== ===== ==========================
+Group                               Edge   Layer Count Span along the edge (um)
+=================================== ====== ===== ===== ==========================
+Hit request (``hit_*``)             west   M4    546   56.364 to 214.812 (y)
+Micro-triangle output (``tri_*``)   east   M4    306   56.460 to 214.716 (y)
+L1 read request (``l1_req_*``)      north  M5    66    2.268 to 38.172 (x)
+L1 response (``l1_rsp_*``)          north  M5    258   27.468 to 175.452 (x)
+Register port (``reg_*``)           south  M5    83    2.700 to 151.020 (x)
+Clocks, resets, test controls       south  M5    6     118.524 to 125.580 (x)
+Scan inputs and outputs             south  M5    34    126.972 to 175.020 (x)
+=================================== ====== ===== ===== ==========================
+
+``l1_rsp_valid`` and ``l1_rsp_ready`` keep their place among the
+``l1_req_*`` pins, as in release 1.0, so the two L1 groups overlap.
+
+12.2 Scan chains
+----------------
+
+The block has 16 clk_core chains and one clk_reg chain on the 17 scan
+ports, 18,944 scan flip-flops in all, with the spare flip-flops among them.
+The chains are given in the following table (the hand-off's chain table of
+run 20 E). Each scan flip-flop drives its inverted output, so a chain's
+polarity follows the count of inversions along it.
+
+======== ========= ============ ========= =========
+Chains   Clock     Length       Polarity  Count
+======== ========= ============ ========= =========
+0 to 15  clk_core  1,179, 1,180 mixed     16
+16       clk_reg   68           true      1
+======== ========= ============ ========= =========
+
+Chains 2, 6, 10 and 14 have 1,179 flip-flops and inverted polarity; the
+other clk_core chains have 1,180 and true polarity.
+
+12.3 Clock, power and timing
+----------------------------
+
+The figures of run 20 E are given in the following table.
+
+=================================== ========================================= ==================
+Item                                Value                                     Source
+=================================== ========================================= ==================
+clk_core skew over every sink       35.7 ps over 18,880 registers and 10      Own 20 E
+                                    SRAM clock pins (limit 80 ps)
+Insertion delay                     345.7 ps mean, 332.4 to 368.1 ps          Own 20 E
+SRAM clock pins from the register   +5.5 to +18.5 ps (planned +10 ps)         Own 20 E
+mean
+Port registers from the mean        within 23.5 ps (limit 47 ps)              Sign-off 20 E
+arrival
+Setup, worst                        +1.6 ps at SS (interpolator of lane 1)    Sign-off 20 E
+Hold, worst                         +10.4 ps at FF (a scan link)              Sign-off 20 E
+Power in the workload               76.32 mW at TT (est.), 32.18 mW of it in  Sign-off 20 E
+                                    the macros, 8.32 mW in the clock tree
+Energy per micro-triangle           190.3 pJ at 2.644 cycles (est.)           Sign-off 20 E
+Static IR drop                      VDD 1.99%, VSS 2.83% (est.)               Sign-off 20 E
+Placed cells                        170,658 (140,049 logic), 22,857.2 um2     Sign-off 20 E
+SLVT share of cells                 18.3%                                     Own 20 E
+=================================== ========================================= ==================
+
+The block is not signed off: layout 20 E has one hold buffer with a 330.5
+ps slew against the 320 ps limit (runs, record 20), and its figures will
+change with closure.

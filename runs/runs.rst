@@ -73,6 +73,17 @@ E1    03 I with functional ECO 1,    GDS    -35.9               +9.0            
       fixed before global placement
 E2    14 A with metal-only ECO 2 on  GDS    -143.3    -0.16     +11.7               0                 19
       19 spares, wiring in rounds
+20 A  Two lanes, first synthesis,    place  +30.4     0                                               20
+      outline 176.580 x 264.870
+      um, every cell free
+20 B  A with each lane's block copy  GDS    +4.6      0         +10.1     55        0                 20
+      in a 36 x 30 um box
+20 C  D1 RTL (b3817f4), boxes as B   GDS    -77.8     -38.0     +9.3      49        0                 20
+20 D  Fill-beat RTL (not             GDS    -35.8               +10.4     42        0                 20
+      committed), boxes 36 x 18 um
+20 E  Frozen RTL (13e42a4), outline  GDS    -47.9     -3.26     +11.1     49        0     22,857      20
+      177.714 x 266.490 um
+      (f63bf5a)
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
@@ -107,6 +118,19 @@ E2 is a path from ``test_mode`` through the register port's capture enable
 to the new ``held_wdata[3]`` flip-flop, under the crossing's 943 ps bound,
 which neither sign-off mode has; its clk_core paths have +13.8 ps in that
 view, and sign-off gave setup +50.2 ps.
+
+Runs 20 A to 20 E are the two-lane derivative (record 20). Run 20 A's
+figures are the placement stage's, and those of 20 B to 20 E the ECO
+stage's in the flow's view (both corners loaded, test controls free); the
+area of 20 E is the sign-off's placed cell area. The setup
+figures of 20 C to 20 E are paths from ``test_mode`` into the register
+port's ``held_addr`` under the crossing's 943 ps bound, which neither
+sign-off mode has; their worst clk_core paths in that view are -65.1 ps
+(20 C), -11.6 ps (20 D) and -11.5 ps (20 E). In sign-off (``--only
+slack,electrical``) 20 B gave setup +18.6 ps and 20 C -54.8 ps; the whole
+sign-off run of 20 E is in record 20. Run 20 D was made on the RTL of the
+working tree between commits b3817f4 and 13e42a4, and its whole sign-off
+run was stopped after 24 minutes, when run 20 E was ready.
 
 Runs E1 A and E1 are the ECO stage's figures after its last routing round,
 in the flow's view (both corners loaded, test controls free); their setup
