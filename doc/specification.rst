@@ -777,6 +777,16 @@ current limits for these layers. The static drop is held to about 2.7% per rail 
 16.8 mW of macros in all; release 1.1 measured 1.44% on VDD and 1.53% on VSS
 (runs, record 15).
 
+The two-lane outline takes the same rules, and the power grid stage derives
+the straps and bundles from the outline and the macro places by query. On
+the two-lane die of 177.714 x 266.490 um the grid has 52 M6 bundles of
+each net and 35 M7 bundles of VDD and 34 of VSS, and the block draws 76.3 mW in the workload against
+50.7 mW at one lane, with the same 16.8 mW of macros in the drop analysis.
+Layout 20 E measured 1.99% on VDD and 2.83% on VSS (runs, record 20), the
+worst VSS drop at the west end of the band above the context pair. The 3%
+limit leaves 0.17 points on VSS, so closure must not add supply load there
+without a look at the drop map.
+
 12.5 Clock tree
 ---------------
 
@@ -834,6 +844,11 @@ the enables keep at least 240.6 - 76.7 - 52 - 3 = 109 ps by the 1.2 figures
 (the block-buffer banks; the tags about 196 ps). Before the tree, the
 constraints give the macro pins +10 ps and the gates' clock pins -52 ps, so
 that placement times the enables as the tree will deliver them.
+
+The two-lane block keeps the tree and its planned offset. Layout 20 E has
+35.7 ps of skew over its 18,890 clk_core sinks, with the SRAM clock pins
++5.5 to +18.5 ps from the register mean and a mean insertion delay of
+345.7 ps (``make check-skew``, runs, record 20).
 
 12.6 Spare cells
 ----------------
@@ -946,6 +961,18 @@ oai        123   15.85
 tiehigh    123   15.85
 tielow     123   15.88
 ========== ===== ============
+
+The two-lane block takes the same rules on its own outline: 175 groups,
+2,100 cells, 1.23% of the 170,658 placed cells of layout 20 E, with every
+kind within 16.7 um of every placed cell (``make check-spares``, runs,
+record 20). The register pins now spread over the south edge, and the
+register crossing's logic lies where placement puts it, so in addition to
+the groups at the register pins the flow moves the flip-flop of the group
+nearest each clk_reg register onto clk_reg after global placement, before
+the tree and the chains are built. Layout 20 E has seven clk_reg spare
+flip-flops, and every clk_reg register lies within 11.4 um of one (release
+1.5 used one 61.9 um from its loads). The spare flip-flops join the 16
+clk_core chains of 1,179 or 1,180 and the clk_reg chain of 68.
 
 13 Sizes and margins
 ====================
