@@ -20,13 +20,16 @@ the intersection unit.
 The block is one flat level, top module ``temuco_dmm``, implemented on ASAP7
 with clk_core at 943 ps (1.06 GHz) at the SS corner (0.63 V, 100 C). It holds
 ten SRAM macros. Its size is set by the number of decode lanes,
-``NUM_LANES``, each with its own interpolator. Section 13 gives the lane count
-chosen from the first synthesis.
+``NUM_LANES``, each with its own interpolator. Releases 1.0 to 1.5 have one
+lane, and release 2.0 has two (section 13).
 
-The block sustains one micro-triangle every 3 cycles with two or three lanes
-and one every 5 cycles with one lane. A hit whose block is resident and whose
+The block sustains one micro-triangle every 3 cycles with two lanes and one
+every 5 cycles with one lane. A hit whose block is resident and whose
 parent sub-triangle is in the ancestor cache, and which finds a lane free at
-dispatch, leaves the block at most 18 cycles after it was accepted. Both
+dispatch, leaves the block at most 18 cycles after it was accepted, also
+while the other lane reads the block buffer or a fill arrives (section 7.2).
+Three lanes are accepted by the RTL but were not built, and do not keep
+that bound (section 13.1). Both
 figures hold with the ancestor cache enabled (``CONTROL.probe_disable`` clear)
 and the intake not halted (section 9).
 
@@ -35,9 +38,9 @@ lacks only the ``halt_on_error`` setting of section 9, and version 1 lacks the
 ``probe_disable`` setting of section 5 as well. Release 1.3 keeps version 2
 and its register interface, and gives each SRAM macro a clock gate of its own
 (sections 8, 12.5 and 13.4). Release 1.5 is version 3, made by a metal-only
-ECO on the routed database of release 1.4, which is version 2. This copy's
-RTL, testbench, model and vectors are those of version 3, made by the patch
-in ``eco/`` from those of version 2 in the main line (section 14).
+ECO on the routed database of release 1.4, which is version 2. The main
+line's RTL, testbench, model and vectors are those of version 3, and its ID
+reads lane count 2.
 
 2 Interfaces
 ============
@@ -993,6 +996,11 @@ The first two-lane synthesis (runs, record 20) gave 140,030 cells and
 18,777.1 um2, so the second lane adds 52,793 cells, and the planned size is
 corrected to 140,000 cells. The sign-off ceiling of 312,000 cells is twice
 the first plan and is not changed.
+
+Three lanes are accepted by the RTL (``NUM_LANES`` from 1 to 3) but were not
+built. Three worst-layout parent hits two cycles apart on three lanes need
+nine reads of the odd block-buffer macro in eight cycles, so the third
+leaves at cycle 19: the 18-cycle bound holds at one and two lanes only.
 
 13.2 Memory sizes
 -----------------
