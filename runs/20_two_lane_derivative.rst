@@ -190,6 +190,12 @@ buffers over the 320 ps slew limit. The placer closes a region to every
 other cell, so a 30 um box held only its 1,073 registers at 36% and kept
 their extract logic outside; the boxes were cut to 18 um (66% full), which
 moved placed WNS on that netlist from +18.7 to +28.8 ps (commit b1e5b09).
+The placement of 20 C showed both interpolators' stage registers mixed over
+the same 80 x 70 um of the band, so a band of the core's width was tried
+for each interpolator's registers, lane 0's below lane 1's. The placer
+stopped at once: the two bands closed about 8,000 um2 more than the rest of
+the core could hold (its utilization outside the regions came to 170%), so
+the bands were dropped and the interpolators stay free.
 
 A lane count of three is still accepted by the RTL, but three worst-layout
 parent hits two cycles apart on three lanes need nine reads of the odd macro
