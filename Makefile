@@ -311,8 +311,9 @@ early: place
 
 # The whole sign-off: the command's checks, then the own scripts, each run
 # whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
-# RELEASE=1 applies the release bars, under which an open item fails.
-SIGNOFF_JOBS ?= 4
+# RELEASE=1 applies the release bars, under which an open item fails. The
+# two-lane block's whole run took about 110 minutes and 16 GB at three jobs.
+SIGNOFF_JOBS ?= 3
 OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-spares check-outline scan-flush reset-x \
                 reset-x-netlist abstract-route model-check
 
@@ -491,7 +492,7 @@ bench-wrap-variant:
 
 TWO_LANE_DIR   = build/bench_two_lane
 TWO_LANE_TESTS ?= d1_latency unpin fill_key macro_share round_robin flush scrub reset_core reset_reg \
-                  fill_latency probe_wait_latency
+                  fill_latency probe_wait_latency direction_special
 TWO_LANE_BENCH = tb/dmm_tb_l1_model.sv tb/dmm_tb_reg_master.sv tb/dmm_tb_scoreboard.sv tb/two_lane/dmm_two_lane_tb.sv
 
 bench-two-lane:

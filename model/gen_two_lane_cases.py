@@ -36,6 +36,7 @@ LISTS = [
     "core_load", "core_busy", "core_tail", "core_first", "core_new", "core_after",
     "register_busy", "malformed",
     "latency_prime", "latency_displace", "fill_miss", "fill_hit", "probe_miss", "probe_hit",
+    "special_load", "special_pair",
 ]
 
 # D1 pairs: format and (even, odd) word counts of the first and second
@@ -66,6 +67,11 @@ SCRUB_PARENTS  = 2
 # Parent hits of format 2 whose last step reads words 7, 9 and 15 of the odd
 # macro and word 8 of the even one, three block-buffer rounds
 LATENCY_PRIMES = (4, 252)
+
+# Pairs of hits two cycles apart on infinite or NaN directions: corner
+# and NaN flag of each block
+SPECIAL_DIRECTIONS = ((1, False), (1, True), (0, False), (2, True))
+SPECIAL_PAIRS      = 12
 
 # =============================================================================
 # Blocks
@@ -104,6 +110,15 @@ def block_data(generator, block_format):
                 value |= shift << position
         data = bytearray(value.to_bytes(len(data), "little"))
     return bytes(data)
+
+
+def special_attributes(generator, corner, nan):
+    # One direction with every component an FP16 infinity or NaN and the
+    # others finite, so that no other corner masks it in the sum
+    values = attributes(generator)
+    values["direction"][corner] = [(generator.getrandbits(1) << 15) | (0x1F << 10) |
+                                   (generator.randrange(1, 1024) if nan else 0) for _ in range(3)]
+    return values
 
 
 class Block:
@@ -377,6 +392,15 @@ def build(generator):
             break
     lists["probe_miss"] = [probe_miss]
     lists["probe_hit"] = [Case(latency_block, other_child(generator, index)) for index in LATENCY_PRIMES]
+
+    # Infinite and NaN directions, drawn after the latency cases. Both hits
+    # of a pair carry them, so the pair's hit in lane 1 does too.
+    special_blocks = [image.block("V%d" % k, 1) for k in range(len(SPECIAL_DIRECTIONS))]
+    for block, (corner, nan) in zip(special_blocks, SPECIAL_DIRECTIONS):
+        block.attributes = special_attributes(generator, corner, nan)
+    lists["special_load"] = [random_hit(generator, block) for block in special_blocks]
+    lists["special_pair"] = [random_hit(generator, special_blocks[(position // 2) % len(special_blocks)])
+                             for position in range(2 * SPECIAL_PAIRS)]
 
     return image, lists
 

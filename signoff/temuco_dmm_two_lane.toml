@@ -315,7 +315,7 @@ files     = ["tb/dmm_tb_l1_model.sv", "tb/dmm_tb_reg_master.sv", "tb/dmm_tb_scor
 timescale = "1ns/1ps"
 plusargs  = ["+test=d1_latency", "+test=unpin", "+test=fill_key", "+test=macro_share", "+test=round_robin",
              "+test=flush", "+test=scrub", "+test=reset_core", "+test=reset_reg", "+test=fill_latency",
-             "+test=probe_wait_latency"]
+             "+test=probe_wait_latency", "+test=direction_special"]
 
 # ------------------------------------------------------------------------------
 # Faults on the two-lane hazards

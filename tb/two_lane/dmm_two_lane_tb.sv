@@ -56,7 +56,9 @@ module dmm_two_lane_tb;
     localparam int LIST_FILL_HIT            = 43;
     localparam int LIST_PROBE_MISS          = 44;
     localparam int LIST_PROBE_HIT           = 45;
-    localparam int LIST_COUNT               = 46;
+    localparam int LIST_SPECIAL_LOAD        = 46;
+    localparam int LIST_SPECIAL_PAIR        = 47;
+    localparam int LIST_COUNT               = 48;
 
     // Registers
     localparam logic [15:0] REG_ID         = 16'h0000;
@@ -1386,6 +1388,48 @@ module dmm_two_lane_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Infinite and NaN directions in both lanes
+    // -------------------------------------------------------------------------
+    // Format-1 hits with one direction of FP16 infinities or NaNs, in pairs
+    // two cycles apart on a resident block. Both hits of a pair carry the same
+    // directions, so a pair whose outputs leave fewer than four cycles apart
+    // has put one of them through the interpolator of lane 1.
+
+    task automatic run_direction_special();
+        int pairs;
+        int split_pairs;
+
+        l1_settings(20, 20, 100, 0);
+        start();
+        send_list(LIST_SPECIAL_LOAD);
+        wait_drained(3000, "after the special-direction loads");
+        pairs = list_count(LIST_SPECIAL_PAIR) / 2;
+        split_pairs = 0;
+        for (int pair = 0; pair < pairs; pair++) begin
+            int first;
+            int second;
+            int apart;
+            first = list_tag(LIST_SPECIAL_PAIR, 2 * pair);
+            second = list_tag(LIST_SPECIAL_PAIR, 2 * pair + 1);
+            wait_cycles(10);
+            send_pair(first, second, 0);
+            wait_drained(3000, "after a special-direction pair");
+            apart = output_cycle(second) - output_cycle(first);
+            $display("special-direction pair %0d: accepted %0d cycles apart, outputs %0d cycles apart", pair,
+                     u_board.accept_cycle[second] - u_board.accept_cycle[first], apart);
+            if (apart < INTERPOLATOR_SPACING && apart > -INTERPOLATOR_SPACING)
+                split_pairs++;
+            else
+                fail($sformatf("special-direction pair %0d left %0d cycles apart: not shown in two lanes", pair, apart));
+        end
+        $display("FIGURE direction_special_pairs_in_two_lanes %0d of %0d", split_pairs, pairs);
+        if (u_l1.request_count - requests_at_reset != list_count(LIST_SPECIAL_LOAD))
+            fail($sformatf("%0d L1 requests for the %0d special-direction blocks", u_l1.request_count - requests_at_reset,
+                           list_count(LIST_SPECIAL_LOAD)));
+        check_counters();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Main
     // -------------------------------------------------------------------------
 
@@ -1460,7 +1504,7 @@ module dmm_two_lane_tb;
             u_l1.image[line] = image[line];
         for (int tag = 0; tag < TAGS; tag++)
             u_board.expected[tag] = expected[tag];
-        if (list_table[LIST_COUNT] == '0 || list_count(LIST_PROBE_HIT) == 0)
+        if (list_table[LIST_COUNT] == '0 || list_count(LIST_SPECIAL_PAIR) == 0)
             fail({vectors, "/two_lane_lists.hex missing or out of date"});
 
         if (!$value$plusargs("test=%s", test))
@@ -1478,6 +1522,7 @@ module dmm_two_lane_tb;
             "reset_reg":          run_reset_reg();
             "fill_latency":       run_fill_latency();
             "probe_wait_latency": run_probe_wait_latency();
+            "direction_special":  run_direction_special();
             default:              fail($sformatf("unknown run %s", test));
         endcase
         u_reg.read(REG_ID, identification);
