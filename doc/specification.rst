@@ -1156,6 +1156,8 @@ fill_latency        A resident parent hit at offsets -10 to +11 cycles from
                     another block's first fill beat; at most 18
 probe_wait_latency  A resident parent hit whose probe follows a cache fill's
                     grant by -1 to +3 cycles; at most 18
+direction_special   FP16 infinite and NaN directions, hits in pairs that leave
+                    through both interpolators
 =================== ==============================================================
 
 An epoch wrap takes about 131,000 misses, and the sign-off bench may not

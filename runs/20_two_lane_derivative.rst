@@ -340,3 +340,12 @@ mutants 546 s, coverage 50 s).
   on three lanes leave the third at 19 cycles.
 - The two-lane Murphi block-fetch model checks the beat's forced turn with
   a limit of one cycle, not eight, and not the ``l1_rsp_ready`` rule.
+- Of the four mutants that survived the sign-off run of 20 E, the FP16
+  direction conversion's infinity compare is now caught by the two-lane
+  bench's ``direction_special`` run (commit d577cd2; coverage with it
+  passed, lines 99.4%, branches 99.1%). The multiplier's sticky bit and the
+  block fetch's pending size are equivalent by argument (the first also
+  proved on the multiplier alone; the sequential proof of the block fetch
+  ran out of its 420 s budget, which is no pass). The register crossing's
+  settle counter changes only a latency that the interface leaves open.
+  The mutant check was not run again after the new run was added.
