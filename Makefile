@@ -278,11 +278,12 @@ model:
 model-selftest:
 	python3 model/dmm_model.py --self-test
 
-# The committed vectors are what the generators write
+# The committed vectors and the path-field table are what the generators write
 cases-check:
 	python3 model/gen_cases.py
 	python3 model/gen_two_lane_cases.py
-	git diff --exit-code --stat tests/cases
+	python3 scripts/gen_path_fields.py
+	git diff --exit-code --stat tests/cases rtl/dmm_path_fields.sv
 
 # Cores for each simulation step
 SIM_JOBS ?= 4
@@ -492,7 +493,7 @@ bench-wrap-variant:
 
 TWO_LANE_DIR   = build/bench_two_lane
 TWO_LANE_TESTS ?= d1_latency unpin fill_key macro_share round_robin flush scrub reset_core reset_reg \
-                  fill_latency probe_wait_latency direction_special
+                  fill_latency probe_wait_latency direction_special api_order scrub_flush
 TWO_LANE_BENCH = tb/dmm_tb_l1_model.sv tb/dmm_tb_reg_master.sv tb/dmm_tb_scoreboard.sv tb/two_lane/dmm_two_lane_tb.sv
 
 bench-two-lane:

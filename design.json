@@ -16,9 +16,9 @@
     "rtl/dmm_intake.sv",
     "rtl/dmm_interpolator.sv",
     "rtl/dmm_output.sv",
-    "rtl/dmm_path_offsets.sv",
+    "rtl/dmm_path_classes.sv",
+    "rtl/dmm_path_fields.sv",
     "rtl/dmm_path_origin.sv",
-    "rtl/dmm_path_row_base.sv",
     "rtl/dmm_reg_cdc.sv",
     "rtl/dmm_regs.sv",
     "rtl/reset_sync.sv",

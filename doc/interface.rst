@@ -67,7 +67,8 @@ then y, then z.
 Bits        Field
 =========== ============================================================
 15:0        Hit tag, returned with the output
-25:16       Micro-triangle index in curve order
+25:16       Micro-triangle index in the standard's curve order
+            (specification, section 4.3)
 27:26       Format: 1 is 64 triangles in 64 bytes, 2 is 256 in 128
             bytes, 3 is 1,024 in 128 bytes, 0 is reserved
 69:28       Block address, byte address bits 47:6

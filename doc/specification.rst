@@ -126,14 +126,36 @@ hit's micro-triangle is a sub-triangle of level L.
 4.2 Vertex order
 ----------------
 
-Vertices are ordered by rows: j ascending, then i ascending within a row.
-Format 1 numbers all 45 vertices of level 3 in this order. The corrections of
-level l number only the vertices new at level l (i or j odd in level-l
-coordinates) in the same order. With n = 2^l, the index of new vertex (i, j)
-is
+Micro-vertices follow the order of the displacement micromap standard
+(VK_NV_displacement_micromap, section "Displacement Micromap Encoding"),
+level by level: first the anchors (0, 0), (n, 0) and (0, n), then the
+vertices new at each level. The vertices new at level l are taken from the
+upright sub-triangles of level l-1 in curve order (section 4.3). The upright
+sub-triangle with its lower-left corner at (x, y) gives (2x, 2y+1),
+(2x+1, 2y+1) and (2x+1, 2y) in level-l coordinates, the midpoints of its left
+edge, its long edge and its lower edge. Every edge of level l-1 belongs to
+exactly one upright sub-triangle, so every new vertex appears once.
 
-- for j = 2m: 3m(n - m + 1)/2 + (i - 1)/2
-- for j = 2m + 1: 3m(n - m + 1)/2 + (n - 2m)/2 + i
+Format 1 numbers all 45 vertices of level 3 in this order, as in the following
+table (vertex of each field, in level-3 coordinates).
+
+========= ==================================================================
+Fields    Vertices
+========= ==================================================================
+0 to 2    (0,0) (8,0) (0,8)
+3 to 5    (0,4) (4,4) (4,0)
+6 to 14   (0,2) (2,2) (2,0) (4,2) (6,2) (6,0) (0,6) (2,6) (2,4)
+15 to 26  (0,1) (1,1) (1,0) (2,1) (3,1) (3,0) (0,3) (1,3) (1,2) (2,3) (3,3)
+          (3,2)
+27 to 44  (4,1) (5,1) (5,0) (6,1) (7,1) (7,0) (4,3) (5,3) (5,2) (2,5) (3,5)
+          (3,4) (0,5) (1,5) (1,4) (0,7) (1,7) (1,6)
+========= ==================================================================
+
+The corrections of level l number only the vertices new at level l, in the
+same order. With r the rank of an upright sub-triangle of level l-1 among
+the upright sub-triangles of that level in curve order, its three new
+vertices take indices 3r, 3r + 1 and 3r + 2. Level l-1 has (4^(l-1) +
+2^(l-1))/2 upright sub-triangles.
 
 The parents of a new vertex are the two ends of the level l-1 edge that it
 halves: (i - 1, j) and (i + 1, j) for i odd and j even, (i, j - 1) and
@@ -143,29 +165,57 @@ both odd.
 4.3 Curve order
 ---------------
 
-A sub-triangle has ordered corners (a, b, c). The base triangle is
-(V0, V1, V2). With midpoints m_ab, m_bc and m_ca, its four children in curve
-order are given in the following table. Every child keeps the parent's
+The curve is the one of the opacity micromap standard (VK_EXT_opacity_micromap,
+section "Ray Opacity Micromap"), which the displacement micromap standard
+uses for both micro-triangles and micro-vertices. It is purely hierarchical:
+a sub-triangle's children take four consecutive indices, and the curve
+traverses the child nearest vertex 0, then the middle child with ordering
+flipped, then the child nearest vertex 1, then the child nearest vertex 2
+with ordering flipped.
+
+A sub-triangle has ordered corners (a, b, c), which are the port's corner
+order. In an upright sub-triangle a is the lower-left corner, b is one step
+along i and c one step along j. In an inverted one a is the upper-right
+corner, b is one step back along i and c one step back along j. The base
+triangle is (V0, V1, V2). With midpoints m_ab, m_bc and m_ca, a sub-triangle
+has the children in the following table. Every child keeps the parent's
 winding.
 
-======= =================== ==========
-Child   Corners             Kind
-======= =================== ==========
-0       (a, m_ab, m_ca)     upright
-1       (m_bc, m_ca, m_ab)  middle
-2       (m_ca, m_bc, c)     upright
-3       (m_ab, b, m_bc)     upright
-======= =================== ==========
+============ =================== ===========
+Child        Corners             Orientation
+============ =================== ===========
+Near a       (a, m_ab, m_ca)     as parent
+Middle       (m_bc, m_ca, m_ab)  opposite
+Near b       (m_ab, b, m_bc)     as parent
+Near c       (m_ca, m_bc, c)     as parent
+============ =================== ===========
 
-A micro-triangle index holds two bits a level, the child at level 1 in the
-most significant pair: for level L, bits 2L-1:2L-2 select the child at level
-1 and bits 1:0 the child at level L. The parent sub-triangle of a hit is the
-level L-1 sub-triangle with index (index >> 2). The orientation of a
-sub-triangle is 1 when an odd number of middle children lie on its path,
+Each sub-triangle also has a flip bit, 0 for the base triangle. The curve
+takes the children in the order of the following table, and a child's flip
+bit is its parent's, inverted for the children at positions 1 and 3. A
+flipped sub-triangle swaps the roles of its corners a and b in the curve, so
+it starts near b.
+
+======== ============ ============ ===============
+Position Flip 0       Flip 1       Child's flip
+======== ============ ============ ===============
+0        Near a       Near b       as parent
+1        Middle       Middle       inverted
+2        Near b       Near a       as parent
+3        Near c       Near c       inverted
+======== ============ ============ ===============
+
+A micro-triangle index holds two bits a level, the position at level 1 in the
+most significant pair: for level L, bits 2L-1:2L-2 select the position at
+level 1 and bits 1:0 the position at level L. The parent sub-triangle of a
+hit is the level L-1 sub-triangle with index (index >> 2). The orientation of
+a sub-triangle is 1 when an odd number of middle children lie on its path,
 which is when it points the other way from the base triangle.
 
-The three micro-vertices of a hit are the corners (a, b, c) of its
-micro-triangle, in that order.
+The intake converts each index into its path of children (near a, middle,
+near b, near c), which depends only on the index, so the rest of the block
+works on that path. The three micro-vertices of a hit are the corners
+(a, b, c) of its micro-triangle, in that order.
 
 5 Decode
 ========
@@ -269,9 +319,9 @@ Ancestor cache               ``dmm_ancestor_cache``               Probe, shared 
 Dispatch                     ``dmm_dispatch``                     Ready queue with resident tokens first, lane choice
 Decode lane                  ``dmm_decode_lane``                  Block copy, context read, correction extraction,
                                                                   level step
-Path decode                  ``dmm_path_origin``,                 Lattice positions and correction bit offsets of a
-                             ``dmm_path_row_base``,               path
-                             ``dmm_path_offsets``
+Path decode                  ``dmm_path_origin``,                 Lattice positions, field bit offsets (a table
+                             ``dmm_path_fields``,                 that ``scripts/gen_path_fields.py`` writes) and
+                             ``dmm_path_classes``                 vertex classes of a path
 Interpolator                 ``dmm_interpolator``, ``dmm_fp_*``   Floating-point interpolation, section 6
 Output stage                 ``dmm_output``                       Round robin, output register and skid
 Registers                    ``dmm_regs``                         Register file on clk_core
@@ -310,9 +360,11 @@ Cycle   Step
 The lane reads the block words that its step needs in rounds of two, one
 from each block-buffer macro. The first round is read at the dispatch edge
 from the dispatched entry and skips words already in the lane's copy, and
-each further round adds one cycle. The worst layout (format 2, indices 4 to
-7 and 252 to 255: words 7, 9 and 15 in the odd macro and word 8 in the even
-one) takes three rounds, in cycles 4 to 6, and leaves at cycle 17. While the
+each further round adds one cycle. The worst layouts take three rounds, in
+cycles 4 to 6, and leave at cycle 17: format 2, indices 16 to 19 (words 7, 9
+and 15 in the odd macro and word 8 in the even one) and 144 to 147, and
+format 3, indices 256 to 259 and 264 to 267 (words 9, 13 and 15 in the odd
+macro) and 428 to 431, 432 to 435 and 444 to 447. While the
 probe result is out, the entry's words go before the anchors that a walk
 from them would need. The intake takes at most one hit every two cycles. A
 context read wins the context macros over an intake write, and the intake
@@ -1158,6 +1210,13 @@ probe_wait_latency  A resident parent hit whose probe follows a cache fill's
                     grant by -1 to +3 cycles; at most 18
 direction_special   FP16 infinite and NaN directions, hits in pairs that leave
                     through both interpolators
+api_order           A format-1 block whose field k holds k, hit at indices 0 and
+                    32, and blocks of formats 2 and 3 encoded in the standard's
+                    order by the generator's own encoder; each output against
+                    the standard's values and the model
+scrub_flush         Flushes at edges 0 to 232 of the scrub after a core reset;
+                    both ready signals rise at the edge of a reset without a
+                    flush, and a flush after the scrub scrubs with both high
 =================== ==============================================================
 
 An epoch wrap takes about 131,000 misses, and the sign-off bench may not

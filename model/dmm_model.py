@@ -163,28 +163,83 @@ def vertex_class(level, i, j):
     return CLASS_INTERIOR
 
 
+# Children of a sub-triangle (a, b, c), and the curve's order of them by flip bit
+CHILD_NEAR_A = 0
+CHILD_MIDDLE = 1
+CHILD_NEAR_B = 2
+CHILD_NEAR_C = 3
+
+CURVE_ORDER = {
+    0: (CHILD_NEAR_A, CHILD_MIDDLE, CHILD_NEAR_B, CHILD_NEAR_C),
+    1: (CHILD_NEAR_B, CHILD_MIDDLE, CHILD_NEAR_A, CHILD_NEAR_C),
+}
+FLIP_INVERTED = (0, 1, 0, 1)
+
+
+def index_path(level, index):
+    # Child taken at each level from 1 to level, from the index's position pairs
+    path = []
+    flip = 0
+    for step in range(1, level + 1):
+        position = (index >> (2 * (level - step))) & 3
+        path.append(CURVE_ORDER[flip][position])
+        flip ^= FLIP_INVERTED[position]
+    return path
+
+
+def child_corners(child, a, b, c, m_ab, m_bc, m_ca):
+    if child == CHILD_NEAR_A:
+        return [a, m_ab, m_ca]
+    if child == CHILD_MIDDLE:
+        return [m_bc, m_ca, m_ab]
+    if child == CHILD_NEAR_B:
+        return [m_ab, b, m_bc]
+    return [m_ca, m_bc, c]
+
+
+def micro_triangle_corners(level, index):
+    # Corners (a, b, c) in level coordinates, with the orientation bit
+    corners = ((0, 0), (1, 0), (0, 1))
+    orientation = 0
+    for child in index_path(level, index):
+        a, b, c = [(2 * x, 2 * y) for (x, y) in corners]
+        m_ab = ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
+        m_bc = ((b[0] + c[0]) // 2, (b[1] + c[1]) // 2)
+        m_ca = ((c[0] + a[0]) // 2, (c[1] + a[1]) // 2)
+        corners = tuple(child_corners(child, a, b, c, m_ab, m_bc, m_ca))
+        if child == CHILD_MIDDLE:
+            orientation ^= 1
+    return corners, orientation
+
+
+def upright_ranks(level):
+    # Rank in curve order of each upright sub-triangle of the level, by its lower-left corner
+    ranks = {}
+    for index in range(4 ** level):
+        (a, _, _), orientation = micro_triangle_corners(level, index)
+        if orientation == 0:
+            ranks[a] = len(ranks)
+    return ranks
+
+
+UPRIGHT_RANKS = {level: upright_ranks(level) for level in range(5)}
+
+
 def new_vertex_index(level, i, j):
-    n = 1 << level
-    if j % 2 == 0:
-        m = j // 2
-        return 3 * m * (n - m + 1) // 2 + (i - 1) // 2
-    m = (j - 1) // 2
-    return 3 * m * (n - m + 1) // 2 + (n - 2 * m) // 2 + i
-
-
-def all_vertex_index(level, i, j):
-    n = 1 << level
-    row_start = sum(n - row + 1 for row in range(j))
-    return row_start + i
+    # Left edge (2x, 2y+1), long edge (2x+1, 2y+1), lower edge (2x+1, 2y) of upright (x, y)
+    rank = UPRIGHT_RANKS[level - 1][(i // 2, j // 2)]
+    if i % 2 == 0:
+        return 3 * rank
+    if j % 2 == 1:
+        return 3 * rank + 1
+    return 3 * rank + 2
 
 
 def new_vertices(level):
-    n = 1 << level
-    result = []
-    for j in range(n + 1):
-        for i in range(n - j + 1):
-            if (i % 2) or (j % 2):
-                result.append((i, j))
+    # Vertices new at the level, in the order of their corrections
+    result = [None] * (3 * len(UPRIGHT_RANKS[level - 1]))
+    for (x, y), rank in UPRIGHT_RANKS[level - 1].items():
+        result[3 * rank:3 * rank + 3] = [(2 * x, 2 * y + 1), (2 * x + 1, 2 * y + 1), (2 * x + 1, 2 * y)]
     return result
 
 
@@ -196,26 +251,18 @@ def vertex_parents(i, j):
     return (i + 1, j - 1), (i - 1, j + 1)
 
 
-def micro_triangle_corners(level, index):
-    # Corners (a, b, c) in level coordinates, with the orientation bit
-    corners = ((0, 0), (1, 0), (0, 1))
-    orientation = 0
-    for step in range(1, level + 1):
-        a, b, c = [(2 * x, 2 * y) for (x, y) in corners]
-        m_ab = ((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
-        m_bc = ((b[0] + c[0]) // 2, (b[1] + c[1]) // 2)
-        m_ca = ((c[0] + a[0]) // 2, (c[1] + a[1]) // 2)
-        child = (index >> (2 * (level - step))) & 3
-        if child == 0:
-            corners = (a, m_ab, m_ca)
-        elif child == 1:
-            corners = (m_bc, m_ca, m_ab)
-            orientation ^= 1
-        elif child == 2:
-            corners = (m_ca, m_bc, c)
-        else:
-            corners = (m_ab, b, m_bc)
-    return corners, orientation
+def all_vertex_index(level, i, j):
+    # Anchors, then the new vertices of each level in turn
+    n = 1 << level
+    anchors = {(0, 0): 0, (n, 0): 1, (0, n): 2}
+    if (i, j) in anchors:
+        return anchors[(i, j)]
+    step = level
+    while i % 2 == 0 and j % 2 == 0:
+        i //= 2
+        j //= 2
+        step -= 1
+    return 3 + sum(3 * len(UPRIGHT_RANKS[k - 1]) for k in range(1, step)) + new_vertex_index(step, i, j)
 
 
 # =============================================================================
@@ -255,6 +302,7 @@ def decode_path(block, block_format, index):
     if block_format == 1:
         corners, _ = micro_triangle_corners(level, index)
         return [(vertex, bit_field(block, 11 * all_vertex_index(level, *vertex), 11)) for vertex in corners]
+    path = index_path(level, index)
     corners = [((0, 0), bit_field(block, 0, 11)), ((1, 0), bit_field(block, 11, 11)), ((0, 1), bit_field(block, 22, 11))]
     for step in range(1, level + 1):
         a, b, c = [((2 * v[0][0], 2 * v[0][1]), v[1]) for v in corners]
@@ -266,15 +314,7 @@ def decode_path(block, block_format, index):
         m_ab = half_way(a, b)
         m_bc = half_way(b, c)
         m_ca = half_way(c, a)
-        child = (index >> (2 * (level - step))) & 3
-        if child == 0:
-            corners = [a, m_ab, m_ca]
-        elif child == 1:
-            corners = [m_bc, m_ca, m_ab]
-        elif child == 2:
-            corners = [m_ca, m_bc, c]
-        else:
-            corners = [m_ab, b, m_bc]
+        corners = child_corners(path[step - 1], a, b, c, m_ab, m_bc, m_ca)
     return corners
 
 
@@ -564,25 +604,82 @@ def self_test():
         expected = float_bits(struct.unpack("<e", struct.pack("<H", half))[0])
         check(fp16_to_fp32(half) == expected, "fp16 %04x" % half)
 
-    # Vertex order against enumeration
+    # Format-1 fields in the standard's vertex order
+    format1_fields = [
+        (0, 0), (8, 0), (0, 8), (0, 4), (4, 4), (4, 0),
+        (0, 2), (2, 2), (2, 0), (4, 2), (6, 2), (6, 0), (0, 6), (2, 6), (2, 4),
+        (0, 1), (1, 1), (1, 0), (2, 1), (3, 1), (3, 0), (0, 3), (1, 3), (1, 2), (2, 3), (3, 3), (3, 2),
+        (4, 1), (5, 1), (5, 0), (6, 1), (7, 1), (7, 0), (4, 3), (5, 3), (5, 2), (2, 5), (3, 5), (3, 4),
+        (0, 5), (1, 5), (1, 4), (0, 7), (1, 7), (1, 6),
+    ]
+    for field, vertex in enumerate(format1_fields):
+        check(all_vertex_index(3, *vertex) == field, "format 1 field %d %s" % (field, vertex))
+
+    # New vertices of each level, then the whole order of each level
     for level in range(1, 6):
+        n = 1 << level
         vertices = new_vertices(level)
         check(len(vertices) == {1: 3, 2: 9, 3: 30, 4: 108, 5: 408}[level], "new vertex count %d" % level)
+        check(len(UPRIGHT_RANKS[level - 1]) == (4 ** (level - 1) + 2 ** (level - 1)) // 2,
+              "upright sub-triangles of level %d" % (level - 1))
+        lattice = [(i, j) for j in range(n + 1) for i in range(n - j + 1)]
+        check(set(vertices) == {(i, j) for (i, j) in lattice if i % 2 or j % 2}, "new vertices level %d" % level)
         for position, vertex in enumerate(vertices):
             check(new_vertex_index(level, *vertex) == position, "vertex index level %d %s" % (level, vertex))
-    check(all_vertex_index(3, 0, 8) == 44, "last vertex of level 3")
+        check(sorted(all_vertex_index(level, i, j) for (i, j) in lattice) == list(range(len(lattice))),
+              "vertex order level %d" % level)
+        for (i, j) in lattice:
+            if i % 2 == 0 and j % 2 == 0 and level > 1:
+                check(all_vertex_index(level, i, j) == all_vertex_index(level - 1, i // 2, j // 2),
+                      "coarse vertex first at level %d %s" % (level, (i, j)))
+        check(all_vertex_index(level, *vertices[-1]) == len(lattice) - 1, "last vertex of level %d" % level)
 
-    # Curve order keeps winding and tiles the triangle
+    # Micro-triangles worked out from the child and flip tables
+    known = {
+        (1, 0): ((0, 0), (1, 0), (0, 1)),
+        (1, 1): ((1, 1), (0, 1), (1, 0)),
+        (1, 2): ((1, 0), (2, 0), (1, 1)),
+        (1, 3): ((0, 1), (1, 1), (0, 2)),
+        (2, 4): ((1, 2), (0, 2), (1, 1)),
+        (2, 12): ((1, 2), (2, 2), (1, 3)),
+        (2, 13): ((1, 3), (0, 3), (1, 2)),
+        (2, 14): ((0, 2), (1, 2), (0, 3)),
+        (3, 32): ((4, 0), (5, 0), (4, 1)),
+    }
+    for (level, index), corners in known.items():
+        check(micro_triangle_corners(level, index)[0] == corners, "corners level %d index %d" % (level, index))
+
+    # Curve order keeps winding, tiles the triangle, nests, and never jumps
     for level in range(1, 6):
+        n = 1 << level
         seen = set()
+        previous = None
         for index in range(4 ** level):
             (a, b, c), orientation = micro_triangle_corners(level, index)
             cross = (b[0] - a[0]) * (c[1] - a[1]) - (b[1] - a[1]) * (c[0] - a[0])
             check(cross == 1, "winding level %d index %d" % (level, index))
             pointing = (a[1] + b[1] + c[1]) - 3 * min(a[1], b[1], c[1])
             check((pointing == 2) == (orientation == 1), "orientation level %d index %d" % (level, index))
+            if orientation == 0:
+                check(b == (a[0] + 1, a[1]) and c == (a[0], a[1] + 1), "upright corners level %d index %d" % (level, index))
+            else:
+                check(b == (a[0] - 1, a[1]) and c == (a[0], a[1] - 1), "inverted corners level %d index %d" % (level, index))
+            parent, _ = micro_triangle_corners(level - 1, index >> 2)
+            parent = [(2 * x, 2 * y) for (x, y) in parent]
+            halves = set(parent) | {((p[0] + q[0]) // 2, (p[1] + q[1]) // 2) for p in parent for q in parent}
+            check({a, b, c} <= halves, "child inside its parent level %d index %d" % (level, index))
+            if previous is not None:
+                check(len(previous & {a, b, c}) >= 1, "curve jumps at level %d index %d" % (level, index))
+            previous = {a, b, c}
             seen.add(frozenset((a, b, c)))
         check(len(seen) == 4 ** level, "tiling level %d" % level)
+        check((0, 0) in micro_triangle_corners(level, 0)[0], "curve starts at V0, level %d" % level)
+        check((0, n) in micro_triangle_corners(level, 4 ** level - 1)[0], "curve ends at V2, level %d" % level)
+
+    # Format-1 block whose field k holds k
+    counting = sum(k << (11 * k) for k in range(45)).to_bytes(64, "little")
+    check([d for _, d in decode_path(counting, 1, 0)] == [0, 17, 15], "format 1 index 0")
+    check([d for _, d in decode_path(counting, 1, 32)] == [5, 29, 27], "format 1 index 32")
 
     # Zero corrections give the interpolation of the anchors
     for block_format in (2, 3):

@@ -223,6 +223,22 @@ def sibling(index, child):
     return (index & ~3) | child
 
 
+# Child codes of the ancestor-cache key, which the specification leaves open:
+# the RTL numbers a parent by the children on its path, two bits a level
+KEY_CODES = {model.CHILD_NEAR_A: 0, model.CHILD_MIDDLE: 1, model.CHILD_NEAR_C: 2, model.CHILD_NEAR_B: 3}
+
+
+def cache_key(level, parent):
+    key = 0
+    for child in model.index_path(level, parent):
+        key = (key << 2) | KEY_CODES[child]
+    return key
+
+
+def parent_for_key(level, key):
+    return next(parent for parent in range(4 ** level) if cache_key(level, parent) == key)
+
+
 def malformed_cases(generator, blocks, attributes, image):
     cases = []
 
@@ -373,15 +389,15 @@ def build(generator):
     lists["race"] = race
 
     # Four parents in one ancestor-cache set, right after a core reset. The
-    # set index is not in the specification; parent k is S xor 8k, which
-    # shares one set when the index is the sub-triangle xor eight times the
-    # slot and the blocks take slots 0 to 3. Four keys fit any 4-way set.
+    # set index is not in the specification; parent k has key S xor 8k, which
+    # shares one set when the index is the key xor eight times the slot and
+    # the blocks take slots 0 to 3. Four keys fit any 4-way set.
     set_blocks = [make_block(generator, image, "C%d" % k, 3) for k in range(4)]
     set_common = generator.randrange(256)
     set_first = []
     set_probe = []
     for k, block in enumerate(set_blocks):
-        parent = set_common ^ (k << 3)
+        parent = parent_for_key(4, set_common ^ (k << 3))
         child = generator.randrange(4)
         set_first.append(hit(block, (parent << 2) | child))
         set_probe.append(hit(block, (parent << 2) | ((child + 1 + generator.randrange(3)) & 3)))

@@ -3,6 +3,7 @@
 # gen_two_lane_cases.py     Two-lane testbench vectors from the reference model
 # =============================================================================
 
+import math
 import os
 import random
 import struct
@@ -37,10 +38,14 @@ LISTS = [
     "register_busy", "malformed",
     "latency_prime", "latency_displace", "fill_miss", "fill_hit", "probe_miss", "probe_hit",
     "special_load", "special_pair",
+    "api_counting", "api_format1", "api_walk", "api_parent",
+    "scrub_flush_walk", "scrub_flush_sibling",
 ]
 
 # D1 pairs: format and (even, odd) word counts of the first and second
-# parent hit. The first six read only the odd macro, the case of the finding.
+# parent hit. The first six read only the odd macro, the case of the finding,
+# and the last three need three words of the odd macro each, the most that a
+# step of either format reads from one macro.
 D1_LAYOUTS = [
     ((3, (0, 2)), (3, (0, 2))),
     ((3, (0, 2)), (3, (0, 2))),
@@ -54,7 +59,14 @@ D1_LAYOUTS = [
     ((3, (1, 2)), (3, (0, 2))),
     ((3, (0, 2)), (3, (1, 2))),
     ((3, (1, 1)), (3, (1, 2))),
+    ((2, (0, 3)), (2, (0, 3))),
+    ((3, (0, 3)), (3, (0, 3))),
+    ((3, (1, 3)), (2, (1, 3))),
 ]
+
+# The D1 blocks and the two displacing blocks must fit the block slots, or
+# the first pairs are refilled before their parent hits
+BLOCK_SLOTS = 32
 
 # Filler hits hold the output stage, both lanes and the dispatch head at up
 # to three lanes (15), and one more stays queued and keeps its slot pinned
@@ -64,14 +76,35 @@ UNPIN_PINNED   = 30
 FILL_PAIRS     = 12
 SCRUB_PARENTS  = 2
 
-# Parent hits of format 2 whose last step reads words 7, 9 and 15 of the odd
-# macro and word 8 of the even one, three block-buffer rounds
-LATENCY_PRIMES = (4, 252)
+# Parent hits of format 2 whose last step takes three block-buffer rounds:
+# words 7, 9 and 15 of the odd macro and word 8 of the even one (parent 4),
+# and words 11, 13 and 15 of the odd macro (parent 36)
+LATENCY_PRIMES = (16, 144)
+LATENCY_ROUNDS = 3
 
 # Pairs of hits two cycles apart on infinite or NaN directions: corner
 # and NaN flag of each block
 SPECIAL_DIRECTIONS = ((1, False), (1, True), (0, False), (2, True))
 SPECIAL_PAIRS      = 12
+
+# Standard's order: a format-1 block at line 0x1000 whose field k holds k,
+# hit with tag 1 at indices 0 and 32, then more format-1 indices and blocks of
+# formats 2 and 3 encoded here from the standard's rules
+COUNTING_ADDRESS = 0x1000
+COUNTING_TAG     = 0x0001
+COUNTING_INDICES = (0, 32)
+FORMAT1_INDICES  = (1, 2, 3, 13, 14, 21, 44, 51, 58, 63)
+ONE              = 0x3C00
+RECIPROCAL_2047  = 0x3A001002
+
+# Parents of the walks on the encoded blocks, by their positions from level 1
+# down: the first and last, the middle child all the way down, flipped ones
+# (positions 1 and 3) above near-b and near-a children, and random ones
+ENCODED_PARENTS = {
+    2: ((0, 0, 0), (3, 3, 3), (1, 1, 1), (3, 0, 2), (1, 2, 0), (3, 1, 2)),
+    3: ((0, 0, 0, 0), (3, 3, 3, 3), (1, 1, 1, 1), (3, 0, 2, 1), (1, 2, 3, 0), (3, 3, 0, 2)),
+}
+ENCODED_RANDOM_PARENTS = 3
 
 # =============================================================================
 # Blocks
@@ -154,6 +187,18 @@ class Image:
                 self.lines[(address + line, generation)] = data[64 * line:64 * line + 64]
         return Block(name, block_format, address, attributes(self.generator))
 
+    def reserve(self, address):
+        lines = {address, address + 1}
+        if lines & self.used:
+            raise SystemExit("line %x already holds a block" % address)
+        self.used |= lines
+        return address
+
+    def place(self, name, block_format, address, data, attributes):
+        for line in range(len(data) // 64):
+            self.lines[(address + line, GENERATION_ANY)] = data[64 * line:64 * line + 64]
+        return Block(name, block_format, address, attributes)
+
     def memory(self, generation):
         return {line: data for (line, line_generation), data in self.lines.items()
                 if line_generation in (GENERATION_ANY, generation)}
@@ -165,10 +210,11 @@ class Image:
 
 
 class Case:
-    def __init__(self, block, index, generation=GENERATION_OLD):
+    def __init__(self, block, index, generation=GENERATION_OLD, tag=None):
         self.block = block
         self.index = index
         self.generation = generation
+        self.tag = tag
 
 
 def cycled_runs(generator, blocks, count):
@@ -233,11 +279,185 @@ def word_layout(block_format, index):
     return (sum(1 for word in words if word % 2 == 0), sum(1 for word in words if word % 2 == 1))
 
 
+# Child codes of the ancestor-cache key, which the specification leaves open:
+# the RTL numbers a parent by the children on its path, two bits a level
+KEY_CODES = {model.CHILD_NEAR_A: 0, model.CHILD_MIDDLE: 1, model.CHILD_NEAR_C: 2, model.CHILD_NEAR_B: 3}
+
+
+def cache_key(level, parent):
+    key = 0
+    for child in model.index_path(level, parent):
+        key = (key << 2) | KEY_CODES[child]
+    return key
+
+
+def parent_for_key(level, key):
+    return next(parent for parent in range(4 ** level) if cache_key(level, parent) == key)
+
+
 def parent_with_layout(generator, block, layout):
+    if not any(word_layout(block.format, index) == layout for index in range(block.index_count())):
+        raise SystemExit("no parent hit of format %d reads %d even and %d odd words" % ((block.format,) + layout))
     while True:
         index = generator.randrange(block.index_count())
         if word_layout(block.format, index) == layout:
             return index
+
+
+# =============================================================================
+# Blocks encoded in the standard's order
+# =============================================================================
+# Written from the standard's rules with none of the model's geometry or
+# decode, so that the expected outputs of the api_order run do not rest on
+# the model.
+
+
+def halfway(first, second):
+    return ((first[0] + second[0]) // 2, (first[1] + second[1]) // 2)
+
+
+def curve_triangles(level):
+    # Micro-triangles (a, b, c) of a level in curve order, by recursive splitting
+    def split(corners, flipped, depth):
+        if depth == 0:
+            return [corners]
+        a, b, c = [(2 * x, 2 * y) for x, y in corners]
+        near_a = (a, halfway(a, b), halfway(c, a))
+        middle = (halfway(b, c), halfway(c, a), halfway(a, b))
+        near_b = (halfway(a, b), b, halfway(b, c))
+        near_c = (halfway(c, a), halfway(b, c), c)
+        first, third = (near_b, near_a) if flipped else (near_a, near_b)
+        return (split(first, flipped, depth - 1) + split(middle, not flipped, depth - 1) +
+                split(third, flipped, depth - 1) + split(near_c, not flipped, depth - 1))
+
+    return split(((0, 0), (1, 0), (0, 1)), False, level)
+
+
+def new_edges(level):
+    # Vertices new at a level with the ends of the edge each one halves, from
+    # the upright sub-triangles of the level above in curve order
+    edges = []
+    for a, b, _ in curve_triangles(level - 1):
+        if b[0] < a[0]:
+            continue
+        x, y = 2 * a[0], 2 * a[1]
+        edges.append(((x, y + 1), (x, y), (x, y + 2)))
+        edges.append(((x + 1, y + 1), (x + 2, y), (x, y + 2)))
+        edges.append(((x + 1, y), (x, y), (x + 2, y)))
+    return edges
+
+
+def standard_vertex_order(level):
+    n = 1 << level
+    order = [(0, 0), (n, 0), (0, n)]
+    for step in range(1, level + 1):
+        scale = 1 << (level - step)
+        order += [(scale * i, scale * j) for (i, j), _, _ in new_edges(step)]
+    return order
+
+
+def edge_class(level, vertex):
+    i, j = vertex
+    if j == 0:
+        return 1
+    if i + j == 1 << level:
+        return 2
+    if i == 0:
+        return 3
+    return 0
+
+
+def encode_block(generator, block_format):
+    # Targets on a smooth surface with noise; each level and class takes the
+    # shift that comes nearest its targets, and the decoded values are what
+    # the standard's rule rebuilds from the stored fields
+    level = model.FORMAT_LEVEL[block_format]
+    n = 1 << level
+    phase = generator.uniform(0.0, 6.0)
+
+    def target(i, j):
+        u, v = i / n, j / n
+        return int(1024 + 700 * math.sin(3.0 * u + phase) * math.cos(2.0 * v) + generator.randint(-60, 60)) % 2048
+
+    value = 0
+    decoded = {}
+    for position, vertex in enumerate(((0, 0), (n, 0), (0, n))):
+        decoded[vertex] = target(*vertex)
+        value |= decoded[vertex] << (11 * position)
+
+    for step in range(1, level + 1):
+        scale = 1 << (level - step)
+        offset, width = model.CORRECTIONS[block_format][step]
+        shift_field = model.SHIFTS[block_format].get(step)
+        wanted = []
+        for vertex, first, second in new_edges(step):
+            fine = [(scale * i, scale * j) for i, j in (vertex, first, second)]
+            predicted = (decoded[fine[1]] + decoded[fine[2]] + 1) >> 1
+            wanted.append((fine[0], edge_class(step, vertex), predicted,
+                           (target(*fine[0]) - predicted + 1024) % 2048 - 1024))
+        low = -(1 << (width - 1))
+        high = (1 << (width - 1)) - 1
+
+        def correction(delta, shift):
+            return min(max(round(delta / (1 << shift)), low), high)
+
+        def error(deltas, shift):
+            return sum(abs(delta - (correction(delta, shift) << shift)) for delta in deltas)
+
+        shifts = [0, 0, 0, 0]
+        if shift_field is not None:
+            for klass in range(4):
+                deltas = [delta for _, vertex_class, _, delta in wanted if vertex_class == klass]
+                shifts[klass] = min(range(1 << shift_field[1]), key=lambda shift: (error(deltas, shift), shift))
+                value |= shifts[klass] << (shift_field[0] + klass * shift_field[1])
+        stored = set()
+        for index, (vertex, klass, predicted, delta) in enumerate(wanted):
+            stored.add(correction(delta, shifts[klass]))
+            decoded[vertex] = (predicted + (correction(delta, shifts[klass]) << shifts[klass])) % 2048
+            value |= (correction(delta, shifts[klass]) & ((1 << width) - 1)) << (offset + index * width)
+
+        # A level whose corrections are all equal would decode alike in any order
+        if len(stored) < 2:
+            raise SystemExit("format %d level %d: every correction is %d" % (block_format, step, stored.pop()))
+    return value.to_bytes(model.FORMAT_BYTES[block_format], "little"), decoded
+
+
+def f32_bits(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def standard_output(tag, corners, level, displacement, attributes):
+    # The attributes make x the displacement times the FP32 reciprocal of 2047,
+    # rounded once, and y and z the weights of V1 and V2 (or zero)
+    reciprocal = struct.unpack("<f", struct.pack("<I", RECIPROCAL_2047))[0]
+    one = model.float_bits(1.0)
+    value = tag & 0xFFFF
+    for k, (i, j) in enumerate(corners):
+        x = f32_bits(displacement[(i, j)] * reciprocal)
+        y = f32_bits(i / (1 << level)) if attributes["position"][1][1] == one else 0
+        z = f32_bits(j / (1 << level)) if attributes["position"][2][2] == one else 0
+        value |= (x | (y << 32) | (z << 64)) << (16 + 96 * k)
+    return value
+
+
+def unit_attributes(lattice):
+    # Directions (1, 0, 0), bias 0 and scale 1; positions zero, or V1 at
+    # (0, 1, 0) and V2 at (0, 0, 1) so that y and z show the lattice point
+    one = model.float_bits(1.0)
+    position = [[0, 0, 0], [0, one, 0], [0, 0, one]] if lattice else [[0, 0, 0]] * 3
+    return {
+        "position": [list(row) for row in position],
+        "direction": [[ONE, 0, 0] for _ in range(3)],
+        "bias": 0,
+        "scale": ONE,
+    }
+
+
+def index_of(positions):
+    index = 0
+    for position in positions:
+        index = (index << 2) | position
+    return index
 
 
 # =============================================================================
@@ -255,6 +475,8 @@ def build(generator):
 
     # D1: resident parent hits two cycles apart in the two lanes, primed, with
     # the lane copies displaced by two format-1 hits before each pair
+    if 2 * len(D1_LAYOUTS) + 2 > BLOCK_SLOTS:
+        raise SystemExit("%d D1 pairs and the displacing blocks do not fit the slots" % len(D1_LAYOUTS))
     for pair, layouts in enumerate(D1_LAYOUTS):
         for position, (block_format, layout) in enumerate(layouts):
             block = image.block("D%d_%d" % (pair, position), block_format)
@@ -291,16 +513,16 @@ def build(generator):
     lists["unpin_again"] = [random_hit(generator, unpin_x)]
 
     # Four keys in one ancestor-cache set, the first two filled by both lanes.
-    # The set index is not in the specification; this takes it as the parent
-    # sub-triangle xor eight times the slot, with the four blocks in slots 0
-    # to 3 after the reset. Two copies of a key would push the first key out.
+    # The set index is not in the specification; this takes it as the parent's
+    # key xor eight times the slot, with the four blocks in slots 0 to 3 after
+    # the reset. Two copies of a key would push the first key out.
     set_blocks = [image.block("C%d" % k, 3) for k in range(4)]
     set_common = generator.randrange(256)
     for slot, block in enumerate(set_blocks):
-        parent = set_common ^ (slot << 3)
+        parent = parent_for_key(4, set_common ^ (slot << 3))
         while True:
             load = generator.randrange(block.index_count())
-            if (load >> 2) ^ (slot << 3) != set_common:
+            if cache_key(4, load >> 2) ^ (slot << 3) != set_common:
                 break
         lists["fill_set_load"].append(Case(block, load))
         first = (parent << 2) | generator.randrange(4)
@@ -377,7 +599,7 @@ def build(generator):
     probe_block = image.block("LM", 3)
     fill_block = image.block("LY", 2)
     for index in LATENCY_PRIMES:
-        if word_layout(2, index) != (1, 3):
+        if max(word_layout(2, index)) != LATENCY_ROUNDS:
             raise SystemExit("latency parent %d does not need three block-buffer rounds" % index)
     probe_prime = random_hit(generator, probe_block)
     lists["latency_prime"] = [Case(latency_block, index) for index in LATENCY_PRIMES]
@@ -402,6 +624,49 @@ def build(generator):
     lists["special_pair"] = [random_hit(generator, special_blocks[(position // 2) % len(special_blocks)])
                              for position in range(2 * SPECIAL_PAIRS)]
 
+    # Standard's order, drawn after the special directions. The counting
+    # block's field k holds k, so each corner's displacement is its field.
+    counting_data = sum(field << (11 * field) for field in range(45)).to_bytes(64, "little")
+    counting = image.place("Z", 1, image.reserve(COUNTING_ADDRESS), counting_data, unit_attributes(False))
+    fields = {vertex: field for field, vertex in enumerate(standard_vertex_order(3))}
+    triangles = curve_triangles(3)
+    for index in COUNTING_INDICES:
+        case = Case(counting, index, tag=COUNTING_TAG)
+        case.standard = (triangles[index], 3, fields)
+        lists["api_counting"].append(case)
+    for index in FORMAT1_INDICES:
+        case = Case(counting, index)
+        case.standard = (triangles[index], 3, fields)
+        lists["api_format1"].append(case)
+
+    # Encoded blocks: one child of each parent walks and fills it, then the
+    # other three children start from the cached parent
+    for block_format in (2, 3):
+        level = model.FORMAT_LEVEL[block_format]
+        data, decoded = encode_block(generator, block_format)
+        block = image.place("E%d" % block_format, block_format, image.free_address(), data, unit_attributes(True))
+        triangles = curve_triangles(level)
+        parents = [index_of(positions) for positions in ENCODED_PARENTS[block_format]]
+        while len(parents) < len(ENCODED_PARENTS[block_format]) + ENCODED_RANDOM_PARENTS:
+            parent = generator.randrange(4 ** (level - 1))
+            if parent not in parents:
+                parents.append(parent)
+        for parent in parents:
+            children = [(parent << 2) | position for position in range(4)]
+            generator.shuffle(children)
+            for position, index in enumerate(children):
+                case = Case(block, index)
+                case.standard = (triangles[index], level, decoded)
+                lists["api_walk" if position == 0 else "api_parent"].append(case)
+
+    # Hits after each core reset of the scrub_flush run: walks, then the
+    # other children of the walks of formats 2 and 3
+    for block in deep[:4] + shallow[:2]:
+        walk = random_hit(generator, block)
+        lists["scrub_flush_walk"].append(walk)
+        if block.format != 1:
+            lists["scrub_flush_sibling"].append(Case(block, other_child(generator, walk.index)))
+
     return image, lists
 
 
@@ -412,12 +677,14 @@ def build(generator):
 
 def hit_value(tag, case):
     block = case.block
+    if case.tag is not None:
+        tag = case.tag
     return model.pack_hit(tag, case.index, block.format, block.address, block.attributes)
 
 
-def write_file(name, description, lines):
+def write_file(name, description, lines, header=HEADER):
     with open(os.path.join(OUTPUT, name), "w") as handle:
-        handle.write(HEADER)
+        handle.write(header)
         handle.write("// %s\n" % description)
         handle.write("".join(line + "\n" for line in lines))
 
@@ -430,20 +697,38 @@ def main():
 
     hit_lines = []
     expect_lines = []
+    standard_lines = []
     table = []
     tag = 0
+    standard_count = 0
+    differences = 0
     for name in LISTS:
         hit_lines += ["// %s" % name, "@%04x" % tag]
         expect_lines += ["// %s" % name, "@%04x" % tag]
         table.append("%04x%04x  // %s" % (tag, len(lists[name]), name))
+        if name.startswith("api_"):
+            standard_lines += ["// %s" % name, "@%04x" % tag]
         for case in lists[name]:
             value = hit_value(tag, case)
+            output = model.hit_output(value, memories[case.generation])
             hit_lines.append("%0136x" % value)
-            expect_lines.append("%076x" % model.hit_output(value, memories[case.generation]))
+            expect_lines.append("%076x" % output)
+            if name.startswith("api_"):
+                corners, level, displacement = case.standard
+                standard = standard_output(value & 0xFFFF, corners, level, displacement, case.block.attributes)
+                standard_lines.append("%076x" % standard)
+                standard_count += 1
+                if standard != output:
+                    differences += 1
+                    print("index %d of block %s: model %076x, standard %076x" % (case.index, case.block.name, output,
+                                                                                standard))
             tag += 1
     table.append("%08x  // image lines" % len(image.lines))
     if len(image.lines) > 1024:
         raise SystemExit("image larger than the L1 model")
+    if differences:
+        raise SystemExit("%d of %d outputs of the model differ from the standard's encoding" % (differences,
+                                                                                            standard_count))
 
     write_file("two_lane_hits.hex", "hit requests, 544 bits a line at the tag's address", hit_lines)
     write_file("two_lane_expect.hex", "expected outputs, 304 bits a line at the tag's address", expect_lines)
@@ -453,7 +738,18 @@ def main():
                    for (line, generation), data in sorted(image.lines.items())]
     write_file("two_lane_l1_image.hex", "L1 lines: generation (1 any, 2 before the flush, 3 after it), "
                "line address, bytes 63 to 0", image_lines)
+    write_file("two_lane_standard.hex", "outputs of the api lists from the standard's encoding, 304 bits a line at "
+               "the tag's address", standard_lines,
+               "// generated by model/gen_two_lane_cases.py from its own encoder of the standard, without the "
+               "reference model; do not edit, run the generator\n")
     print("wrote %d tags and %d image lines to %s" % (tag, len(image.lines), OUTPUT))
+    print("standard's encoding: %d outputs, all equal to the model's" % standard_count)
+    for block_format in (2, 3):
+        rounds = max(max(word_layout(block_format, index)) for index in range(4 ** model.FORMAT_LEVEL[block_format]))
+        print("format %d: at most %d words of one block-buffer macro in a parent hit's last step" % (block_format,
+                                                                                                    rounds))
+    for index in LATENCY_PRIMES:
+        print("latency parent hit %d: words %s" % (index, " ".join(str(word) for word in sorted(step_words(2, index)))))
 
 
 if __name__ == "__main__":

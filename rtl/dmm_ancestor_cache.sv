@@ -51,12 +51,14 @@ module dmm_ancestor_cache
 
   logic [7:0] scrub_address;
 
+  // Nothing is cached before the reset's scrub ends, so a flush or wrap in
+  // it leaves the scrub running rather than restarting it
   always_ff @(posedge clk) begin
     if (reset) begin
       scrub_active  <= 1'b1;
       scrub_address <= '0;
       init_done     <= 1'b0;
-    end else if (flush | wrap_valid) begin
+    end else if ((flush | wrap_valid) & init_done) begin
       scrub_active  <= 1'b1;
       scrub_address <= '0;
     end else if (scrub_active) begin

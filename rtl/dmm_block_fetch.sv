@@ -34,7 +34,6 @@ module dmm_block_fetch
   output logic [5:0]                     resident_origin_i,
   output logic [5:0]                     resident_origin_j,
   output logic                           resident_upright,
-  output logic [9:0]                     resident_row_base,
   output logic [29:0]                    resident_offsets,
   output logic [5:0]                     resident_classes,
 
@@ -425,26 +424,23 @@ module dmm_block_fetch
 
   // The offsets of a resident token are formed here, a cycle ahead of the
   // probe stage that takes them, which then has only its own to compute
-  logic [9:0]  lookup_row_base;
   logic [29:0] lookup_offsets;
   logic [5:0]  lookup_classes;
   logic [3:0]  lookup_width;
 
-  dmm_path_row_base u_row_base (
-    .format   (lookup_q_format),
-    .depth    ((lookup_q_format == 2'd3) ? 3'd4 : 3'd3),
-    .origin_j (lookup_q_origin_j[3:0]),
-    .row_base (lookup_row_base)
+  dmm_path_fields u_fields (
+    .index   (lookup_q_index),
+    .format  (lookup_q_format),
+    .depth   ((lookup_q_format == 2'd3) ? 3'd4 : 3'd3),
+    .offsets (lookup_offsets)
   );
 
-  dmm_path_offsets u_offsets (
+  dmm_path_classes u_classes (
     .format   (lookup_q_format),
     .level    ((lookup_q_format == 2'd1) ? 3'd3 : (lookup_q_format == 2'd2) ? 3'd4 : 3'd5),
     .origin_i (lookup_q_origin_i),
     .origin_j (lookup_q_origin_j),
     .upright  (lookup_q_upright),
-    .row_base (lookup_row_base),
-    .offsets  (lookup_offsets),
     .classes  (lookup_classes),
     .width    (lookup_width)
   );
@@ -466,7 +462,6 @@ module dmm_block_fetch
       resident_origin_i <= lookup_q_origin_i;
       resident_origin_j <= lookup_q_origin_j;
       resident_upright  <= lookup_q_upright;
-      resident_row_base <= lookup_row_base;
       resident_offsets  <= lookup_offsets;
       resident_classes  <= lookup_classes;
     end

@@ -321,11 +321,11 @@ module dmm_decode_lane
   logic [5:0] locate_origin_i;
   logic [5:0] locate_origin_j;
   logic       locate_upright;
-  logic [9:0] locate_row_base;
+  logic [29:0] locate_offsets;
   logic [5:0] next_origin_i;
   logic [5:0] next_origin_j;
   logic       next_upright;
-  logic [9:0] next_row_base;
+  logic [29:0] next_offsets;
   logic [1:0] dispatch_first_code;
   logic [1:0] dispatch_second_code;
   logic [1:0] feed_code;
@@ -364,36 +364,36 @@ module dmm_decode_lane
   endfunction
 
   // A start steps from the level-1 child. The start and the walk each have
-  // their own row base, so that the start, which comes late from the lane
-  // choice, selects only between the results.
+  // their own offset table, so that the start, which comes late from the
+  // lane choice, selects only between the results.
   logic [12:0] start_next;
   logic [12:0] walk_next;
-  logic [9:0]  start_row_base;
-  logic [9:0]  walk_row_base;
+  logic [29:0] start_offsets;
+  logic [29:0] walk_next_offsets;
 
   assign start_next = origin_step({5'd0, (dispatch_first_code == 2'd1) | (dispatch_first_code == 2'd3)},
                                   {5'd0, (dispatch_first_code == 2'd1) | (dispatch_first_code == 2'd2)},
                                   dispatch_first_code != 2'd1, dispatch_second_code);
   assign walk_next  = origin_step(locate_origin_i, locate_origin_j, locate_upright, feed_code);
 
-  dmm_path_row_base u_start_row_base (
-    .format   (dispatch_format),
-    .depth    (3'd2),
-    .origin_j (start_next[9:6]),
-    .row_base (start_row_base)
+  dmm_path_fields u_start_fields (
+    .index   (dispatch_index),
+    .format  (dispatch_format),
+    .depth   (3'd2),
+    .offsets (start_offsets)
   );
 
-  dmm_path_row_base u_walk_row_base (
-    .format   (request_format),
-    .depth    (walk_feed),
-    .origin_j (walk_next[9:6]),
-    .row_base (walk_row_base)
+  dmm_path_fields u_walk_fields (
+    .index   (request_index),
+    .format  (request_format),
+    .depth   (walk_feed),
+    .offsets (walk_next_offsets)
   );
 
   assign next_origin_i = start ? start_next[5:0] : walk_next[5:0];
   assign next_origin_j = start ? start_next[11:6] : walk_next[11:6];
   assign next_upright  = start ? start_next[12] : walk_next[12];
-  assign next_row_base = start ? start_row_base : walk_row_base;
+  assign next_offsets  = start ? start_offsets : walk_next_offsets;
 
   // Level-2 corrections of the four level-1 children, at 66 + index * width
   function automatic logic [35:0] level_two(input logic [1:0] field_format, input logic [1:0] code);
@@ -403,10 +403,10 @@ module dmm_decode_lane
 
     width = (field_format == 2'd2) ? 10'd11 : 10'd8;
     case (code)
-      2'd0:    indices = {10'd2, 10'd3, 10'd0};
-      2'd1:    indices = {10'd4, 10'd3, 10'd6};
-      2'd2:    indices = {10'd7, 10'd8, 10'd6};
-      default: indices = {10'd4, 10'd5, 10'd1};
+      2'd0:    indices = {10'd0, 10'd1, 10'd2};
+      2'd1:    indices = {10'd3, 10'd1, 10'd8};
+      2'd2:    indices = {10'd6, 10'd7, 10'd8};
+      default: indices = {10'd3, 10'd4, 10'd5};
     endcase
     case (code)
       2'd0:    classes = {CLASS_EDGE_2,   CLASS_INTERIOR, CLASS_EDGE_0};
@@ -430,17 +430,17 @@ module dmm_decode_lane
   logic [5:0]  walk_classes;
   logic [3:0]  walk_width;
 
-  dmm_path_offsets u_offsets (
+  dmm_path_classes u_classes (
     .format   (request_format),
     .level    (walk_feed),
     .origin_i (locate_origin_i),
     .origin_j (locate_origin_j),
     .upright  (locate_upright),
-    .row_base (locate_row_base),
-    .offsets  (walk_offsets),
     .classes  (walk_classes),
     .width    (walk_width)
   );
+
+  assign walk_offsets = locate_offsets;
 
   // ===========================================================================
   // Address stage
@@ -604,8 +604,8 @@ module dmm_decode_lane
     midpoint_value = sum[11:1];
   endfunction
 
-  // Level 1 steps from the anchors with corrections ab at bit 33, ca at 44
-  // and bc at 55, without a shift, on adders of its own
+  // Level 1 steps from the anchors with corrections ca at bit 33, bc at 44
+  // and ab at 55, without a shift, on adders of its own
   logic        first_fire;
   logic [32:0] first_base;
   logic [32:0] first_fields;
@@ -615,7 +615,7 @@ module dmm_decode_lane
 
   assign first_fire   = first_pending & ~kill_walk & word_valid[0] & word_valid[1];
   assign first_base   = copy_word[0][32:0];
-  assign first_fields = {copy_word[0][54:44], copy_word[1][1:0], copy_word[0][63:55], copy_word[0][43:33]};
+  assign first_fields = {copy_word[0][43:33], copy_word[0][54:44], copy_word[1][1:0], copy_word[0][63:55]};
   assign first_code   = path[9:8];
 
   assign first_midpoint[0] = midpoint_value(first_base[10:0],  first_base[21:11], first_fields[10:0],  4'd0);
@@ -757,7 +757,7 @@ module dmm_decode_lane
       locate_origin_i <= next_origin_i;
       locate_origin_j <= next_origin_j;
       locate_upright  <= next_upright;
-      locate_row_base <= next_row_base;
+      locate_offsets  <= next_offsets;
     end
   end
 

@@ -19,7 +19,6 @@ module dmm_dispatch
   input  logic [5:0]                   resident_origin_i,
   input  logic [5:0]                   resident_origin_j,
   input  logic                         resident_upright,
-  input  logic [9:0]                   resident_row_base,
   input  logic [29:0]                  resident_offsets,
   input  logic [5:0]                   resident_classes,
 
@@ -214,13 +213,13 @@ module dmm_dispatch
     end
   end
 
-  logic [9:0] origin_row_base;
+  logic [29:0] origin_offsets;
 
-  dmm_path_row_base u_row_base (
-    .format   (origin_format),
-    .depth    ((origin_format == 2'd3) ? 3'd4 : 3'd3),
-    .origin_j (origin_j[3:0]),
-    .row_base (origin_row_base)
+  dmm_path_fields u_fields (
+    .index   (origin_index),
+    .format  (origin_format),
+    .depth   ((origin_format == 2'd3) ? 3'd4 : 3'd3),
+    .offsets (origin_offsets)
   );
 
   // ===========================================================================
@@ -247,7 +246,7 @@ module dmm_dispatch
   logic [5:0] probe_stage_origin_i;
   logic [5:0] probe_stage_origin_j;
   logic       probe_stage_upright;
-  logic [9:0] probe_stage_row_base;
+  logic [29:0] probe_stage_offsets;
   logic       head_free;
   logic       resident_pick;
   logic       resident_direct;
@@ -261,7 +260,6 @@ module dmm_dispatch
   logic [5:0] stage_origin_i;
   logic [5:0] stage_origin_j;
   logic       stage_upright;
-  logic [9:0] stage_row_base;
   logic       stage_move;
   logic       resident_register;
   logic       head_valid;
@@ -282,7 +280,6 @@ module dmm_dispatch
   assign stage_origin_i  = stage_resident ? resident_origin_i : probe_stage_origin_i;
   assign stage_origin_j  = stage_resident ? resident_origin_j : probe_stage_origin_j;
   assign stage_upright   = stage_resident ? resident_upright  : probe_stage_upright;
-  assign stage_row_base  = stage_resident ? resident_row_base : probe_stage_row_base;
 
   logic probe_stage_move;
   logic probe_stage_free;
@@ -320,7 +317,7 @@ module dmm_dispatch
       probe_stage_origin_i <= origin_i;
       probe_stage_origin_j <= origin_j;
       probe_stage_upright  <= origin_upright;
-      probe_stage_row_base <= origin_row_base;
+      probe_stage_offsets  <= origin_offsets;
     end else if (resident_register) begin
       probe_stage_resident <= 1'b1;
       probe_stage_bound    <= 1'b1;
@@ -331,7 +328,7 @@ module dmm_dispatch
       probe_stage_origin_i <= resident_origin_i;
       probe_stage_origin_j <= resident_origin_j;
       probe_stage_upright  <= resident_upright;
-      probe_stage_row_base <= resident_row_base;
+      probe_stage_offsets  <= resident_offsets;
     end
   end
 
@@ -343,27 +340,25 @@ module dmm_dispatch
   assign probe_level       = (stage_format == 2'd3) ? 3'd4 : 3'd3;
   assign probe_subtriangle = stage_index[9:2];
 
-  // A resident token brings its offsets from the block fetch, so the choice
-  // between it and the registered stage comes after the offset logic
+  // A resident token brings its offsets and classes from the block fetch,
+  // so the choice between it and the registered stage comes after the class
+  // logic
   logic [29:0] stage_offsets;
   logic [5:0]  stage_classes;
-  logic [29:0] register_offsets;
   logic [5:0]  register_classes;
   logic [3:0]  register_width;
 
-  dmm_path_offsets u_register_offsets (
+  dmm_path_classes u_register_classes (
     .format   (probe_stage_format),
     .level    ((probe_stage_format == 2'd1) ? 3'd3 : (probe_stage_format == 2'd2) ? 3'd4 : 3'd5),
     .origin_i (probe_stage_origin_i),
     .origin_j (probe_stage_origin_j),
     .upright  (probe_stage_upright),
-    .row_base (probe_stage_row_base),
-    .offsets  (register_offsets),
     .classes  (register_classes),
     .width    (register_width)
   );
 
-  assign stage_offsets = stage_resident ? resident_offsets : register_offsets;
+  assign stage_offsets = stage_resident ? resident_offsets : probe_stage_offsets;
   assign stage_classes = stage_resident ? resident_classes : register_classes;
 
   // ===========================================================================

@@ -97,16 +97,20 @@ module dmm_intake
   logic [9:0]               field_reserved;
   logic                     malformed;
 
+  logic [9:0]               curve_index;
+
+  // The block works on the path of children from here on
   assign field_tag      = intake_data[15:0];
-  assign field_index    = intake_data[25:16];
+  assign curve_index    = intake_data[25:16];
   assign field_format   = intake_data[27:26];
+  assign field_index    = curve_path(curve_index, field_format);
   assign field_address  = intake_data[69:28];
   assign field_reserved = intake_data[79:70];
 
   assign malformed = (field_format == 2'd0)
                    | (field_reserved != 10'd0)
-                   | ((field_format == 2'd1) & (field_index[9:6] != 4'd0))
-                   | ((field_format == 2'd2) & (field_index[9:8] != 2'd0))
+                   | ((field_format == 2'd1) & (curve_index[9:6] != 4'd0))
+                   | ((field_format == 2'd2) & (curve_index[9:8] != 2'd0))
                    | ((field_format != 2'd1) & field_address[0]);
 
   // ===========================================================================

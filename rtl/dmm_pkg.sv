@@ -41,4 +41,37 @@ package dmm_pkg;
 
   localparam logic [31:0] CANONICAL_NAN = 32'h7FC00000;
 
+  // ===========================================================================
+  // Curve index to path
+  // ===========================================================================
+
+  // The index gives each level's position in the curve; the path gives the
+  // child itself (0 near a, 1 middle, 2 near c, 3 near b). A flipped
+  // sub-triangle, below an odd number of positions 1 and 3, starts near b.
+  // Bits above the format's levels pass unchanged.
+  function automatic logic [9:0] curve_path(input logic [9:0] index, input logic [1:0] format);
+    logic [9:0] aligned;
+    logic [9:0] converted;
+    logic       flip;
+    logic [1:0] position;
+
+    case (format)
+      2'd1:    aligned = {index[5:0], 4'd0};
+      2'd2:    aligned = {index[7:0], 2'd0};
+      default: aligned = index;
+    endcase
+    flip = 1'b0;
+    for (int level = 1; level <= 5; level++) begin
+      position = aligned[2*(5-level) +: 2];
+      converted[2*(5-level) +: 2] = flip ? {~(position[1] ^ position[0]), ~position[1]}
+                                         : {position[1], position[1] ^ position[0]};
+      flip = flip ^ position[0];
+    end
+    case (format)
+      2'd1:    curve_path = {index[9:6], converted[9:4]};
+      2'd2:    curve_path = {index[9:8], converted[9:2]};
+      default: curve_path = converted;
+    endcase
+  endfunction
+
 endpackage

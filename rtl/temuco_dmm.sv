@@ -218,7 +218,6 @@ module temuco_dmm
   logic [5:0]                   resident_origin_i;
   logic [5:0]                   resident_origin_j;
   logic                         resident_upright;
-  logic [9:0]                   resident_row_base;
   logic [29:0]                  resident_offsets;
   logic [5:0]                   resident_classes;
   logic                         wake_valid;
@@ -274,7 +273,6 @@ module temuco_dmm
     .resident_origin_i (resident_origin_i),
     .resident_origin_j (resident_origin_j),
     .resident_upright  (resident_upright),
-    .resident_row_base (resident_row_base),
     .resident_offsets  (resident_offsets),
     .resident_classes  (resident_classes),
     .wake_valid        (wake_valid),
@@ -366,7 +364,6 @@ module temuco_dmm
     .resident_origin_i     (resident_origin_i),
     .resident_origin_j     (resident_origin_j),
     .resident_upright      (resident_upright),
-    .resident_row_base     (resident_row_base),
     .resident_offsets      (resident_offsets),
     .resident_classes      (resident_classes),
     .wake_valid            (wake_valid),

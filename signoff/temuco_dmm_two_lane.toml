@@ -315,7 +315,7 @@ files     = ["tb/dmm_tb_l1_model.sv", "tb/dmm_tb_reg_master.sv", "tb/dmm_tb_scor
 timescale = "1ns/1ps"
 plusargs  = ["+test=d1_latency", "+test=unpin", "+test=fill_key", "+test=macro_share", "+test=round_robin",
              "+test=flush", "+test=scrub", "+test=reset_core", "+test=reset_reg", "+test=fill_latency",
-             "+test=probe_wait_latency", "+test=direction_special"]
+             "+test=probe_wait_latency", "+test=direction_special", "+test=api_order", "+test=scrub_flush"]
 
 # ------------------------------------------------------------------------------
 # Faults on the two-lane hazards
@@ -333,6 +333,16 @@ says    = "two-lane bench: macro_share FAIL"
 patch   = "tests/cases/two_lane_fault_copy_kept_at_reset.patch"
 command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=reset_core"
 says    = "two-lane bench: reset_core FAIL"
+
+[[fault]]
+patch   = "tests/cases/two_lane_fault_curve_old_order.patch"
+command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=api_order"
+says    = "two-lane bench: api_order FAIL"
+
+[[fault]]
+patch   = "tests/cases/two_lane_fault_scrub_restart_in_reset.patch"
+command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=scrub_flush"
+says    = "two-lane bench: scrub_flush FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_d1_younger_lane_first.patch"

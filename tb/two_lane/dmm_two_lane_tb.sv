@@ -58,7 +58,13 @@ module dmm_two_lane_tb;
     localparam int LIST_PROBE_HIT           = 45;
     localparam int LIST_SPECIAL_LOAD        = 46;
     localparam int LIST_SPECIAL_PAIR        = 47;
-    localparam int LIST_COUNT               = 48;
+    localparam int LIST_API_COUNTING        = 48;
+    localparam int LIST_API_FORMAT1         = 49;
+    localparam int LIST_API_WALK            = 50;
+    localparam int LIST_API_PARENT          = 51;
+    localparam int LIST_SCRUB_FLUSH_WALK    = 52;
+    localparam int LIST_SCRUB_FLUSH_SIBLING = 53;
+    localparam int LIST_COUNT               = 54;
 
     // Registers
     localparam logic [15:0] REG_ID         = 16'h0000;
@@ -78,6 +84,7 @@ module dmm_two_lane_tb;
     localparam logic [31:0] ERROR_MALFORMED       = 32'h0000_0002;
 
     localparam logic [1:0] STATE_ISSUED = 2'd1;
+    localparam logic [3:0] GENERATION_ANY = 4'd1;
     localparam logic [3:0] GENERATION_OLD = 4'd2;
     localparam logic [3:0] GENERATION_NEW = 4'd3;
 
@@ -116,9 +123,26 @@ module dmm_two_lane_tb;
     // past the other walk's fill and its last level step
     localparam int PROBE_DELAY_MAX = 22;
 
+    // Format-1 block at line 0x1000 whose 11-bit field k holds k
+    localparam logic [15:0] COUNTING_TAG     = 16'h0001;
+    localparam logic [41:0] COUNTING_ADDRESS = 42'h000_0000_1000;
+    localparam logic [15:0] FP16_ONE         = 16'h3C00;
+
+    // Core resets of the scrub_flush run. The pin rises between two edges,
+    // and edge 1 is the first to sample it high. Two synchronizer edges, the
+    // 256 scrub cycles and the ready registers raise both ready signals at
+    // edge 259. A flush write started at edge 232 is acknowledged at about
+    // edge 257, inside the scrub.
+    localparam int RESET_HOLD_CYCLES = 16;
+    localparam int READY_EDGE_BOUND  = 259;
+    localparam int FLUSH_SCRUB_MIN   = 230;
+    localparam int FLUSH_SCRUB_MAX   = 300;
+    localparam int FLUSH_START_EDGES [8] = '{-1, 0, 30, 100, 200, 224, 228, 232};
+
     logic [31:0]  list_table [64];
     logic [543:0] hits [TAGS];
     logic [303:0] expected [TAGS];
+    logic [303:0] standard [TAGS];
     logic [559:0] image [IMAGE_LINES];
 
     // -------------------------------------------------------------------------
@@ -391,6 +415,35 @@ module dmm_two_lane_tb;
                 close_outputs++;
             last_output_cycle = u_board.cycle;
         end
+
+    // Last output of each tag, and the outputs taken per tag
+    logic [303:0] taken [TAGS];
+    int           taken_count [TAGS];
+
+    always @(posedge clk_core)
+        if (rst_core_n && tri_valid && tri_ready && int'(tri_data[15:0]) < TAGS) begin
+            taken[tri_data[15:0]] <= tri_data;
+            taken_count[tri_data[15:0]] <= taken_count[tri_data[15:0]] + 1;
+        end
+
+    // Edge after the core reset's release, counted from 1, after which
+    // hit_ready and l1_rsp_ready are both high; a level sampled at edge k was
+    // set by edge k - 1
+    int ready_rise_edge;
+
+    always @(posedge clk_core)
+        if (!rst_core_n)
+            ready_rise_edge <= -1;
+        else if (ready_rise_edge < 0 && hit_ready && l1_rsp_ready)
+            ready_rise_edge <= cycles_since_release;
+
+    // Edges with either ready signal low while watched
+    bit ready_watch;
+    int ready_low_edges;
+
+    always @(posedge clk_core)
+        if (ready_watch && !(hit_ready && l1_rsp_ready))
+            ready_low_edges++;
 
     // L1 requests and beats taken at the ports, cleared by the latency cases
     int request_cycles [$];
@@ -1430,6 +1483,290 @@ module dmm_two_lane_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Standard's vertex and curve order
+    // -------------------------------------------------------------------------
+    // The counting block is hit with tag 1 at index 0 and then at index 32,
+    // with zero positions and directions (1, 0, 0), so each corner's x is its
+    // displacement times the reciprocal of 2047. Then more of its indices and
+    // blocks of formats 2 and 3 encoded by the generator from the standard's
+    // rules; there V1 and V2 sit at (0, 1, 0) and (0, 0, 1), so y and z give
+    // the lattice point. Every output is compared with the encoding and, by
+    // the scoreboard, with the model.
+
+    function automatic logic [9:0] counting_index(input int position);
+        return (position == 0) ? 10'd0 : 10'd32;
+    endfunction
+
+    function automatic logic [31:0] counting_x(input int position, input int corner);
+        case ({position[0], corner[1:0]})
+            3'b000:  return 32'h0000_0000;
+            3'b001:  return 32'h3C08_1102;
+            3'b010:  return 32'h3BF0_1E04;
+            3'b100:  return 32'h3B20_1402;
+            3'b101:  return 32'h3C68_1D04;
+            default: return 32'h3C58_1B03;
+        endcase
+    endfunction
+
+    function automatic logic [543:0] counting_hit(input logic [9:0] index);
+        logic [543:0] value;
+        value = '0;
+        value[15:0] = COUNTING_TAG;
+        value[25:16] = index;
+        value[27:26] = 2'd1;
+        value[69:28] = COUNTING_ADDRESS;
+        for (int corner = 0; corner < 3; corner++)
+            value[368 + 48 * corner +: 16] = FP16_ONE;
+        value[543:528] = FP16_ONE;
+        return value;
+    endfunction
+
+    function automatic logic [511:0] counting_line();
+        logic [511:0] value;
+        value = '0;
+        for (int field = 0; field < 45; field++)
+            value[11 * field +: 11] = 11'(field);
+        return value;
+    endfunction
+
+    // Outputs of a list that differ from the standard's encoding
+    function automatic int off_standard(input int list);
+        int count;
+        count = 0;
+        for (int position = 0; position < list_count(list); position++) begin
+            int tag;
+            tag = list_tag(list, position);
+            if (taken_count[tag] != 1 || taken[tag] !== standard[tag]) begin
+                count++;
+                fail($sformatf("tag %04h index %0d format %0d: output %h, the standard's order gives %h", tag,
+                               hits[tag][25:16], hits[tag][27:26], taken[tag], standard[tag]));
+            end
+        end
+        return count;
+    endfunction
+
+    task automatic run_api_order();
+        int since;
+        int lines_found;
+        int walk_probes;
+        int checked;
+        int differing;
+
+        l1_settings(20, 20, 100, 0);
+        start();
+        u_reg.expect_read(REG_CONTROL, CONTROL_ENABLE);
+
+        // The L1 line as stated, once in the image
+        lines_found = 0;
+        for (int line = 0; line < IMAGE_LINES; line++)
+            if (image[line][559:556] != 4'd0 && image[line][555:512] == {2'b00, COUNTING_ADDRESS}) begin
+                lines_found++;
+                if (image[line][559:556] != GENERATION_ANY || image[line][511:0] != counting_line())
+                    fail("L1 line 0x1000 is not the counting block");
+            end
+        if (lines_found != 1)
+            fail($sformatf("L1 line 0x1000 found %0d times in the image", lines_found));
+
+        // Tag 1 at index 0, then at index 32
+        checked = 0;
+        differing = 0;
+        for (int position = 0; position < 2; position++) begin
+            int           vector;
+            int           outputs_before;
+            logic [303:0] result;
+            vector = list_tag(LIST_API_COUNTING, position);
+            if (hits[vector] != counting_hit(counting_index(position)))
+                fail($sformatf("vector %04h is not the hit on the counting block at index %0d", vector,
+                               counting_index(position)));
+            u_board.expected[COUNTING_TAG] = expected[vector];
+            outputs_before = taken_count[COUNTING_TAG];
+            since = u_l1.request_count;
+            send(vector);
+            wait_drained(3000, "after a hit on the counting block");
+            result = taken[COUNTING_TAG];
+            if (taken_count[COUNTING_TAG] != outputs_before + 1)
+                fail($sformatf("%0d outputs for the hit at index %0d", taken_count[COUNTING_TAG] - outputs_before,
+                               counting_index(position)));
+            for (int corner = 0; corner < 3; corner++) begin
+                $display("api_order index %0d corner %0d: x %08h, expected %08h", counting_index(position), corner,
+                         result[16 + 96 * corner +: 32], counting_x(position, corner));
+                if (result[16 + 96 * corner +: 32] != counting_x(position, corner))
+                    fail($sformatf("index %0d corner %0d: x %08h, the standard's order gives %08h",
+                                   counting_index(position), corner, result[16 + 96 * corner +: 32],
+                                   counting_x(position, corner)));
+            end
+            checked++;
+            if (result !== standard[vector]) begin
+                differing++;
+                fail($sformatf("index %0d: output %h, the standard's order gives %h", counting_index(position), result,
+                               standard[vector]));
+            end
+
+            // One 64-byte read at 0x1000 for the first hit, none for the second
+            if (position == 0 && (u_l1.request_count - since != 1 ||
+                                  u_l1.log_address[since % LOG_DEPTH] != COUNTING_ADDRESS ||
+                                  u_l1.log_size[since % LOG_DEPTH] != 1'b0))
+                fail("the first hit on the counting block did not make one 64-byte request at 0x1000");
+            if (position == 1 && u_l1.request_count != since)
+                fail("the resident counting block was fetched again");
+        end
+
+        // More format-1 indices, then walks and parent hits on the encoded blocks
+        send_list(LIST_API_FORMAT1);
+        wait_drained(3000, "after the format-1 indices");
+        for (int position = 0; position < list_count(LIST_API_WALK); position++) begin
+            send(list_tag(LIST_API_WALK, position));
+            wait_drained(3000, "after a walk on an encoded block");
+        end
+        walk_probes = probes_accepted - probes_at_reset;
+        expect_probes(0, walk_probes, "after the walks on the encoded blocks");
+        send_list(LIST_API_PARENT);
+        wait_drained(5000, "after the parent hits on the encoded blocks");
+        expect_probes(list_count(LIST_API_PARENT), walk_probes, "after the parent hits on the encoded blocks");
+        differing += off_standard(LIST_API_FORMAT1) + off_standard(LIST_API_WALK) + off_standard(LIST_API_PARENT);
+        checked += list_count(LIST_API_FORMAT1) + list_count(LIST_API_WALK) + list_count(LIST_API_PARENT);
+        $display("FIGURE api_order_outputs_off_standard %0d of %0d", differing, checked);
+        check_counters();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Flush inside the scrub after a core reset
+    // -------------------------------------------------------------------------
+    // Each core reset holds rst_core_n low for 16 clk_core cycles, and a
+    // CONTROL write of enable and flush starts at another edge after the
+    // release. When it is acknowledged inside the scrub, hit_ready and
+    // l1_rsp_ready must still rise at the edge of a reset without a flush,
+    // with STATUS.scrub clear by then, and hits after it decode as usual. A
+    // flush after the scrub scrubs the cache with both ready signals high.
+
+    task automatic core_reset_pulse();
+        @(posedge clk_core);
+        #(core_period_ns * 0.3);
+        rst_core_n = 1'b0;
+        wait_cycles(RESET_HOLD_CYCLES);
+        #(core_period_ns * 0.3);
+        rst_core_n = 1'b1;
+    endtask
+
+    // Walks one at a time, so that no fill is dropped behind a probe
+    task automatic scrub_flush_hits(input string step);
+        int walk_probes;
+        for (int position = 0; position < list_count(LIST_SCRUB_FLUSH_WALK); position++) begin
+            send(list_tag(LIST_SCRUB_FLUSH_WALK, position));
+            wait_drained(3000, {"after a walk ", step});
+        end
+        walk_probes = probes_accepted - probes_at_reset;
+        send_list(LIST_SCRUB_FLUSH_SIBLING);
+        wait_drained(3000, {"after the siblings ", step});
+        expect_probes(list_count(LIST_SCRUB_FLUSH_SIBLING), walk_probes, step);
+        check_counters();
+    endtask
+
+    // start_edge < 0: no flush, for reference
+    int reference_ready_edge;
+    int worst_ready_edge;
+
+    task automatic scrub_flush_step(input int start_edge);
+        int          ack_edge;
+        int          status_edge;
+        string       step;
+        logic [31:0] status;
+
+        step = (start_edge < 0) ? "with no flush" : $sformatf("with the flush started at edge %0d", start_edge);
+        core_reset_pulse();
+        ack_edge = -1;
+        if (start_edge >= 0) begin
+            int ack_before;
+            while (cycles_since_release < start_edge)
+                @(posedge clk_core);
+            ack_before = u_reg.ack_count;
+            background_access(1'b1, REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+            while (u_reg.ack_count == ack_before && cycles_since_release < 2000)
+                @(posedge clk_core);
+            ack_edge = cycles_since_release;
+            wait_background(100, {"for the flush ", step});
+            if (ack_edge > READY_EDGE_BOUND)
+                fail($sformatf("flush started at edge %0d acknowledged at edge %0d, after the scrub: the case missed it",
+                               start_edge, ack_edge));
+        end
+
+        // Both ready signals by the bound, then STATUS from the same edge on
+        while (cycles_since_release <= READY_EDGE_BOUND)
+            @(posedge clk_core);
+        status_edge = cycles_since_release;
+        u_reg.read(REG_STATUS, status);
+        wait_hit_ready(2000);
+        wait_cycles(2);
+        if (start_edge < 0)
+            $display("scrub_flush %s: ready at edge %0d, STATUS read from edge %0d %08h", step, ready_rise_edge,
+                     status_edge, status);
+        else
+            $display("scrub_flush %s: flush acknowledged at edge %0d, ready at edge %0d, STATUS read from edge %0d %08h",
+                     step, ack_edge, ready_rise_edge, status_edge, status);
+        if (start_edge < 0)
+            reference_ready_edge = ready_rise_edge;
+        if (ready_rise_edge > worst_ready_edge)
+            worst_ready_edge = ready_rise_edge;
+        if (ready_rise_edge < 0 || ready_rise_edge > READY_EDGE_BOUND || ready_rise_edge != reference_ready_edge)
+            fail($sformatf("%s: hit_ready and l1_rsp_ready high from edge %0d after the release, %0d with no flush, bound %0d",
+                           step, ready_rise_edge, reference_ready_edge, READY_EDGE_BOUND));
+        if ((status & STATUS_SCRUB) != '0)
+            fail($sformatf("%s: STATUS.scrub still set in a read from edge %0d", step, status_edge));
+        u_reg.expect_read(REG_CONTROL, CONTROL_ENABLE);
+        scrub_flush_hits(step);
+    endtask
+
+    task automatic run_scrub_flush();
+        int          ack_before;
+        int          ack_cycle;
+        int          clear_cycle;
+        int          reads;
+        logic [31:0] status;
+
+        l1_settings(10, 10, 100, 0);
+        start();
+        scrub_flush_hits("after the first reset");
+
+        // No flush, then flushes early, about 100 and 200 edges in, and near the end
+        worst_ready_edge = -1;
+        foreach (FLUSH_START_EDGES[point])
+            scrub_flush_step(FLUSH_START_EDGES[point]);
+        $display("FIGURE scrub_flush_ready_edge %0d", worst_ready_edge);
+
+        // A flush after the scrub: the cache scrub as before, ready kept high
+        wait_cycles(20);
+        ready_low_edges = 0;
+        ready_watch = 1'b1;
+        ack_before = u_reg.ack_count;
+        background_access(1'b1, REG_CONTROL, CONTROL_ENABLE | CONTROL_FLUSH);
+        while (u_reg.ack_count == ack_before && u_board.cycle < 400000)
+            @(posedge clk_core);
+        ack_cycle = u_board.cycle;
+        wait_background(100, "for the flush after the scrub");
+        u_reg.read(REG_STATUS, status);
+        if ((status & STATUS_SCRUB) == '0)
+            fail("no cache scrub after a flush outside the reset scrub");
+        reads = 0;
+        do begin
+            u_reg.read(REG_STATUS, status);
+            reads++;
+        end while ((status & STATUS_SCRUB) != '0 && reads < 200);
+        clear_cycle = u_board.cycle;
+        ready_watch = 1'b0;
+        $display("scrub_flush after the scrub: STATUS.scrub read clear %0d cycles after the flush acknowledge, ready low at %0d edges",
+                 clear_cycle - ack_cycle, ready_low_edges);
+        if (clear_cycle - ack_cycle < FLUSH_SCRUB_MIN || clear_cycle - ack_cycle > FLUSH_SCRUB_MAX)
+            fail($sformatf("cache scrub after the flush read clear after %0d cycles, expected %0d to %0d",
+                           clear_cycle - ack_cycle, FLUSH_SCRUB_MIN, FLUSH_SCRUB_MAX));
+        if (ready_low_edges != 0)
+            fail($sformatf("hit_ready or l1_rsp_ready low at %0d edges of a flush outside the reset scrub",
+                           ready_low_edges));
+        send_list(LIST_SCRUB_FLUSH_SIBLING);
+        wait_drained(3000, "after the siblings after the flush");
+        check_counters();
+    endtask
+
+    // -------------------------------------------------------------------------
     // Main
     // -------------------------------------------------------------------------
 
@@ -1456,6 +1793,9 @@ module dmm_two_lane_tb;
         for (int tag = 0; tag < TAGS; tag++) begin
             hits[tag] = '0;
             expected[tag] = '0;
+            standard[tag] = '0;
+            taken[tag] = '0;
+            taken_count[tag] = 0;
         end
         for (int list = 0; list < 64; list++)
             list_table[list] = '0;
@@ -1467,6 +1807,7 @@ module dmm_two_lane_tb;
         $readmemh({vectors, "/two_lane_hits.hex"},     hits);
         $readmemh({vectors, "/two_lane_expect.hex"},   expected);
         $readmemh({vectors, "/two_lane_l1_image.hex"}, image);
+        $readmemh({vectors, "/two_lane_standard.hex"}, standard);
 
         rst_core_n = 1'b0;
         rst_reg_n = 1'b0;
@@ -1493,6 +1834,9 @@ module dmm_two_lane_tb;
         last_output_cycle = -1;
         close_outputs = 0;
         background_busy = 1'b0;
+        ready_watch = 1'b0;
+        ready_low_edges = 0;
+        reference_ready_edge = -1;
         l1_settings(20, 20, 100, 0);
         l1_generation = GENERATION_OLD;
         duplicate_check = 1'b1;
@@ -1504,7 +1848,7 @@ module dmm_two_lane_tb;
             u_l1.image[line] = image[line];
         for (int tag = 0; tag < TAGS; tag++)
             u_board.expected[tag] = expected[tag];
-        if (list_table[LIST_COUNT] == '0 || list_count(LIST_SPECIAL_PAIR) == 0)
+        if (list_table[LIST_COUNT] == '0 || list_count(LIST_SCRUB_FLUSH_SIBLING) == 0)
             fail({vectors, "/two_lane_lists.hex missing or out of date"});
 
         if (!$value$plusargs("test=%s", test))
@@ -1523,6 +1867,8 @@ module dmm_two_lane_tb;
             "fill_latency":       run_fill_latency();
             "probe_wait_latency": run_probe_wait_latency();
             "direction_special":  run_direction_special();
+            "api_order":          run_api_order();
+            "scrub_flush":        run_scrub_flush();
             default:              fail($sformatf("unknown run %s", test));
         endcase
         u_reg.read(REG_ID, identification);
