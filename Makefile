@@ -14,7 +14,7 @@ FLOORPLAN_DONE ?= floorplan
 FLOORPLAN_DEF  ?= $(BUILD)/floorplan.def
 
 RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SETTINGS     = flow/settings.tcl
+SETTINGS     = flow/settings.tcl tools/layout_hooks.tcl
 SDC          = constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
@@ -133,8 +133,8 @@ HANDOFF_COPY = rm -rf $(HANDOFF_DIR) $(BUILD)/handoff_work && mkdir -p $(HANDOFF
 HANDOFF_CONFORMANCE = { CONFORMANCE_DEF=$(BUILD)/final.def $(CONFORMANCE) > $(BUILD)/handoff_conformance.log 2>&1; \
                         grep -E '^(conformance: |  )' $(BUILD)/handoff_conformance.log > $(HANDOFF_DIR)/$(TOP)_conformance.rpt; \
                         grep -E '^conformance: (PASS|FAIL)' $(HANDOFF_DIR)/$(TOP)_conformance.rpt; \
-                        test $$(grep -cE '^conformance: (clock trunk|padding|reserved tracks),' \
-                          $(HANDOFF_DIR)/$(TOP)_conformance.rpt) -eq 3; }
+                        test $$(grep -cE '^conformance: (clock trunk|clock leaves|padding|reserved tracks),' \
+                          $(HANDOFF_DIR)/$(TOP)_conformance.rpt) -eq 6; }
 
 # Every shape of the merged GDS inside the outline, or no hand-off
 HANDOFF_OUTLINE = { $(OUTLINE) --gds $(BUILD)/$(TOP).gds --def $(BUILD)/final.def > $(BUILD)/handoff_outline.log 2>&1; \
@@ -247,12 +247,18 @@ endef
 
 reports-bad: $(LAYOUT_DONE)
 	python3 tests/cases/damage_routed_def.py trunk    $(BUILD)/final.def $(BUILD)/bad_trunk.def
+	python3 tests/cases/damage_routed_def.py register_leaf $(BUILD)/final.def $(BUILD)/bad_register_leaf.def
 	python3 tests/cases/damage_routed_def.py padding  $(BUILD)/final.def $(BUILD)/bad_padding.def
 	python3 tests/cases/damage_routed_def.py reserved $(BUILD)/final.def $(BUILD)/bad_reserved.def
 	python3 tests/cases/damage_routed_def.py near     $(BUILD)/final.def $(BUILD)/bad_near.def
 	python3 tests/cases/raise_slvt.py $(BUILD)/final.def $(BUILD)/bad_slvt.def
 	python3 tests/cases/damage_routed_def.py macro_clock $(BUILD)/final.def $(BUILD)/bad_macro_clock.def
 	$(call expect_failure,bad_trunk,CONFORMANCE_DEF=$(BUILD)/bad_trunk.def $(CONFORMANCE))
+	@grep -q '^conformance: FAIL, .*clk_core trunk wire off' $(BUILD)/bad_trunk.log || \
+	  { echo "bad_trunk: failed for another reason"; exit 1; }
+	$(call expect_failure,bad_register_leaf,CONFORMANCE_DEF=$(BUILD)/bad_register_leaf.def $(CONFORMANCE))
+	@grep -q '^conformance: FAIL, .*clk_reg leaf wire off' $(BUILD)/bad_register_leaf.log || \
+	  { echo "bad_register_leaf: failed for another reason"; exit 1; }
 	$(call expect_failure,bad_padding,CONFORMANCE_DEF=$(BUILD)/bad_padding.def $(CONFORMANCE))
 	$(call expect_failure,bad_reserved,CONFORMANCE_DEF=$(BUILD)/bad_reserved.def $(CONFORMANCE))
 	$(call expect_failure,bad_near,CONFORMANCE_DEF=$(BUILD)/bad_near.def $(CONFORMANCE))

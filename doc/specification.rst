@@ -774,14 +774,16 @@ it.
   wider than 33 nm, and the end-of-line rules ask no more here. With two
   reserved tracks 0.256 um apart, any M6 or M7 shape wider than the minimum
   closes the reserved track beside it.
-- clk_core trunk nets, from the port through the buffers above the clock
-  gates, route on M5 and M6 only; leaf nets route on M2 to M4.
+- On every clock (clk_core and clk_reg), the trunk nets, from the clock
+  port through the buffers above the clock gates, route on M5 and M6 only,
+  and the leaf nets route on M2 to M4, apart from pin access.
 - One site of padding is kept on each side of every scan flip-flop, clock
   gate and cell with five or more signal pins, found by query of the
   libraries.
 
 The conformance report (``make check-conformance``) counts, on the routed
-database, trunk wirelength off M5 and M6 beyond 0.5 um of pin access, listed
+database and for each clock, trunk wirelength off M5 and M6 and leaf
+wirelength off M2 to M4 beyond 0.5 um of pin access, listed
 cells without their padding, and closed reserved tracks with their closed
 length per layer. Each count must be zero.
 

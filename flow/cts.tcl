@@ -252,7 +252,7 @@ report_clock_skew -clock $clock_port
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 

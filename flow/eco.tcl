@@ -43,8 +43,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set setup_slack [worst_slack max]
   set hold_slack  [worst_slack min]
   set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  puts [format "eco: round %d, before, setup %.1f ps, hold %.1f ps, slew and capacitance violations %d, router violations %d" \
-    $round $setup_slack $hold_slack $electrical $violations]
+  set slew_room   [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+  puts [format "eco: round %d, before, setup %.1f ps, hold %.1f ps, slew and capacitance violations %d, worst slew %.1f%% under its limit, router violations %d" \
+    $round $setup_slack $hold_slack $electrical $slew_room $violations]
+  if {$slew_room < $slew_margin} {
+    incr electrical
+  }
   if {$setup_slack >= 0 && $hold_slack >= $eco_hold_floor && $electrical == 0 && $violations == 0} {
     puts "eco: nothing to repair"
     break
@@ -57,7 +61,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set before [cell_state]
   global_route -start_incremental
   if {$setup_slack < 0 || $hold_slack < 0} {
-    repair_design
+    repair_design -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold  -hold_margin  $hold_margin
     apply_padding
@@ -69,11 +73,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # the slew limit (in one layout a BUFx5 on a 175 um net to a
     # block-buffer macro became a BUFx2, 327 ps against 320 after
     # extraction), so slew and capacitance are counted on the extracted
-    # layout each round and repaired in the next.
+    # layout each round and repaired in the next, slew with the margin.
     if {$hold_slack < $eco_hold_floor} {
       repair_timing -hold -hold_margin $hold_margin
     }
-    repair_design
+    repair_design -slew_margin $slew_margin
     apply_padding
     detailed_placement
   }

@@ -44,7 +44,7 @@ report_corners
 # Repair on global routes
 # ------------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin
 apply_padding
@@ -73,7 +73,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   -output_drc $build_dir/route_drc.rpt -verbose 1
 
 set violations [router_violations $build_dir/route_drc_check.rpt]
-set opens      [check_wiring]
+set opens      [wiring_faults]
 puts "route: router violations $violations, wiring faults $opens"
 
 # The router's patches are lost in extraction, so the database goes first

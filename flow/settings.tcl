@@ -8,6 +8,8 @@ set platform_dir  $::env(FLOW_HOME)/platforms/asap7
 set flow_dir      [file dirname [file normalize [info script]]]
 set project_dir   [file dirname $flow_dir]
 
+source $project_dir/tools/layout_hooks.tcl
+
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
@@ -196,6 +198,10 @@ set hold_margin       10
 # models can read the block's hold a few ps worse than the block alone
 # (integration notes, section 8.3), so the block keeps some of its own
 set eco_hold_floor    8
+# Slew repair aims this many percent under the limit: sign-off's extraction
+# read a hold buffer of layout 20 E at 330.5 ps against 320, where the flow's
+# read it under the limit
+set slew_margin       8
 
 # ------------------------------------------------------------------------------
 # Finish
@@ -331,13 +337,23 @@ proc clock_network {port} {
   return $result
 }
 
-# Trunks of clk_core on M5 and M6, its leaf nets on M2 to M4
+# Trunks of every clock on M5 and M6, its leaf nets on M2 to M4, each tree
+# traced from the port of one of the constraints' clocks
 proc restrict_clock_layers {} {
-  set network [clock_network $::clock_port]
-  set_net_routing -layers $::clock_layers [dict get $network trunk]
-  set_net_routing -layers $::leaf_layers  [dict get $network leaf]
-  puts [format "clock layers: %d trunk nets on %s, %d leaf nets on %s" \
-    [llength [dict get $network trunk]] $::clock_layers [llength [dict get $network leaf]] $::leaf_layers]
+  set block [ord::get_db_block]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_full_name $source]
+      if {[$block findBTerm $port] eq "NULL"} {
+        error "restrict_clock_layers: clock [get_name $clock] starts at $port, not at a port"
+      }
+      set network [clock_network $port]
+      route_nets_on_layers $::clock_layers [dict get $network trunk]
+      route_nets_on_layers $::leaf_layers  [dict get $network leaf]
+      puts [format "clock layers: %s, %d trunk nets on %s, %d leaf nets on %s" $port \
+        [llength [dict get $network trunk]] $::clock_layers [llength [dict get $network leaf]] $::leaf_layers]
+    }
+  }
 }
 
 proc report_corners {} {

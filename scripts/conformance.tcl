@@ -1,5 +1,5 @@
 # ==============================================================================
-# conformance.tcl     Clock trunk, padding and reserved-track counts
+# conformance.tcl     Clock layer, padding and reserved-track counts
 # ==============================================================================
 
 proc fail {message} {
@@ -20,6 +20,7 @@ if {[catch {
 
 # The specification's rules, typed in here so that a wrong flow
 # setting shows as a failure
+set rule_clocks      {clk_core clk_reg}
 set rule_trunk       {M5 M6}
 set rule_leaf        {M2 M3 M4}
 set rule_reserved    {M6 M7}
@@ -77,7 +78,7 @@ proc wire_shapes {net} {
 }
 
 # ------------------------------------------------------------------------------
-# 1. Clock trunk wire off M5 and M6
+# 1. Clock trunk wire off M5 and M6, leaf wire off M2 to M4
 # ------------------------------------------------------------------------------
 proc zones_of {net} {
   set reach [expr {round($::pin_access_um * $::dbu)}]
@@ -121,7 +122,6 @@ proc outside_length {shape zones} {
   expr {max(0, ($high - $low) - $covered)}
 }
 
-set network [clock_network $clock_port]
 proc off_layers {nets allowed} {
   set length 0
   set worst  {}
@@ -140,30 +140,41 @@ proc off_layers {nets allowed} {
   list [expr {$length / double($::dbu)}] [lsort -real -decreasing -index 1 $worst]
 }
 
-set trunk_nets [dict get $network trunk]
-set leaf_nets  [dict get $network leaf]
-if {![llength $trunk_nets] || ![llength $leaf_nets]} {
-  fail "no clock tree on $clock_port ([llength $trunk_nets] trunk, [llength $leaf_nets] leaf nets)"
-}
-set routed 0
-foreach net [concat $trunk_nets $leaf_nets] {
-  if {[$net getWire] ne "NULL"} { incr routed }
-}
-if {$routed != [llength $trunk_nets] + [llength $leaf_nets]} {
-  fail "only $routed of [expr {[llength $trunk_nets] + [llength $leaf_nets]}] clock nets are routed"
+proc report_off {kind clock nets off worst allowed} {
+  puts [format "conformance: %s, %s, %d nets, %.3f um off %s beyond pin access" \
+    $kind $clock [llength $nets] $off [join $allowed /]]
+  foreach item [lrange $worst 0 4] {
+    puts [format "  %-40s %.3f um" [lindex $item 0] [expr {[lindex $item 1] / double($::dbu)}]]
+  }
 }
 
-lassign [off_layers $trunk_nets $rule_trunk] trunk_off trunk_worst
-lassign [off_layers $leaf_nets  $rule_leaf]  leaf_off  leaf_worst
-puts [format "conformance: clock trunk, %d nets, %.3f um off %s beyond pin access" \
-  [llength $trunk_nets] $trunk_off [join $rule_trunk /]]
-foreach item [lrange $trunk_worst 0 4] {
-  puts [format "  %-40s %.3f um" [lindex $item 0] [expr {[lindex $item 1] / double($dbu)}]]
-}
-puts [format "conformance: clock leaves, %d nets, %.3f um off %s beyond pin access" \
-  [llength $leaf_nets] $leaf_off [join $rule_leaf /]]
-foreach item [lrange $leaf_worst 0 4] {
-  puts [format "  %-40s %.3f um" [lindex $item 0] [expr {[lindex $item 1] / double($dbu)}]]
+# Each clock's tree from its own port
+set trunk_off [dict create]
+set leaf_off  [dict create]
+foreach clock $rule_clocks {
+  if {[$block findBTerm $clock] eq "NULL"} {
+    fail "no clock port $clock"
+  }
+  set network    [clock_network $clock]
+  set trunk_nets [dict get $network trunk]
+  set leaf_nets  [dict get $network leaf]
+  if {![llength $trunk_nets] || ![llength $leaf_nets]} {
+    fail "no clock tree on $clock ([llength $trunk_nets] trunk, [llength $leaf_nets] leaf nets)"
+  }
+  set routed 0
+  foreach net [concat $trunk_nets $leaf_nets] {
+    if {[$net getWire] ne "NULL"} { incr routed }
+  }
+  if {$routed != [llength $trunk_nets] + [llength $leaf_nets]} {
+    fail "only $routed of [expr {[llength $trunk_nets] + [llength $leaf_nets]}] $clock nets are routed"
+  }
+
+  lassign [off_layers $trunk_nets $rule_trunk] off worst
+  dict set trunk_off $clock $off
+  report_off "clock trunk" $clock $trunk_nets $off $worst $rule_trunk
+  lassign [off_layers $leaf_nets $rule_leaf] off worst
+  dict set leaf_off $clock $off
+  report_off "clock leaves" $clock $leaf_nets $off $worst $rule_leaf
 }
 
 # ------------------------------------------------------------------------------
@@ -537,12 +548,14 @@ foreach layer_name $rule_reserved {
 # Verdict
 # ------------------------------------------------------------------------------
 set failed {}
-if {$trunk_off > 0} { lappend failed "trunk wire off [join $rule_trunk /]" }
-if {$leaf_off > 0}  { lappend failed "leaf wire off [join $rule_leaf /]" }
+foreach clock $rule_clocks {
+  if {[dict get $trunk_off $clock] > 0} { lappend failed "$clock trunk wire off [join $rule_trunk /]" }
+  if {[dict get $leaf_off $clock] > 0}  { lappend failed "$clock leaf wire off [join $rule_leaf /]" }
+}
 if {[llength $unpadded]} { lappend failed "unpadded cells" }
 if {$closed_total} { lappend failed "closed reserved tracks" }
 if {[llength $failed]} {
   fail [join $failed ", "]
 }
-puts "conformance: PASS, trunk wire off [join $rule_trunk /] 0 um, unpadded cells 0, closed reserved tracks 0, leaf wire off [join $rule_leaf /] 0 um"
+puts "conformance: PASS, trunk wire off [join $rule_trunk /] 0 um, unpadded cells 0, closed reserved tracks 0, leaf wire off [join $rule_leaf /] 0 um, clocks [join $rule_clocks {, }]"
 exit 0

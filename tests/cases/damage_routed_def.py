@@ -26,6 +26,12 @@ if rule == "trunk":
     add_wire(r"^\s*-\s+\S+\s+\(\s*PIN\s+clk_core\s*\)[^;]*?\+\s+ROUTED",
              f"M3 ( {x} {die[3] // 3} ) ( * {die[3] // 3 + 20 * units} )")
 
+elif rule == "register_leaf":
+    # 20 um of M5 on the first clk_reg leaf net, across the middle of the die
+    x = (die[0] + die[2]) // 2
+    add_wire(r"^\s*-\s+clknet_leaf_\d+_clk_reg\s[^;]*?\+\s+ROUTED",
+             f"M5 ( {x} {die[3] // 2} ) ( * {die[3] // 2 + 20 * units} )")
+
 elif rule == "padding":
     # A buffer one site left of the first scan flip-flop, over its padding
     site = int(re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \w+ DO \d+ BY \d+ STEP (\d+)", text, re.M).group(1))
