@@ -22,7 +22,11 @@ Every interface is valid/ready on clk_core except the register port, which is
 a request/acknowledge port on clk_reg. A transfer takes place at a rising edge
 of its clock at which both valid and ready are high. The block never makes a
 valid depend combinationally on a ready, and it never withdraws a valid or
-changes its data before the transfer. The ports are listed in the following
+changes its data before the transfer. Traversal and the L1 keep the same rule
+for hit_valid and l1_rsp_valid. The two clocks may have any phase, each at
+most its rated frequency, and a clk_reg period of at most five clk_core
+periods, since the crossing waits a fixed 24 clk_core cycles after a reset
+for the register side (section 7). The ports are listed in the following
 table.
 
 ============================== ====== ======= ============================================
@@ -141,8 +145,9 @@ whether the core performed it.
 -------------
 
 The registers are listed below. Addresses are byte addresses of 32-bit
-registers. Other addresses read zero and ignore writes. Every setting is held
-on clk_core, and a read fetches the core's value through the crossing.
+registers. Other addresses, also those that are not a multiple of four, read
+zero and ignore writes. Every setting is held on clk_core, and a read fetches
+the core's value through the crossing.
 
 ======= ========== ====== =========================================================
 Address Name       Access Fields
@@ -150,11 +155,13 @@ Address Name       Access Fields
 0x0000  ID         RO     31:16 0x444D, 15:8 version 3, 7:0 ``NUM_LANES``
 0x0004  CONTROL    RW     0 enable (reset 1), 1 flush (write 1, reads 0),
                           2 probe_disable (reset 0), 3 halt_on_error (reset 0)
-0x0008  STATUS     RO     0 busy, 1 scrub active, 14:8 contexts in use
+0x0008  STATUS     RO     0 busy (an accepted hit has not yet left), 1 scrub active
+                          (after a core reset, a flush or an epoch wrap),
+                          14:8 contexts in use
 0x000C  ERROR      W1C    0 stray_beat, 1 malformed
 0x0010  HITS       RO     Hits accepted
 0x0014  TRIANGLES  RO     Micro-triangles sent
-0x0018  MISSES     RO     Block misses (L1 requests sent)
+0x0018  MISSES     RO     Block misses (L1 requests transferred)
 0x001C  PROBE_HITS RO     Ancestor-cache probe hits, none while probe_disable is 1
 0x0020  PROBE_MISS RO     Ancestor-cache probe misses, every probe while
                           probe_disable is 1
@@ -162,7 +169,7 @@ Address Name       Access Fields
 
 Event counters are 32 bits wide, wrap, and are cleared by a core reset. ERROR
 bits are cleared by writing 1 to them and by a core reset. Hits of format 1
-make no probe and are counted in neither probe counter.
+and malformed hits make no probe and are counted in neither probe counter.
 
 Every write to CONTROL sets enable, probe_disable and halt_on_error from its
 bits 0, 2 and 3, also when it starts a flush. While probe_disable is 1, every
@@ -213,12 +220,14 @@ clears its ``ERROR`` bit leaves the bit set, and the block stays halted.
 
 A malformed request taken at edge A sets ``ERROR.malformed`` at edge A + 1,
 or later while the output of an earlier malformed request is still waiting
-in the block, and no hit is taken before that edge. With halt_on_error at 1,
+in the block, but no later than the edge after that output's transfer, and
+no hit is taken before that edge. With halt_on_error at 1,
 at most one hit is therefore taken after a malformed request, at A + 2 at
 the earliest. A stray L1 beat transferred at edge S sets
 ``ERROR.stray_beat`` at edge S + 1. Edges E + 1 and W + 1 come before the
 acknowledge of a write that starts or ends the condition, so ``hit_ready``
-has its new level when ``reg_ack`` is high.
+has its new level when ``reg_ack`` is high. The same holds for a CONTROL write
+that changes enable.
 
 7 Resets
 ========
@@ -232,13 +241,21 @@ rst_core_n asserted             Requests in flight dropped, settings and     ``r
                                 counters to reset values (probe_disable and  clk_reg cycles after the assertion (the
                                 halt_on_error to 0), ``ERROR`` bits cleared, synchronizer delay); a waiting access is
                                 block and cache tags invalid, ``hit_ready``  performed once after the reset and
-                                and ``l1_rsp_ready`` low                     acknowledged then
+                                and ``l1_rsp_ready`` low. A hit or L1 beat   acknowledged then
+                                transferred at the first clk_core edge after
+                                the assertion is dropped with the requests
+                                in flight. An output transferred at that
+                                edge is valid.
 rst_core_n released             256-cycle tag scrub, then ``hit_ready`` and  As above until the reset copy in clk_reg
                                 ``l1_rsp_ready`` may rise                    is released
 rst_reg_n alone                 Settings, ``ERROR`` bits and traffic         Port and crossing reset; no access is
                                 unchanged, probe_disable and halt_on_error   acknowledged during it
                                 included, so a halt goes on
 =============================== ============================================ ============================================
+
+Either reset may be asserted at any time for at least one period of its own
+clock, also while the other is asserted, in either order. clk_reg may stop
+while no register access is waiting, and the core side runs on.
 
 8 Requests that meet
 ====================

@@ -24,10 +24,12 @@ ten SRAM macros. Its size is set by the number of decode lanes,
 lane, and release 2.0 has two (section 13).
 
 The block sustains one micro-triangle every 3 cycles with two lanes and one
-every 5 cycles with one lane. A hit whose block is resident and whose
-parent sub-triangle is in the ancestor cache, and which finds a lane free at
-dispatch, leaves the block at most 18 cycles after it was accepted, also
-while the other lane reads the block buffer or a fill arrives (section 7.2).
+every 5 cycles with one lane for resident hits offered in every cycle, of
+format 1 or with their parent sub-triangle in the ancestor cache. A hit of
+format 2 or 3 whose block is resident and whose parent sub-triangle is in
+the ancestor cache, and which finds a lane free at dispatch, leaves the
+block at most 18 cycles after it was accepted, also while the other lane
+reads the block buffer or a fill arrives (section 7.2).
 Three lanes are accepted by the RTL but were not built, and do not keep
 that bound (section 13.1). Both
 figures hold with the ancestor cache enabled (``CONTROL.probe_disable`` clear)
@@ -538,8 +540,9 @@ come from the models, and the RTL follows them.
   on. A new miss never takes a slot while an older retry is parked, and a
   retry that parks again keeps its place. A retry that hits a valid slot
   enters dispatch as a woken token.
-- Replacement may take any valid unpinned slot, not only an invalid one;
-  otherwise the lookup deadlocks with all slots valid. A pinned or filling
+- Replacement takes a slot that was invalid in the cycle before the lookup
+  while there is one, and otherwise any valid unpinned slot; without the
+  second rule the lookup deadlocks with all slots valid. A pinned or filling
   slot is never taken.
 - Pins are counted a cycle after the lookup, and two lanes can unpin one
   slot in one cycle, so the count must take both.
