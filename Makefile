@@ -14,7 +14,8 @@ FLOORPLAN_DONE ?= floorplan
 FLOORPLAN_DEF  ?= $(BUILD)/floorplan.def
 
 RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-SETTINGS     = flow/settings.tcl tools/layout_hooks.tcl
+SETTINGS     = flow/settings.tcl
+LAYOUT_SETTINGS = $(SETTINGS) tools/layout_hooks.tcl
 SDC          = constraints/func.sdc constraints/shift.sdc
 
 include tools/tools.mk
@@ -51,28 +52,28 @@ synth:
 # Layout
 # ------------------------------------------------------------------------------
 floorplan: synth
-	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/pins_release_1.tcl $(SETTINGS) $(SDC),$(call LAYOUT,floorplan))
+	$(call stage,floorplan,$(BUILD)/synth.v flow/floorplan.tcl flow/pins_release_1.tcl $(LAYOUT_SETTINGS) $(SDC),$(call LAYOUT,floorplan))
 
 scan: floorplan
-	$(call stage,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS),$(call LAYOUT,scan))
+	$(call stage,scan,$(BUILD)/floorplan.odb flow/scan.tcl $(LAYOUT_SETTINGS),$(call LAYOUT,scan))
 
 pdn: scan
-	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS),$(call LAYOUT,pdn))
+	$(call stage,pdn,$(BUILD)/scan.odb flow/pdn.tcl $(LAYOUT_SETTINGS),$(call LAYOUT,pdn))
 
 place: pdn
-	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl $(SETTINGS) $(SDC),$(call LAYOUT,place))
+	$(call stage,place,$(BUILD)/pdn.odb flow/place.tcl $(LAYOUT_SETTINGS) $(SDC),$(call LAYOUT,place))
 
 cts: place
-	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(SETTINGS) $(SDC),$(call LAYOUT,cts))
+	$(call stage,cts,$(BUILD)/place.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(SDC),$(call LAYOUT,cts))
 
 route: cts
-	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl $(SETTINGS) $(SDC),$(call LAYOUT,route))
+	$(call stage,route,$(BUILD)/cts.odb flow/route.tcl $(LAYOUT_SETTINGS) $(SDC),$(call LAYOUT,route))
 
 eco: route
-	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(SETTINGS) $(SDC),$(call LAYOUT,eco))
+	$(call stage,eco,$(BUILD)/route.odb flow/eco.tcl $(LAYOUT_SETTINGS) $(SDC),$(call LAYOUT,eco))
 
 finish: eco
-	$(call stage,finish,$(BUILD)/eco.odb flow/finish.tcl flow/merge_gds.py $(SETTINGS) $(SDC),$(call LAYOUT,finish) && $(MERGE_GDS))
+	$(call stage,finish,$(BUILD)/eco.odb flow/finish.tcl flow/merge_gds.py $(LAYOUT_SETTINGS) $(SDC),$(call LAYOUT,finish) && $(MERGE_GDS))
 
 # ------------------------------------------------------------------------------
 # GDS, picture and hand-off views
@@ -112,7 +113,7 @@ HANDOFF_DIR    = $(BUILD)/handoff
 HANDOFF_MODELS = $(foreach corner,ss tt ff,$(foreach mode,func shift,$(foreach clocks,ideal propagated,$(corner)_$(mode)_$(clocks))))
 HANDOFF_VIEWS  = abstract func shift netlist $(HANDOFF_MODELS)
 HANDOFF_INPUTS = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/$(TOP).gds $(BUILD)/final_ss.spef \
-                 $(BUILD)/final_ff.spef flow/views.tcl $(SETTINGS) $(SDC) scripts/conformance.tcl scripts/manifest.py \
+                 $(BUILD)/final_ff.spef flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) scripts/conformance.tcl scripts/manifest.py \
                  scripts/check_outline.py scripts/model_margin.py scripts/scan_chains.py
 HANDOFF_FILES  = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_physical.v \
                  $(foreach corner,ss tt ff,$(TOP)_$(corner).spef) $(TOP)_func.sdc $(TOP)_shift.sdc \
@@ -176,9 +177,10 @@ check-floorplan: place
 # The check must fail on a placed design with one macro rotated by 180 degrees
 check-floorplan-bad: place
 	python3 tests/cases/rotate_macro.py $(BUILD)/place.def $(BUILD)/rotated_macro.def
-	@if $(CHECK_FLOORPLAN) $(BUILD)/rotated_macro.def; then \
+	@if $(CHECK_FLOORPLAN) $(BUILD)/rotated_macro.def > $(BUILD)/rotated_macro.log 2>&1; then \
 	  echo "check-floorplan-bad: the rotated macro passed"; exit 1; \
-	else echo "check-floorplan-bad: failed as expected"; fi
+	elif grep -q '^FAILED: ' $(BUILD)/rotated_macro.log; then echo "check-floorplan-bad: failed as expected"; \
+	else echo "check-floorplan-bad: failed for another reason, see $(BUILD)/rotated_macro.log"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Trial reports
