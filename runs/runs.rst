@@ -84,6 +84,9 @@ E2    14 A with metal-only ECO 2 on  GDS    -143.3    -0.16     +11.7           
 20 E  Frozen RTL (13e42a4), outline  GDS    -47.9     -3.26     +11.1     49        0     22,857      20
       177.714 x 266.490 um
       (f63bf5a)
+21 A  Standard orders, reset scrub,  GDS    +12.2     0         +10.0     58        0                 21
+      clock rule on clk_reg, slew
+      margin (eece1ea)
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
 
 Overflow is the global router's count of tracks over capacity; DRC is the
@@ -131,6 +134,10 @@ slack,electrical``) 20 B gave setup +18.6 ps and 20 C -54.8 ps; the whole
 sign-off run of 20 E is in record 20. Run 20 D was made on the RTL of the
 working tree between commits b3817f4 and 13e42a4, and its whole sign-off
 run was stopped after 24 minutes, when run 20 E was ready.
+
+Run 21 A's figures are the ECO stage's in the flow's view; its setup figure
+is a ``held_addr`` path under the crossing's bound, and its worst clk_core
+path reads +14.0 ps (record 21).
 
 Runs E1 A and E1 are the ECO stage's figures after its last routing round,
 in the flow's view (both corners loaded, test controls free); their setup
