@@ -75,23 +75,48 @@ route overflow 58.
 4 Sign-off run of layout 21 A
 =============================
 
-A whole ``make signoff RECORD=1`` was started on layout 21 A from a copy of
-commit eece1ea at three jobs. It shared the machine with a clean-checkout
-CI run and was still going after 2 h 20 min when this record was written.
-Its lines up to then:
+A whole ``make signoff RECORD=1`` was made on layout 21 A from a copy of
+commit eece1ea at three jobs, beside a clean-checkout CI run, in about 2 h
+50 min: SIGNOFF FAIL, 27 checks passed, three failed, four not applicable.
+Its last lines:
 
 ::
 
-   PASS  lock, size, design, structure, placement, crossings, grid, lvs,
-         equiv, bench (16 of 16), coverage, parasitics, slack (42 of 42),
-         corners, power, ir, macros, rtl, routing, gatesim (24 of 24),
-         drc, mutants
    FAIL  electrical   13 of 14 items passed
            fail pending/slew/*/SS: nothing fails under the pending row
            temuco_dmm_two_lane:electrical:slew/*/SS: remove the row
+   FAIL  faults       22 of 37 items passed, 1520 s
+           error two_lane_fault_broadcast_any_slot: the command fails without
+           the fault: ... two-lane bench: not built
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row
+           temuco_dmm_two_lane:record: remove the row
+   SIGNOFF FAIL temuco_dmm_two_lane (not signed off): 27 passed; failed:
+   electrical, faults, record; not applicable: frozen, antenna, rebuilt, levels
 
-The slew row was removed from ``signoff/pending``. The faults, goals,
-record and constraint checks, and the own scripts, had not reported.
+Electrical and record failed only on pending rows that nothing fails under
+any more, so both rows were removed, and the run's 16 figures were copied
+into ``runs/signoff.csv``. The 16 two-lane faults (and none of the 21
+others) errored before their patches were judged: their commands built the
+extra bench in ``build/bench_two_lane``, which in this copy was a link to
+one shared folder, so the fault copies running side by side built over each
+other. Their commands now build in a folder of the copy's own
+(``TWO_LANE_DIR=fault_bench``), and the faults, electrical and record checks
+were started again on the same layout.
+
+=================================== ===================== ====================
+Figure                              Run 20 E              Run 21 A
+=================================== ===================== ====================
+Setup, worst                        +1.6 ps               +20.7 ps
+Hold, worst                         +10.4 ps              +9.8 ps
+Slew over the limit                 1 pin (330.5 ps)      none
+Power, workload at TT               76.32 mW              77.81 mW
+Energy per micro-triangle           190.29 pJ             194.44 pJ
+Cells at synthesis                  142,635               143,714
+Cell area                           22,857 um2            22,832 um2
+Throughput, workload                2.644                 2.65
+Parent-hit latency                  16                    16
+=================================== ===================== ====================
 
 5 Continuous integration
 ========================
@@ -106,8 +131,10 @@ whole CI was not run again on the mended commit.
 6 What failed or went unchecked
 ===============================
 
-- Layout 21 A is not signed off: its whole sign-off run had not finished,
-  and its own scripts had not run.
+- Layout 21 A is not signed off: the whole run failed on the two-lane
+  faults' shared bench folder and on two pending rows that were no longer
+  needed; the rerun of those checks had not reported at this commit, and
+  the own scripts of ``make signoff`` were still running.
 - The CI run on the final commit was not repeated in full.
 - The issue's expected ready edge (about 258) counts no ready register; the
   RTL gives 259 with or without a flush, and the run checks 259.

@@ -326,80 +326,80 @@ plusargs  = ["+test=d1_latency", "+test=unpin", "+test=fill_key", "+test=macro_s
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_broadcast_any_slot.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=macro_share"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=macro_share"
 says    = "two-lane bench: macro_share FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_copy_kept_at_reset.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=reset_core"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=reset_core"
 says    = "two-lane bench: reset_core FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_curve_old_order.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=api_order"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=api_order"
 says    = "two-lane bench: api_order FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_scrub_restart_in_reset.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=scrub_flush"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=scrub_flush"
 says    = "two-lane bench: scrub_flush FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_d1_younger_lane_first.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=d1_latency"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=d1_latency"
 says    = "two-lane bench: d1_latency FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_fill_beat_extra_cycle.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=fill_latency"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=fill_latency"
 says    = "two-lane bench: fill_latency FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_fill_duplicate_key.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=fill_key"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=fill_key"
 says    = "two-lane bench: fill_key FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_flush_no_scrub.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=scrub"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=scrub"
 says    = "two-lane bench: scrub FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_flush_spares_pinned.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=flush"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=flush"
 says    = "two-lane bench: flush FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_probe_wait_extra_cycle.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=probe_wait_latency"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=probe_wait_latency"
 says    = "two-lane bench: probe_wait_latency FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_read_grant_ignored.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=macro_share"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=macro_share"
 says    = "two-lane bench: macro_share FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_register_reset_clears_probe_disable.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=reset_reg"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=reset_reg"
 says    = "two-lane bench: reset_reg FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_robin_fixed_priority.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=round_robin"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=round_robin"
 says    = "two-lane bench: round_robin FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_scrub_fills_held.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=scrub"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=scrub"
 says    = "two-lane bench: scrub FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_skid_bypassed.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=round_robin"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=round_robin"
 says    = "two-lane bench: round_robin FAIL"
 
 [[fault]]
 patch   = "tests/cases/two_lane_fault_unpin_one_a_cycle.patch"
-command = "make --no-print-directory bench-two-lane TWO_LANE_TESTS=unpin"
+command = "make --no-print-directory bench-two-lane TWO_LANE_DIR=fault_bench TWO_LANE_TESTS=unpin"
 says    = "two-lane bench: unpin FAIL"
