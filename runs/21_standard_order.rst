@@ -141,3 +141,8 @@ whole CI was not run again on the mended commit.
 - Interface description, section 2: the clock ratio is bounded by the
   crossing's 24-cycle settle count (a clk_reg period of at most five
   clk_core periods), not any ratio.
+- Rerun of ``--only faults,electrical,record`` on 21 A (commit 099d840):
+  electrical 13 of 13 and faults 37 of 37 passed; record gave no figure
+  under ``--only`` (error). Own scripts of ``make signoff``: 10 of 11 passed,
+  ``model-check`` failed and was not investigated. No single whole run has
+  passed, so 21 A is not signed off.
