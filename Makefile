@@ -565,7 +565,7 @@ abstract-route-bad: handoff
 # ------------------------------------------------------------------------------
 # Every port of the SS models for setup and of the FF models for hold, each
 # model read in its own clock mode, against the netlist with its parasitics
-# in the same top. The netlist runs take about three minutes a corner and
+# in the same top. The netlist runs take about five minutes a corner and
 # mode, and are used again while their inputs stay the same.
 .PHONY: model-check model-check-bad
 
@@ -577,7 +577,9 @@ model-check: handoff
 	$(MODEL_VS_FLAT) --work $(MODEL_CHECK_DIR) $(foreach model,$(MODEL_CHECK_MODELS),$(model)=$(HANDOFF_DIR)/$(TOP)_$(model).lib)
 
 # The check must fail on a fast model whose hold requirement at one L1
-# response pin is 100 ps too small
+# response pin is 100 ps too small, and on a slow model whose setup
+# requirement at rst_core_n is 20 ps too small, which the netlist times only
+# under the reset's path-delay constraint, beside path ends that meet no check
 model-check-bad: handoff
 	@mkdir -p $(MODEL_CHECK_DIR)
 	python3 tests/cases/speed_up_arc.py $(HANDOFF_DIR)/$(TOP)_ff_func_ideal.lib 'l1_rsp_data[181]' hold_rising 100 \
@@ -587,4 +589,11 @@ model-check-bad: handoff
 	@grep -F 'l1_rsp_data[181] hold slack' $(MODEL_CHECK_DIR)/bad.log || { cat $(MODEL_CHECK_DIR)/bad.log; \
 	  echo "model-check-bad: failed for another reason"; exit 1; }
 	@grep -E '^model vs flat: FAIL' $(MODEL_CHECK_DIR)/bad.log
+	python3 tests/cases/speed_up_arc.py $(HANDOFF_DIR)/$(TOP)_ss_func_ideal.lib rst_core_n setup_rising 20 \
+	  $(MODEL_CHECK_DIR)/fast_reset.lib
+	@if $(MODEL_VS_FLAT) --work $(MODEL_CHECK_DIR) ss_func_ideal=$(MODEL_CHECK_DIR)/fast_reset.lib \
+	  > $(MODEL_CHECK_DIR)/bad_reset.log 2>&1; then echo "model-check-bad: the reset model passed"; exit 1; fi
+	@grep -F 'rst_core_n setup slack' $(MODEL_CHECK_DIR)/bad_reset.log || { cat $(MODEL_CHECK_DIR)/bad_reset.log; \
+	  echo "model-check-bad: the reset model failed for another reason"; exit 1; }
+	@grep -E '^model vs flat: FAIL' $(MODEL_CHECK_DIR)/bad_reset.log
 	@echo "model-check-bad: failed as expected"

@@ -86,7 +86,11 @@ if {[catch {
   # for an output the worst path that ends there. A port held by case
   # analysis is constant. An input whose fanout reaches no check shows its
   # own arrival as slack, so such a slack is taken only where a path search
-  # from the port finds a path.
+  # from the port finds a path. Under a path-delay constraint a path also
+  # ends at a gate input that case analysis leaves without fanout (in func
+  # mode, a reset's test bypass behind a gate held by test_mode), where no
+  # check stands; the model has no arc there, so an input's slack is taken
+  # over the path ends that meet a check or a port.
   proc port_slacks {clocking constants} {
     set lines {}
     set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
@@ -102,8 +106,9 @@ if {[catch {
         if {![string is double -strict $slack]} {
           error "slack of $name: $slack"
         }
-        if {$direction eq "in" && abs($slack) < 1e20 && [own_arrival $port $slack]} {
-          set slack [path_slack $port]
+        if {$direction eq "in" && abs($slack) < 1e20 &&
+            ([own_arrival $port $slack] || [dead_end_first $port])} {
+          set slack [checked_slack $port]
         }
         if {abs($slack) < 1e20} {
           lappend lines [format "slack\t%s\t%s\t%s\t%.3f" $clocking $direction $name $slack]
@@ -126,12 +131,65 @@ if {[catch {
     return 0
   }
 
-  proc path_slack {port} {
-    set slack 1e30
-    foreach path_end [find_timing_paths -from $port -path_delay $::check -group_path_count 1 -endpoint_path_count 1] {
-      set slack [expr {min($slack, [get_property $path_end slack])}]
+  # A path end meets a check where it is a register, gate or output check,
+  # or, under a path-delay constraint, where it ends at a top port or at a
+  # pin with a setup, hold, recovery or removal arc of its library cell
+  proc checked_end {path_end} {
+    if {[$path_end is_check] || [$path_end is_output_delay] || [$path_end is_gated_clock] ||
+        [$path_end is_latch_check]} {
+      return 1
     }
-    return $slack
+    if {![$path_end is_path_delay]} {
+      return 0
+    }
+    set pin  [get_property $path_end endpoint]
+    set name [get_full_name $pin]
+    if {[llength [get_ports -quiet $name]]} {
+      return 1
+    }
+    set lib_cell [get_lib_cells -quiet -of_objects [get_cells -of_objects $pin]]
+    if {![llength $lib_cell]} {
+      error "path end $name: no library cell"
+    }
+    set port_name [lindex [split $name /] end]
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      if {[get_name [$arc_set to]] eq $port_name && [$arc_set role] in {setup hold recovery removal}} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc dead_end_first {port} {
+    foreach path_end [find_timing_paths -from $port -path_delay $::check -group_path_count 1 -endpoint_path_count 1] {
+      if {![checked_end $path_end]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # Worst slack over the path ends from the port that meet a check, one end
+  # per endpoint: more ends are asked for until all given meet a check, or
+  # fewer come than asked, so that every path group is exhausted
+  proc checked_slack {port} {
+    for {set count 1} {$count <= 65536} {set count [expr {$count * 4}]} {
+      set slack 1e30
+      set dead  0
+      set path_ends [find_timing_paths -from $port -path_delay $::check -group_path_count $count \
+                       -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach path_end $path_ends {
+        if {[checked_end $path_end]} {
+          set slack [expr {min($slack, [get_property $path_end slack])}]
+        } else {
+          incr dead
+        }
+      }
+      if {!$dead || [llength $path_ends] < $count} {
+        return $slack
+      }
+    }
+    error "[get_full_name $port]: more than 65536 path ends without a check"
   }
 
   # Arrival of a clock at a register pin, early for the minimum delays and
