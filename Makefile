@@ -293,6 +293,13 @@ cases-check:
 	python3 scripts/gen_path_fields.py
 	git diff --exit-code --stat tests/cases rtl/dmm_path_fields.sv
 
+# The dispatch's orientation mutant that survives the mutant check is proved
+# equivalent at every level; the proof must fail on a changed step
+.PHONY: origin-mutant-proof
+origin-mutant-proof:
+	python3 scripts/origin_mutant_proof.py --work build/origin_mutant_proof
+	python3 scripts/origin_mutant_proof.py --work build/origin_mutant_proof --bad
+
 # Cores for each simulation step
 SIM_JOBS ?= 4
 
@@ -345,7 +352,7 @@ signoff: finish
 CI_DIR         = build/ci
 CI_JOBS       ?= 4
 CI_FLOW        = ci-flow check-floorplan-bad early equiv equiv-bad
-CI_INDEPENDENT = model-selftest cases-check bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad
+CI_INDEPENDENT = model-selftest cases-check origin-mutant-proof bench mutants coverage reset-x reset-x-bad bench-wrap bench-wrap-bad
 CI_STEPS       = $(CI_FLOW) $(CI_INDEPENDENT)
 
 ci-step-%:
