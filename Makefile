@@ -328,7 +328,8 @@ early: place
 # The whole sign-off: the command's checks, then the own scripts, each run
 # whatever the others gave. RECORD=1 writes the figures to runs/signoff.csv;
 # RELEASE=1 applies the release bars, under which an open item fails. The
-# two-lane block's whole run took about 110 minutes and 16 GB at three jobs.
+# two-lane block's whole run took about 140 minutes at three jobs, own scripts
+# included (layout 21 A).
 SIGNOFF_JOBS ?= 3
 OWN_CHECKS    = check-conformance check-utilization check-skew check-vt check-spares check-outline scan-flush reset-x \
                 reset-x-netlist abstract-route model-check

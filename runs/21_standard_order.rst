@@ -118,31 +118,138 @@ Throughput, workload                2.644                 2.65
 Parent-hit latency                  16                    16
 =================================== ===================== ====================
 
-5 Continuous integration
+5 The model check and the signed-off run
+========================================
+
+The rerun of ``--only faults,electrical,record`` on 21 A (files of commit
+099d840) passed electrical 13 of 13 and faults 37 of 37; record gave no
+figure under ``--only``. Of the own scripts of that ``make signoff``, 10 of
+11 passed and ``model-check`` failed.
+
+The machine was then replaced, so layout 21 A was built again from the
+files of commit b112e49 (``make handoff`` at eight threads, synthesis to
+hand-off in about 20 minutes). The model check failed again, on one port:
+
+::
+
+   temuco_dmm_ss_func_ideal.lib read with ideal clocks, func mode, setup at
+   SS: rst_core_n setup slack +845.571 ps in the model, +829.233 ps flat
+   model vs flat: FAIL, 2 ports where a model gives more slack than the
+   netlist or misses a check
+
+The netlist's worst path from ``rst_core_n`` (113.8 ps under the reset's
+943 ps path-delay constraint) ended at input A2 of an OA21 gate of the
+core reset's test bypass (``reset_out_n = test_mode ? reset_in_n :
+stage_second``). In func mode ``test_mode`` is held at 0, which holds the
+gate's A1 at 1, so A2 has no fanout and OpenSTA ends the path there, at a
+pin where no check stands; the timing model, which has arcs to checks and
+ports only, rightly has none. The port's first path to a check, the core
+reset copy's first stage, has +850.3 ps flat. Layout 20 E had passed
+because there that dead end was not the worst path. Commit 9afaca6 takes an
+input's slack over the path ends that meet a check (a register, gate or
+output check, or under a path-delay constraint a top port or a pin with a
+setup, hold, recovery or removal arc), asking for more ends until all are
+checked or every group is exhausted. The check then passed on 21 A (8
+models; ``rst_core_n`` -4.74 ps in the model against flat), and its bad
+twin, which now also lowers ``rst_core_n``'s setup in the SS model by 20
+ps, fails on it (+865.571 ps in the model, +850.313 ps flat) as well as on
+the L1 response pin's hold. The netlist sessions take about five minutes a
+corner and mode instead of two.
+
+One whole ``make signoff RECORD=1 SIGNOFF_JOBS=3`` was then made on a copy
+of commit 9afaca6 sharing that build (every stage's inputs unchanged), from
+18:51 to 21:08 on the machine's clock, with a CI run beside it for
+its first 16 minutes: SIGNOFF PASS, and all 11 own scripts passed
+(``signoff: 12 passed, 0 failed``). The record check wrote its 16 figures,
+which equal the committed ``runs/signoff.csv`` to the digit. Excerpt of the
+run's output:
+
+::
+
+   PASS  slack        42 of 42 items passed, 2183 s
+   PASS  electrical   13 of 13 items passed, 2176 s
+   PASS  drc          3 of 3 items passed, 4967 s
+   PASS  lvs          7 of 7 items passed, 734 s
+   PASS  mutants      2 of 2 items passed, 5644 s
+   PASS  faults       37 of 37 items passed, 1320 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS temuco_dmm_two_lane: 29 passed; not applicable: frozen,
+   antenna, rebuilt, levels, record
+
+========================== ====================================================
+Check or script            Result of the run on 21 A (commit 9afaca6)
+========================== ====================================================
+Slack                      setup +20.7 ps (SS, lane 0 interpolator, stage 1 to
+                           2), hold +9.8 ps (FF, a scan link between the block
+                           fetch's held-beat registers); shift setup +8.16 ns
+Electrical                 no pin over its limit; worst slew 303 ps of 320
+                           (SS, a hold buffer)
+IR drop, static            VDD 1.12% (7.8 mV), VSS 1.48% (10.3 mV)
+Power, workload at TT      77.81 mW; 194.44 pJ per micro-triangle
+Clocks                     port registers within 9.7 ps of the mean at SS
+                           (limit 47.15 ps); clock slew at most 33.6 ps at TT
+Coverage                   lines 98.9%, branches 98.6%
+Mutants                    27 of 30, and 19 of 20 in control logic
+Faults                     37 of 37 (21 one-lane, 16 two-lane)
+Conformance (own)          0 um off the clock layers on both clocks, 0 of
+                           62,990 cells unpadded, 0 of 1,736 reserved tracks
+                           closed
+Utilization (own)          56.34% (target 56.0% within 0.5 points)
+Skew (own)                 38.5 ps over 18,932 registers and 10 SRAM clock pins;
+                           insertion 327.6 ps mean
+Vt mix (own)               SLVT 18.3% of 168,593 cells
+Spares (own)               175 groups, every kind within 16.4 um of every cell
+Outline (own)              39 layers, no shape past the outline
+Scan flush (own)           17 chains, 18,994 scan flip-flops, 1,343 shifts
+Reset, four-state (own)    RTL and netlist: control outputs known from 4
+                           clk_reg cycles into the reset
+Router test (own)          128 of 128 GPU nets, 32 of 32 pin nets, no fault
+Model check (own)          8 models, no port with more slack than the netlist
+========================== ====================================================
+
+Four mutants survived. Three were known from 20 E (an interpolator
+multiplier's sticky bit, the register crossing's settle count and the block
+fetch's pending size). The fourth is new: the middle-child compare of the
+dispatch's orientation update (``dmm_path_origin``, instance
+``u_dispatch.u_origin``) held at 0. The dispatch reads that instance only
+for the vertex classes of the step after the cached ancestor
+(``dmm_path_classes``); a sub-triangle reached through a middle child lies
+inside an inverted ancestor, whose edges are interior, so its classes are
+interior whichever orientation and origin the mutant gives. Commit 8350778
+adds ``make origin-mutant-proof``, which proves the mutant equivalent with
+a miter over every index and format, held at 0 at each of the five unrolled
+levels and at all of them (6 of 6 equivalent), and which fails as it must
+on a changed ``step_i`` (a counterexample at format 2, index 4); it runs in
+CI. The FP16 direction conversion's survivor of 20 E is caught by the
+``direction_special`` run.
+
+The two-lane hazard bench, run on its own (``make bench-two-lane`` at four
+threads), passed 14 of 14 runs.
+
+6 Continuous integration
 ========================
 
 A clean checkout of commit eece1ea with an empty home folder ran
 ``.ci/run`` in 26 minutes beside the sign-off run: 13 of 14 steps passed,
 and ci-flow failed because the floorplan check was given the router hooks'
-file as a second settings argument. Commit e607e0e mended the Makefile;
-the floorplan check and its damaged twin then passed on that checkout. The
-whole CI was not run again on the mended commit.
+file as a second settings argument. Commit e607e0e mended the Makefile.
+A clean checkout of commit 9afaca6 then ran ``.ci/run`` in 971 s beside
+the whole sign-off run: 14 of 14 steps passed. A clean checkout of
+commit 8350778, with the mutant proof as a fifteenth step, ran it in 866 s:
+15 of 15 steps passed.
 
-6 What failed or went unchecked
+7 What failed or went unchecked
 ===============================
 
-- Layout 21 A is not signed off: the whole run failed on the two-lane
-  faults' shared bench folder and on two pending rows that were no longer
-  needed; the rerun of those checks had not reported at this commit, and
-  the own scripts of ``make signoff`` were still running.
-- The CI run on the final commit was not repeated in full.
 - The issue's expected ready edge (about 258) counts no ready register; the
   RTL gives 259 with or without a flush, and the run checks 259.
 - Interface description, section 2: the clock ratio is bounded by the
   crossing's 24-cycle settle count (a clk_reg period of at most five
   clk_core periods), not any ratio.
-- Rerun of ``--only faults,electrical,record`` on 21 A (commit 099d840):
-  electrical 13 of 13 and faults 37 of 37 passed; record gave no figure
-  under ``--only`` (error). Own scripts of ``make signoff``: 10 of 11 passed,
-  ``model-check`` failed and was not investigated. No single whole run has
-  passed, so 21 A is not signed off.
+- The first whole run (section 4) failed on the faults' shared folder and
+  on two pending rows that were no longer needed, and the model check
+  failed on a path end without a check; both are mended, and the run of
+  section 5 passed whole. The release run (``make signoff RELEASE=1`` from a
+  clean checkout) has not been made, so 2.0 is not released.
+- The record check was written with ``--record`` and so compared nothing;
+  a run without it would compare the figures with ``runs/signoff.csv``.

@@ -84,7 +84,7 @@ E2    14 A with metal-only ECO 2 on  GDS    -143.3    -0.16     +11.7           
 20 E  Frozen RTL (13e42a4), outline  GDS    -47.9     -3.26     +11.1     49        0     22,857      20
       177.714 x 266.490 um
       (f63bf5a)
-21 A  Standard orders, reset scrub,  GDS    +12.2     0         +10.0     58        0                 21
+21 A  Standard orders, reset scrub,  GDS    +12.2     0         +10.0     58        0     22,832      21
       clock rule on clk_reg, slew
       margin (eece1ea)
 ===== ============================== ====== ========= ========= ========= ========= ===== =========== ===============
@@ -137,7 +137,10 @@ run was stopped after 24 minutes, when run 20 E was ready.
 
 Run 21 A's figures are the ECO stage's in the flow's view; its setup figure
 is a ``held_addr`` path under the crossing's bound, and its worst clk_core
-path reads +14.0 ps (record 21).
+path reads +14.0 ps. Its area is the sign-off's placed cell area. Built
+again from the committed files on a new machine, it gave the same 16
+sign-off figures, and its whole sign-off run on the files of commit
+9afaca6 gave SIGNOFF PASS (record 21).
 
 Runs E1 A and E1 are the ECO stage's figures after its last routing round,
 in the flow's view (both corners loaded, test controls free); their setup
