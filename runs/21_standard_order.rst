@@ -241,8 +241,9 @@ commit 8350778, with the mutant proof as a fifteenth step, ran it in 866 s:
 7 What failed or went unchecked
 ===============================
 
-- The issue's expected ready edge (about 258) counts no ready register; the
-  RTL gives 259 with or without a flush, and the run checks 259.
+- A ready edge of about 258 (two synchronizer edges and the 256 scrub
+  cycles) counts no ready register; the RTL gives 259 with or without a
+  flush, and the run checks 259.
 - Interface description, section 2: the clock ratio is bounded by the
   crossing's 24-cycle settle count (a clk_reg period of at most five
   clk_core periods), not any ratio.
